@@ -1,0 +1,393 @@
+Interface
+=========
+
+This note gives what is seen at the pins of ``aoa_emulator`` and ``aoa_element``, the host's
+register and memory map, and the outcome wherever two requests can meet on one address or
+resource. The arithmetic behind the values is in the plan (section "Function"). ``P`` below is
+the RTL parameter ``PATH_COUNT``, set to 16 (see the plan, section "Size").
+
+Top-level pins
+--------------
+
+All pins are on the south edge. From west to east: lane 0, lane 1, lane 2, lane 3, the AXI4-Lite
+port, clocks and resets, test pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 14 54
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``laneN_data[15:0]`` (N = 0..3)
+     - out
+     - ``fwd_clkN``
+     - Tap I while ``fwd_clkN`` is high, tap Q while it is low. Low while lane logic is in reset
+       or stopped.
+   * - ``laneN_frame``
+     - out
+     - ``fwd_clkN``
+     - High for both halves of tap 0 of every frame.
+   * - ``fwd_clkN``
+     - out
+     - from ``lane_clk``
+     - 50 MHz forwarded clock, edge aligned with the data. Low while lane logic is in reset.
+   * - ``s_axi_awaddr[15:0]``, ``s_axi_awprot[2:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - 
+     - ``cfg_clk``
+     - Write address channel. ``awprot`` is ignored.
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``
+     - 
+     - ``cfg_clk``
+     - Write data channel. See "Byte strobes" below.
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - 
+     - ``cfg_clk``
+     - Write response, OKAY (0) or SLVERR (2).
+   * - ``s_axi_araddr[15:0]``, ``s_axi_arprot[2:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - 
+     - ``cfg_clk``
+     - Read address channel.
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``
+     - 
+     - ``cfg_clk``
+     - Read data channel.
+   * - ``core_clk``
+     - in
+     - 
+     - 120 MHz (8.333 ns).
+   * - ``cfg_clk``
+     - in
+     - 
+     - 60 MHz, the clock block's divide-by-two of ``core_clk``, rising edges aligned.
+   * - ``lane_clk``
+     - in
+     - 
+     - 50 MHz from the playback FPGA, asynchronous to the other two.
+   * - ``core_rst_n``, ``cfg_rst_n``, ``lane_rst_n``
+     - in
+     - async
+     - Active-low resets, asserted and released at any time. Minimum length 100 ns each.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 
+     - Low in functional mode. ``test_mode`` bypasses the reset synchronizers and opens the
+       clock gates.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in/out
+     - 
+     - Scan chains, see "Scan chains".
+
+AXI4-Lite port
+--------------
+
+The slave takes one transaction at a time. When a read and a write address are both valid in
+the same cycle and the slave is free, the write is taken first, then the read. Ready signals are
+low while cfg logic is in reset. Every access is a 32-bit word. A write with ``wstrb`` other than
+``4'hF`` to a memory window is ignored and answered SLVERR. Register writes honour byte strobes.
+An address that is not in the map is answered SLVERR with read data zero.
+
+Transfers that reach core-side state (everything except ``CONTROL``, ``PATH_COUNT`` and
+``INFO``) go through the bridge into ``core_clk``. While ``core_clk`` logic is in reset the
+bridge answers each such transfer at once with SLVERR and read data zero. A transfer that was
+waiting in the bridge when the core reset began is answered the same way.
+
+Register map
+~~~~~~~~~~~~
+
+Byte addresses; all registers are 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 62
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``CONTROL``
+     - RW
+     - [0] ``run``. Set to start the frame sequencer, clear to stop after the current frame.
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - [0] ``running`` (sequencer out of idle), [1] ``idle`` (stopped, buffers clear, lanes
+       stopped), [2] ``lanes_running``, [3] ``underflow`` (sticky, any element), [4]
+       ``queue_empty`` (head equals commit).
+   * - 0x0008
+     - ``PATH_COUNT``
+     - RW
+     - [4:0] active paths per frame, 1 to P. Reset value P. A value of 0 reads back as 1 and a
+       value above P as P. Sampled by the sequencer at each frame start.
+   * - 0x000C
+     - ``FRAME_COUNT``
+     - RO
+     - [15:0] number of the frame the tracker works on. Cleared by core reset.
+   * - 0x0010
+     - ``QUEUE_HEAD``
+     - RO
+     - [9:0] next queue entry the tracker takes (bit 9 is the wrap bit).
+   * - 0x0014
+     - ``QUEUE_COMMIT``
+     - RW
+     - [9:0] commit pointer. Entries from the head up to, not including, the commit pointer are
+       committed. See "Segment queue".
+   * - 0x0018
+     - ``UNDERFLOW_CLEAR``
+     - WO
+     - Writing 1 to [0] clears ``STATUS.underflow``.
+   * - 0x001C
+     - ``INFO``
+     - RO
+     - [7:0] P, [15:8] 0x01 (design revision).
+   * - 0x1000 to 0x11FF
+     - ``STATE[0..63]``
+     - RW
+     - State table, 64-bit words at 8-byte steps, low half at +0, high half at +4.
+   * - 0x2000 to 0x2FFF
+     - ``QUEUE[0..511]``
+     - RW
+     - Segment queue, 64-bit words as above.
+   * - 0x4000 to 0x5FFF
+     - ``TEMPLATE[e][0..511]``
+     - RW
+     - Template SRAM of element ``e`` at 0x4000 + 0x800 e, 32-bit words.
+   * - 0x6000 to 0x600C
+     - ``ELEMENT_STATUS[e]``
+     - RO
+     - Element ``e`` at 0x6000 + 4 e: [0] accumulate done, [1] stream done, [2] ``lane_error`` as synchronized into ``core_clk``,
+       [5:4] ``element_id``, [15:8] frames accumulated, modulo 256.
+
+64-bit words
+~~~~~~~~~~~~
+
+State and queue words are 64 bits in a 32-bit map. A write of the low half goes into the
+bridge's write holding register; a write of the high half writes the whole word (high half from
+the bus, low half from the holding register) in one SRAM cycle. A read of the low half reads the
+whole word and keeps it in a read holding register; a read of the high half returns the high half
+of that register without an SRAM access. A high-half read with no low-half read since reset
+returns the register's reset value, zero.
+
+Word layouts
+~~~~~~~~~~~~
+
+State table, path ``p`` in words ``3p`` to ``3p+2`` (``p`` below 18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 3p
+     - [63:40], [39:16], [15:0]
+     - ``delay`` (unsigned Q8.16 taps), ``delay_rate`` (signed Q8.16 taps per frame), unused
+   * - 3p+1
+     - [63:48], [47:32], [31:16], [15:0]
+     - ``azimuth``, ``azimuth_rate``, ``elevation``, ``elevation_rate`` (angles in 1/65536 turn,
+       rates signed)
+   * - 3p+2
+     - [63:48], [47:32], [31:16], [15:1], [0]
+     - ``gain`` (signed, 0 to 19,896 is the useful range), ``phase`` (1/65536 turn),
+       ``phase_rate`` (signed), unused, ``enable``
+
+Unused bits are written back as read. Words 54 to 63 are not used by the tracker.
+
+Segment queue entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63]
+     - ``kind``: 0 motion, 1 gain
+   * - [62:58]
+     - ``path``
+   * - [57:42]
+     - ``due``: the first frame number in which the segment may be applied
+   * - [41:0], motion
+     - ``delay_rate`` [41:24] (signed Q2.16, sign-extended to 24 bits), ``azimuth_rate`` [23:12]
+       and ``elevation_rate`` [11:0] (signed, sign-extended to 16 bits)
+   * - [41:0], gain
+     - [32] ``enable``, [31:16] ``gain``, [15:0] ``phase``
+
+Template word ``32 f + k`` (fractional-delay phase ``f``, tap ``k``): [31:16] I, [15:0] Q, both
+signed Q1.15.
+
+Segment queue
+~~~~~~~~~~~~~
+
+The queue is a ring of 512 entries with 10-bit head and commit pointers (bit 9 is the wrap bit).
+The host writes entries at the tail, which it keeps itself, and then writes ``QUEUE_COMMIT``.
+
+- A ``QUEUE_COMMIT`` write with value ``c`` is taken when ``(c - head) mod 1024`` is at most 512
+  and ``(c - commit) mod 1024`` is at most ``(c - head) mod 1024``. Otherwise it is answered
+  SLVERR and the pointer keeps its value.
+- A write to a committed entry (from the head up to, not including, the commit pointer) is
+  answered SLVERR and does not change it. Other entries can be written at any time.
+- Queue empty is ``head == commit``; the queue is full when ``commit - head`` is 512.
+- The tracker's scanner moves committed entries in order into one pending slot per path, in
+  free cycles. It stops at an entry whose path slot is still full, or whose ``path`` is P or
+  more (such an entry is dropped and the head moves on). ``QUEUE_HEAD`` follows the scanner.
+- At the start of each frame (when the tracker takes path 0), the filled slots are armed if the
+  scanner has nothing left to move. A slot is applied when its path is tracked in a frame whose
+  number is at or after ``due`` (16-bit serial comparison), and it is then emptied.
+- So each path takes at most one segment per frame. A commit of at most 64 entries with at most
+  one entry per path is applied in full within three frame periods of the commit write.
+
+Host access to the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Resource
+     - Outcome when requests meet
+   * - State table
+     - The tracker has the port first; the host takes free cycles. The three words of path
+       ``p`` are closed to the host from the tracker's first read of path ``p`` to its last
+       write-back, so a host write is never lost and is either before the tracker's read (and
+       advanced with the path) or after the write-back (and seen next frame). A host read sees
+       the words either before or after the pass, never a mix within one word.
+   * - Segment queue
+     - The scanner has the port first; the host takes free cycles.
+   * - Template SRAM
+     - Open to the host while the sequencer is idle. While running, a host access waits in the
+       element until the frame's accumulation ends and is carried out before the element
+       reports accumulate done, so it is never left waiting past the swap.
+   * - Frame buffers
+     - No host access.
+   * - Registers
+     - ``CONTROL`` and ``PATH_COUNT`` are sampled by the core at frame boundaries, so a write
+       takes effect at the next frame start.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and may be held for any length of at least 100 ns
+(five ``lane_clk`` periods, the slowest clock, so every synchronizer sees it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - What it does
+   * - ``core_rst_n``
+     - Clears the tracker, sequencer, bridge core side and every element's core logic. Both
+       frame buffers of each element are cleared afterwards (256 cycles), and the sequencer is
+       idle until ``run`` is set again. The lane side of every element and the lane controller
+       are reset too, synchronously in ``lane_clk``, so the lane FIFOs start empty. The AXI port
+       keeps running and answers core-bound transfers with SLVERR. Memory contents are kept.
+   * - ``cfg_rst_n``
+     - Clears the AXI slave and register file (``CONTROL.run`` is cleared, so the sequencer stops
+       after the current frame) and the bridge's core side, synchronously in ``core_clk``. A
+       request still outstanding in an element is let finish and its answer dropped before the
+       bridge starts a new one. Queue pointers and memories are kept.
+   * - ``lane_rst_n``
+     - Clears the lane controller, each element's DDR stage and FIFO, and (synchronously in
+       ``core_clk``) each stream reader. The frame being streamed is lost. The stream reader
+       then clears its whole buffer before it reports stream done, and streaming resumes with the
+       next frame, on the same ``lane_clk`` cycle in all four lanes.
+
+No port takes a transfer while the logic behind it is in reset: AXI ready signals are low while
+cfg logic is in reset, and lane data, FRAME and the forwarded clocks are low while lane logic is
+in reset.
+
+Scan chains
+-----------
+
+Chains are split by clock domain and clock edge. ``scan_in[0]`` is the top's own ``core_clk``
+chain, ``[1]`` its ``cfg_clk`` chain, ``[2]`` the ``lane_clk`` rising-edge chain through the top's
+lane controller and then elements 0 to 3, ``[3]`` the ``lane_clk`` falling-edge chain through
+elements 0 to 3, and ``[4+e]`` the ``core_clk`` chain of element ``e``. In each element,
+``scan_in[0]`` and ``[1]`` are ``core_clk`` chains, ``[2]`` the ``lane_clk`` rising-edge chain and
+``[3]`` the falling-edge chain.
+
+Partition pins (``aoa_element``)
+--------------------------------
+
+Every input is registered inside the partition before use, except clocks, resets and the test
+pins. ``core_rst_n`` and ``stream_rst_n`` are synchronized resets from the top (``core_clk``);
+``lane_rst_n`` is synchronized in ``lane_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Description
+   * - ``core_clk``, ``core_rst_n``, ``stream_rst_n``
+     - in
+     - north
+     - Core clock, core reset, stream-reader and FIFO write-side reset.
+   * - ``bcast_valid``, ``bcast_path[4:0]``
+     - in
+     - north
+     - One-cycle strobe with the path index.
+   * - ``bcast_enable``
+     - in
+     - north
+     - Path enable.
+   * - ``bcast_delay[23:0]``
+     - in
+     - north
+     - Path delay, unsigned Q8.16 taps.
+   * - ``bcast_gain[15:0]``, ``bcast_phase[15:0]``
+     - in
+     - north
+     - Gain magnitude and phase.
+   * - ``bcast_dir_u[15:0]``, ``bcast_dir_v[15:0]``
+     - in
+     - north
+     - Direction terms, signed Q1.14.
+   * - ``frame_start``
+     - in
+     - north
+     - One-cycle strobe: swap the buffers and start the jobs below.
+   * - ``frame_accumulate``, ``frame_stream``, ``frame_path_count[4:0]``
+     - in
+     - north
+     - With ``frame_start``: accumulate a frame, stream the other buffer, paths this frame.
+   * - ``frame_acc_done``, ``frame_stream_done``
+     - out
+     - north
+     - Levels, cleared by ``frame_start`` and set when the job (or no job) is finished.
+   * - ``host_valid``, ``host_tag``, ``host_write``, ``host_addr[9:0]``, ``host_wdata[31:0]``
+     - in
+     - north
+     - One-cycle request. ``host_addr[9]`` selects status (1) or template (0).
+   * - ``host_ack``, ``host_ack_tag``, ``host_rdata[31:0]``
+     - out
+     - north
+     - One-cycle acknowledge with the request's tag and read data.
+   * - ``element_id[1:0]``
+     - in
+     - north
+     - Position in the array: bit 0 is x, bit 1 is y.
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 
+     - north
+     - Test pins.
+   * - ``lane_clk``, ``lane_rst_n``
+     - in
+     - south
+     - Lane clock and lane reset.
+   * - ``lane_run``
+     - in
+     - south
+     - From the lane controller: take one FIFO word per ``lane_clk`` cycle.
+   * - ``lane_ready``, ``lane_error``
+     - out
+     - south
+     - FIFO not empty; underflow seen while running (held until ``lane_run`` falls).
+   * - ``lane_data[15:0]``, ``lane_frame``, ``fwd_clk``
+     - out
+     - south
+     - Lane pins.

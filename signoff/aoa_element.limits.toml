@@ -1,0 +1,34 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "lane_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "fwd_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.05]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
