@@ -1,0 +1,148 @@
+// Projects each broadcast path onto this element: delay, carrier phase and rotated gain.
+module path_projector (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        element_x,
+  input  logic        element_y,
+
+  input  logic        broadcast_valid,
+  input  logic [4:0]  broadcast_path,
+  input  logic        broadcast_enable,
+  input  logic [23:0] broadcast_delay,
+  input  logic [15:0] broadcast_gain,
+  input  logic [15:0] broadcast_phase,
+  input  logic [15:0] broadcast_u,
+  input  logic [15:0] broadcast_v,
+
+  output logic        entry_write,
+  output logic [4:0]  entry_index,
+  output logic        entry_enable,
+  output logic [7:0]  entry_tap,
+  output logic [3:0]  entry_fraction,
+  output logic [15:0] entry_gain_i,
+  output logic [15:0] entry_gain_q
+);
+
+  localparam int CORDIC_LATENCY = 9;
+
+  // STAGE 1 OFFSET
+  logic signed [16:0] offset;
+  logic               offset_valid;
+  logic signed [16:0] offset_value;
+  logic        [4:0]  offset_path;
+  logic               offset_enable;
+  logic        [23:0] offset_delay;
+  logic        [15:0] offset_gain;
+  logic        [15:0] offset_phase;
+
+  assign offset = (element_x ? 17'($signed(broadcast_u)) : 17'sd0)
+                + (element_y ? 17'($signed(broadcast_v)) : 17'sd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_valid <= 1'b0;
+    end else begin
+      offset_valid <= broadcast_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset_value <= offset;
+    offset_path <= broadcast_path;
+    offset_enable <= broadcast_enable;
+    offset_delay <= broadcast_delay;
+    offset_gain <= broadcast_gain;
+    offset_phase <= broadcast_phase;
+  end
+
+  // STAGE 2 DELAY
+  // 205 is half a carrier wavelength in Q0.16 taps
+  logic signed [11:0] delay_step;
+  logic        [23:0] delay;
+  logic               delay_valid;
+  logic        [4:0]  delay_path;
+  logic               delay_enable;
+  logic        [23:0] delay_value;
+  logic        [15:0] delay_gain;
+  logic        [15:0] delay_phase;
+
+  assign delay_step = 12'((26'(offset_value) * 26'sd205) >>> 14);
+  assign delay = offset_delay + 24'(delay_step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid <= 1'b0;
+    end else begin
+      delay_valid <= offset_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_value <= delay;
+    delay_path <= offset_path;
+    delay_enable <= offset_enable;
+    delay_gain <= offset_gain;
+    delay_phase <= offset_phase;
+  end
+
+  // STAGE 3 PHASE AND ROTATION
+  // one tap is 160 carrier cycles, 128 + 32
+  logic [15:0]        phase_turn;
+  logic [15:0]        carrier_phase;
+  logic               rotated_valid;
+  logic signed [19:0] rotated_i;
+  logic signed [19:0] rotated_q;
+
+  assign phase_turn = (delay_value[15:0] << 7) + (delay_value[15:0] << 5);
+  assign carrier_phase = delay_phase - phase_turn;
+
+  cordic_rotator u_cordic (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (delay_valid),
+    .in_x      (20'($signed(delay_gain))),
+    .in_angle  (carrier_phase),
+    .out_valid (rotated_valid),
+    .out_x     (rotated_i),
+    .out_y     (rotated_q)
+  );
+
+  // ENTRY FIELDS ALONGSIDE THE ROTATION
+  logic [4:0] side_path    [CORDIC_LATENCY];
+  logic       side_enable  [CORDIC_LATENCY];
+  logic [7:0] side_tap     [CORDIC_LATENCY];
+  logic [3:0] side_fraction[CORDIC_LATENCY];
+
+  always_ff @(posedge clk) begin
+    side_path[0] <= delay_path;
+    side_enable[0] <= delay_enable;
+    side_tap[0] <= delay_value[23:16];
+    side_fraction[0] <= delay_value[15:12];
+    for (int i = 1; i < CORDIC_LATENCY; i++) begin
+      side_path[i] <= side_path[i-1];
+      side_enable[i] <= side_enable[i-1];
+      side_tap[i] <= side_tap[i-1];
+      side_fraction[i] <= side_fraction[i-1];
+    end
+  end
+
+  // SATURATION
+  function automatic logic [15:0] saturate(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -20'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  assign entry_write = rotated_valid;
+  assign entry_index = side_path[CORDIC_LATENCY-1];
+  assign entry_enable = side_enable[CORDIC_LATENCY-1];
+  assign entry_tap = side_tap[CORDIC_LATENCY-1];
+  assign entry_fraction = side_fraction[CORDIC_LATENCY-1];
+  assign entry_gain_i = saturate(rotated_i);
+  assign entry_gain_q = saturate(rotated_q);
+
+endmodule
