@@ -1,0 +1,129 @@
+include tools/tools.mk
+
+BUILD := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LEVELS := aoa_element aoa_emulator
+
+.PHONY: all synth floorplan place cts views equivalence FORCE $(LEVELS)
+
+all: place
+
+.SECONDEXPANSION:
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+views: $$(ELEMENT_VIEWS)
+
+$(LEVELS): %: place-%
+synth-%: $(BUILD)/$$*/synth/$$*.v ;
+floorplan-%: $(BUILD)/%/floorplan.odb ;
+place-%: $(BUILD)/%/place.odb ;
+cts-%: $(BUILD)/%/cts.odb ;
+equivalence: $(BUILD)/aoa_element/equivalence/report.json
+
+# SOURCES
+SOURCES_aoa_element ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/element/*.sv)
+SOURCES_aoa_emulator ?= $(SOURCES_aoa_element) $(wildcard rtl/top/*.sv)
+BLACKBOXES_aoa_emulator := aoa_element
+
+# LIBRARIES
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+MACRO_LIBS_SLOW := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# PARTITION VIEWS AT THE TOP
+ELEMENT_VIEW_DIR := $(BUILD)/aoa_element/views
+ELEMENT_VIEWS := $(ELEMENT_VIEW_DIR)/aoa_element.lef $(foreach corner,slow typ fast,$(ELEMENT_VIEW_DIR)/aoa_element_$(corner).lib)
+BLOCK_LEFS_aoa_emulator := $(ELEMENT_VIEW_DIR)/aoa_element.lef
+BLOCK_LIBS_SLOW_aoa_emulator := $(ELEMENT_VIEW_DIR)/aoa_element_slow.lib
+BLOCK_LIBS_FAST_aoa_emulator := $(ELEMENT_VIEW_DIR)/aoa_element_fast.lib
+VIEWS_aoa_emulator := $(ELEMENT_VIEWS)
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs or its settings changes, whatever the dates say:
+# the stamp is rewritten only when the hashes differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PNR_ENV = BLOCK=$* FLOW_CORNERS="slow fast" BUILD_DIR=$(BUILD)/$* FLOW_HOOKS=$(PNR_HOOKS) \
+  BLOCK_LEFS="$(BLOCK_LEFS_$*)" BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$*)" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$*)"
+FLOW_COMMON := $(wildcard flow/common/*.tcl) $(PNR_HOOKS) tools/tools.mk
+
+# SYNTHESIS
+$(BUILD)/%/synth.inputs: FORCE
+	$(call stamp,$(SOURCES_$*) constraints/$*.func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(BLACKBOXES_$*))
+
+define synth_rule
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.inputs
+	@rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$$(SOURCES_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_NETLIST=$$@ SYNTH_THREADS=$$(THREADS) DONT_USE="$$(SYNTH_DONT_USE)" \
+	TECH_LEF=$$(TECH_LEF) CELL_LEF=$$(CELL_LEF) MACRO_LEFS="$$(MACRO_LEFS)" \
+	CELL_LIB_SLOW=$$(CELL_LIB_SLOW) MACRO_LIBS_SLOW="$$(MACRO_LIBS_SLOW)" \
+	$$(SYNTH) $$(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# FLOORPLAN
+$(BUILD)/%/floorplan.inputs: $(BUILD)/$$*/synth/$$*.v $$(VIEWS_$$*) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON) $(wildcard flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl flow/$*/eco.tcl) constraints/$*.func.sdc,)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
+	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/floorplan.log flow/$*/floorplan.tcl > /dev/null
+
+# PLACEMENT
+$(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb FORCE
+	$(call stamp,$< $(VIEWS_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/$*/place.tcl constraints/$*.func.sdc,)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
+	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/place.log flow/$*/place.tcl > /dev/null
+
+# CLOCK TREE
+$(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$< $(VIEWS_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc,)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
+	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/cts.log flow/$*/clock.tcl > /dev/null
+
+# EQUIVALENCE
+# The placed, scan-stitched netlist against the RTL, in the folder's real path with the inputs one
+# folder below, as the checker asks.
+CLOCKS_aoa_element := core_clk lane_clk
+EQUIVALENCE_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+$(BUILD)/aoa_element/equivalence.inputs: $(BUILD)/aoa_element/place.odb FORCE
+	$(call stamp,$< $(SOURCES_aoa_element) flow/common/equivalence.tcl $(EQCHECK_JOB) tools/tools.mk,$(CLOCKS_aoa_element))
+
+$(BUILD)/aoa_element/equivalence/report.json: $(BUILD)/aoa_element/equivalence.inputs
+	@rm -rf $(@D) && mkdir -p $(@D)/inputs
+	BLOCK=aoa_element BUILD_DIR=$(BUILD)/aoa_element FLOW_CORNERS=slow BLOCK_LEFS= EQUIVALENCE_NETLIST=$(@D)/inputs/netlist.v \
+	  $(PNR) $(PNR_LOG) $(@D)/netlist.log flow/common/equivalence.tcl > /dev/null
+	$(EQCHECK_REFERENCE) --top aoa_element $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(@D)/inputs/reference.v $(SOURCES_aoa_element) > $(@D)/reference.log 2>&1
+	cp -r $(BUILD)/aoa_element/synth/stages $(@D)/inputs/stages
+	sed -e 's|@TOP@|aoa_element|' -e "s|@LIBERTY@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	  -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS_aoa_element),'$(clock)',)|" -e 's|,]|]|' -e 's|@THREADS@|$(THREADS)|' \
+	  $(EQCHECK_JOB) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1
+
+# PARTITION VIEWS
+# Each corner's timing view comes from a session with that corner alone, so that the fast view keeps
+# its own clock-to-output delays.
+$(BUILD)/aoa_element/views.inputs: $(BUILD)/aoa_element/cts.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/aoa_element/setup.tcl flow/common/views.tcl constraints/aoa_element.func.sdc,)
+
+$(ELEMENT_VIEW_DIR)/aoa_element_%.lib: $(BUILD)/aoa_element/views.inputs
+	@mkdir -p $(ELEMENT_VIEW_DIR)
+	BLOCK=aoa_element BUILD_DIR=$(BUILD)/aoa_element FLOW_CORNERS=$* FLOW_HOOKS=$(PNR_HOOKS) BLOCK_LEFS= \
+	  $(PNR) $(PNR_LOG) $(ELEMENT_VIEW_DIR)/$*.log flow/common/views.tcl > /dev/null
+
+$(ELEMENT_VIEW_DIR)/aoa_element.lef: $(ELEMENT_VIEW_DIR)/aoa_element_slow.lib ;
+
+.SECONDARY:

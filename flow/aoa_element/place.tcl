@@ -1,0 +1,66 @@
+source flow/common/setup.tcl
+source flow/aoa_element/setup.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+read_db $build_dir/floorplan.odb
+source flow/common/design.tcl
+
+# FIRST PLACEMENT
+global_placement -density $placement_density
+write_db $build_dir/place_first.odb
+
+# SCAN STITCH
+scan_stitch $scan_chains $scan_band $synchronizer_first_stage
+
+# LANE REGISTERS
+# The lane pin registers take one size and keep it. Each drives its pin gate and one buffer, which
+# takes the register's other loads and the scan chain, so that the pin paths stay short and alike.
+set register_master [[ord::get_db] findMaster $lane_register_master]
+set fanout_master [[ord::get_db] findMaster $lane_fanout_buffer]
+foreach {port rise fall} $lane_pin_registers {
+  foreach register [list $rise $fall] {
+    set cell [get_cells "[string map {[ \\[ ] \\]} $register]\$*"]
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster $register_master
+    set q_net [[$inst findITerm Q] getNet]
+    set name [string map {[ _ ] {} . _} $register]
+    set buffer [odb::dbInst_create [ord::get_db_block] $fanout_master lane_fanout_$name]
+    set fanout_net [odb::dbNet_create [ord::get_db_block] lane_fanout_$name]
+    foreach iterm [$q_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match lane_pin_gate_* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $fanout_net
+      }
+    }
+    foreach bterm [$q_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fanout_net
+    }
+    [$buffer findITerm A] connect $q_net
+    [$buffer findITerm X] connect $fanout_net
+    lappend lane_registers $cell
+  }
+}
+global_connect
+foreach cell $lane_registers {
+  set_dont_touch $cell
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# TIMED PLACEMENT
+global_placement -incremental -timing_driven -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# SAVE
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_slack $build_dir/place.slack.txt
+report_checks -path_delay max -group_path_count 3 -corner slow -format full_clock_expanded > $build_dir/place.paths.txt
+report_design_area

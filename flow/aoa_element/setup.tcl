@@ -1,0 +1,48 @@
+# CORE
+set core_width 1160.0
+set core_height 1160.0
+set core_margin 10.0
+
+# MACROS
+set frame_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set template_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_halo 25.0
+# Room between the frame buffers for the accumulator's rows, halos included.
+set accumulator_channel 150.0
+
+# PINS
+set north_pins {core_clk core_rst_n stream_rst_n bcast_* frame_* host_* element_id* scan_* test_mode}
+set lane_pins {lane_data[0] lane_data[1] lane_data[2] lane_data[3] lane_data[4] lane_data[5] lane_data[6] lane_data[7]
+  lane_frame fwd_clk lane_clk
+  lane_data[8] lane_data[9] lane_data[10] lane_data[11] lane_data[12] lane_data[13] lane_data[14] lane_data[15]}
+set lane_control_pins {lane_rst_n lane_run lane_ready lane_error}
+
+# SCAN
+set scan_chains {{0 core_clk rise} {1 core_clk rise} {2 lane_clk rise} {3 lane_clk fall}}
+set scan_band 40.0
+set synchronizer_first_stage {*.stage1*}
+
+# CLOCK TREE AND REPAIR
+set clock_max_skew 0.15
+set hold_margin 0.1
+
+# PLACEMENT
+# Limit for the routed database; the placed one must stay under it.
+set utilization_limit 52
+set placement_density 0.62
+
+# LANE PIN DRIVERS
+# Each lane pin is the XOR of a rising-edge and a falling-edge register, built as an XNOR and an
+# inverter, whose slow and fast edges partly cancel.
+set lane_pin_gate sg13g2_xnor2_1
+set lane_pin_driver sg13g2_inv_4
+set lane_register_master sg13g2_sdfrbpq_2
+set lane_fanout_buffer sg13g2_buf_2
+set lane_group_height 30.0
+set lane_pin_registers {
+  lane_frame u_ddr_output.frame_rise u_ddr_output.frame_fall
+  fwd_clk u_ddr_output.clock_rise u_ddr_output.clock_fall
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend lane_pin_registers "lane_data\[$bit\]" "u_ddr_output.data_rise\[$bit\]" "u_ddr_output.data_fall\[$bit\]"
+}

@@ -1,0 +1,77 @@
+source flow/common/setup.tcl
+source flow/aoa_emulator/setup.tcl
+source flow/common/scan.tcl
+read_verilog $build_dir/synth/$block.v
+link_design $block
+
+# CORE AND ROWS
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+lassign [core_edges] west south east north
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+source flow/common/design.tcl
+
+# PARTITIONS
+# Four elements in a row along the south edge, element 0 at the west end, above the lane strip.
+lassign [master_size $element_master] element_width element_height
+set element_x $west
+foreach element [instances_of $element_master] {
+  place_macro -macro_name $element -orientation R0 -exact -location [list $element_x [expr {$south + $lane_strip}]]
+  lappend element_origins $element_x
+  set element_x [expr {$element_x + $element_width + $element_channel}]
+}
+
+# SRAMS
+# State table and segment queue at the north edge over the middle of the row, pins facing the tracker.
+set middle [expr {($west + $element_x - $element_channel) / 2}]
+set segment_queue [lindex [instances_of $segment_queue_master] 0]
+lassign [master_size $segment_queue_master] queue_width queue_height
+place_macro -macro_name $segment_queue -orientation R0 -exact \
+  -location [list [expr {$middle - $sram_gap / 2 - $queue_width}] [expr {$north - $queue_height}]]
+set state_table [lindex [instances_of $state_table_master] 0]
+lassign [master_size $state_table_master] table_width table_height
+place_macro -macro_name $state_table -orientation R0 -exact \
+  -location [list [expr {$middle + $sram_gap / 2}] [expr {$north - $table_height}]]
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Each lane's pins stand under its partition's lane pins, in the same order; AXI, clocks and resets,
+# then the test pins follow east of lane 3.
+lassign [master_pin_span $element_master {lane_data[0] lane_data[15]}] lane_low lane_high
+foreach lane {0 1 2 3} origin $element_origins {
+  set lane_pins {}
+  foreach bit {0 1 2 3 4 5 6 7} {
+    lappend lane_pins "lane${lane}_data\[$bit\]"
+  }
+  lappend lane_pins lane${lane}_frame fwd_clk$lane
+  foreach bit {8 9 10 11 12 13 14 15} {
+    lappend lane_pins "lane${lane}_data\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names [get_ports $lane_pins] -group -order \
+    -region bottom:[expr {$origin + $lane_low - 20}]-[expr {$origin + $lane_high + 20}]
+}
+set east_start [expr {[lindex $element_origins end] + $lane_high + 40}]
+set east_span [expr {$east - $east_start}]
+set_io_pin_constraint -pin_names [get_ports $axi_pins] \
+  -region bottom:$east_start-[expr {$east_start + 0.6 * $east_span}]
+set_io_pin_constraint -pin_names [get_ports $clock_reset_pins] \
+  -region bottom:[expr {$east_start + 0.6 * $east_span}]-[expr {$east_start + 0.75 * $east_span}]
+set_io_pin_constraint -pin_names [get_ports $test_pins] \
+  -region bottom:[expr {$east_start + 0.75 * $east_span}]-$east
+place_pins -hor_layers Metal3 -ver_layers Metal4
+
+# SCAN SWAP
+scan_swap
+
+source flow/aoa_emulator/pdn.tcl
+
+# SAVE
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,31 @@
+source flow/common/setup.tcl
+source flow/aoa_emulator/setup.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+read_db $build_dir/floorplan.odb
+source flow/common/design.tcl
+
+# FIRST PLACEMENT
+global_placement -density $placement_density
+write_db $build_dir/place_first.odb
+
+# SCAN STITCH
+scan_stitch $scan_chains $scan_band $synchronizer_first_stage
+
+# TIMED PLACEMENT
+global_placement -incremental -timing_driven -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# SAVE
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_slack $build_dir/place.slack.txt
+report_checks -path_delay max -group_path_count 3 -corner slow -format full_clock_expanded > $build_dir/place.paths.txt
+report_design_area

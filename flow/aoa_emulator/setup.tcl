@@ -1,0 +1,36 @@
+# CORE
+set core_width 4900.0
+set core_height 2450.0
+set core_margin 10.0
+
+# PARTITIONS
+set element_master aoa_element
+set element_channel 40.0
+# Rows under the partitions for the lane_clk spine and the lane pin stubs.
+set lane_strip 50.0
+
+# MACROS
+set state_table_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set segment_queue_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_halo 20.0
+set sram_gap 40.0
+
+# PINS
+set lane_pins {lane*_data* lane*_frame fwd_clk*}
+set axi_pins {s_axi_*}
+set clock_reset_pins {core_clk cfg_clk lane_clk core_rst_n cfg_rst_n lane_rst_n}
+set test_pins {scan_en test_mode scan_in* scan_out*}
+
+# SCAN
+set scan_chains {{0 core_clk rise} {1 cfg_clk rise} {2 lane_clk rise} {3 lane_clk fall}}
+set scan_band 60.0
+set synchronizer_first_stage {*.stage1*}
+
+# CLOCK TREE AND REPAIR
+set clock_max_skew 0.15
+set hold_margin 0.1
+
+# PLACEMENT
+# Limit for the routed database; the placed one must stay under it.
+set utilization_limit 50
+set placement_density 0.55

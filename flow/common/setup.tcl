@@ -1,0 +1,85 @@
+set block $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set cell_dir $kit/libs.ref/sg13g2_stdcell
+set sram_dir $kit/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# PHYSICAL LIBRARIES
+# Layout reads the technology and cell LEF of the open flow's platform, as sign-off does when it
+# reads the DEF; the kit's technology LEF has a generated via rule that the platform's lacks.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+
+# TIMING LIBRARIES
+# A block's timing view is written with one corner loaded, so that each view keeps its own delays.
+set corners $::env(FLOW_CORNERS)
+set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_dir/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_corner $corner].lib
+  }
+  if {[info exists ::env(BLOCK_LIBS_[string toupper $corner])]} {
+    foreach lib $::env(BLOCK_LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# CELL CHOICE
+# Probe, antenna, fill and clock gate cells stay out of repair; the RTL instantiates its clock gates.
+set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_fill_* sg13g2_decap_*}
+
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc master_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]
+}
+
+# Lowest and highest x in microns of a block master's pins.
+proc master_pin_span {master pins} {
+  set cell [[ord::get_db] findMaster $master]
+  set xs {}
+  foreach pin $pins {
+    foreach mpin [[$cell findMTerm $pin] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend xs [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+      }
+    }
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+
+# Core edges in microns, as the rows were snapped to the site grid.
+proc core_edges {} {
+  set core [[ord::get_db_block] getCoreArea]
+  lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $dbu}
+}
+
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}

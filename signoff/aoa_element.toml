@@ -1,0 +1,101 @@
+include = "signoff/aoa_element.limits.toml"
+design = "designs/aoa_element.json"
+patience = 3
+
+[files]
+synth = "build/aoa_element/synth/aoa_element.v"
+def = "build/aoa_element/final/aoa_element.def"
+gds = "build/aoa_element/final/aoa_element.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aoa_element.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aoa_element.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[power]
+mode = "func"
+
+[[timing.port]]
+name = "lane_data*"
+modes = ["func"]
+output_ns = [0.25, -0.25]
+against = "pin"
+both_edges = true
+driver = "sg13g2_buf_4"
+load_ff = 60
+
+[[timing.port]]
+name = "lane_frame"
+modes = ["func"]
+output_ns = [0.25, -0.25]
+against = "pin"
+both_edges = true
+load_ff = 60
+
+[[timing.port]]
+name = "fwd_clk"
+modes = ["func"]
+load_ff = 60
+
+[[timing.port]]
+name = "scan_*[3]"
+modes = ["func"]
+input_ns = [0.5, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.5, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*[2]"
+modes = ["func"]
+input_ns = [0.5, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*[3]"
+modes = ["shift"]
+input_ns = [0.5, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.5, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.5, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
