@@ -127,3 +127,6 @@ $(ELEMENT_VIEW_DIR)/aoa_element_%.lib: $(BUILD)/aoa_element/views.inputs
 $(ELEMENT_VIEW_DIR)/aoa_element.lef: $(ELEMENT_VIEW_DIR)/aoa_element_slow.lib ;
 
 .SECONDARY:
+
+-include checks.mk
+-include ci.mk
