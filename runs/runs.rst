@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack in ns at the slow corner with 5% OCV
+and the specification's uncertainties; hold at the slow corner unless marked. Area is the placed
+standard-cell and macro utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - core_clk WNS / TNS
+     - Other clocks WNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Utilization
+   * - 01
+     - aoa_element
+     - placement
+     - +0.391 / 0
+     - lane_clk +0.871, fwd_clk -0.641 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - 47.1%
+   * - 01
+     - aoa_element
+     - clock tree
+     - +0.657 / 0
+     - lane_clk +1.021, fwd_clk -0.071
+     - +0.100 core, +0.172 lane, -0.125 fwd_clk
+     - n/a
+     - n/a
+     - 42.7% (placer)
+   * - 01
+     - aoa_emulator
+     - placement
+     - +0.322 / 0
+     - cfg_clk +4.715, lane_clk +5.825, fwd_clk0..3 -1.13 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - 51.1%
+   * - 01
+     - aoa_emulator
+     - clock tree
+     - +0.683 / 0
+     - fwd_clk0..3 -0.27
+     - +0.100 core, -0.33 fwd_clk
+     - n/a
+     - n/a
+     - 51.5%
