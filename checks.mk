@@ -1,0 +1,208 @@
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+REPORTS_DIR := $(CHECKS_DIR)/reports
+CASES_DIR := $(CHECKS_DIR)/cases
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_LEVELS := aoa_element aoa_emulator
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+CHECK_TIMEOUT := 1200
+
+# LIMITS
+CORE_CLK_INSERTION_LIMIT := 5.1
+CORE_CLK_SKEW_LIMIT := 0.7
+LANE_CLK_INSERTION_LIMIT := 4.6
+LANE_WINDOW := 0.25
+FORWARDED_SPREAD_LIMIT := 0.8
+UTILIZATION_LIMIT_aoa_element := 52
+UTILIZATION_LIMIT_aoa_emulator := 50
+CHANNEL_LIMIT := 40
+# Rows under the partitions carry the lane_clk spine and the lane pins' stubs.
+SOUTH_STRIP_LIMIT := 100
+
+.PHONY: checks check-flat check-lanes check-utilization check-scan check-xprop check-cases
+
+# One failing check does not stop the others.
+checks:
+	$(MAKE) -k check-flat check-lanes check-utilization check-scan check-xprop
+
+# LATEST STAGE
+# Each level is read at its last stage that has a database, and the reports name it. Extracted
+# parasitics are taken from STAGE.CORNER.spef beside the database where they exist.
+CHECK_STAGES := final/final route grt cts place
+latest_stage = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
+$(foreach level,$(CHECK_LEVELS),$(eval CHECK_STAGE_$(level) := $(call latest_stage,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval CHECK_DATABASE_$(level) := $(BUILD)/$(level)/$(CHECK_STAGE_$(level)).odb))
+CHECK_CLOCK_TREE := $(if $(filter place,$(foreach level,$(CHECK_LEVELS),$(CHECK_STAGE_$(level)))),0,1)
+
+# DATABASE STAMPS
+# The checks read the databases as they stand and never build them. A stamp holds the hash of its
+# level's database and changes only when the database does.
+.PHONY: check-force
+check-force:
+
+$(CHECKS_DIR)/%/database.stamp: check-force
+	@mkdir -p $(@D)
+	@sha256sum $(CHECK_DATABASE_$*) > $@.new 2> /dev/null || { rm -f $@.new; echo "$*: FAIL: no database under $(BUILD)/$*"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# NETLISTS AND PARASITICS
+# Each level's netlist, and its parasitics at each corner, written from the database.
+define check_export
+$(CHECKS_DIR)/$(1)/source.txt: $(CHECKS_DIR)/$(1)/database.stamp scripts/export_level.tcl
+	@rm -f $$(@D)/*.v $$(@D)/*.spef $$@
+	BLOCK=$(1) BUILD_DIR=$(CHECKS_DIR) FLOW_CORNERS="$(CHECK_CORNERS)" BLOCK_LEFS= CHECK_DATABASE=$(CHECK_DATABASE_$(1)) CHECK_OUT=$$(@D) \
+	  $$(CHECK_PNR) $$(CHECK_PNR_LOG) $$(@D)/export.log scripts/export_level.tcl > /dev/null
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_export,$(level))))
+
+CHECK_EXPORTS := $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/$(level)/source.txt)
+CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/$(level)/$(level).v)
+CHECK_PARASITICS := $(foreach level,$(CHECK_LEVELS),$(level) $(CHECKS_DIR)/$(level)/$(level))
+FLAT_ENV = BLOCK=aoa_emulator BUILD_DIR=$(CHECKS_DIR) BLOCK_LEFS= CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+  CHECK_NETLISTS="$(CHECK_NETLISTS)" CHECK_SOURCES="$(CHECK_EXPORTS)"
+
+# check_command: script, report name, environment. It fails unless the report ends in a PASS.
+check_command = ( mkdir -p $(REPORTS_DIR) && rm -f $(REPORTS_DIR)/$(2).txt; \
+  $(3) CHECK_REPORT=$(REPORTS_DIR)/$(2).txt timeout $(CHECK_TIMEOUT) \
+  $(CHECK_PNR) $(CHECK_PNR_LOG) $(REPORTS_DIR)/$(2).log $(1) > /dev/null; status=$$?; \
+  cat $(REPORTS_DIR)/$(2).txt 2> /dev/null; \
+  [ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/$(2).txt | grep -q ': PASS' || \
+  { echo "$(2): FAIL: exit $$status, see $(REPORTS_DIR)/$(2).log"; false; } )
+
+# FLAT TIMING
+FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-$(mode)-$(corner)))
+FLAT_LIMITS = CHECK_INSERTION_LIMITS="core_clk $(CORE_CLK_INSERTION_LIMIT) lane_clk $(LANE_CLK_INSERTION_LIMIT)" \
+  CHECK_SKEW_LIMITS="core_clk $(CORE_CLK_SKEW_LIMIT)"
+.PHONY: $(FLAT_RUNS)
+check-flat: $(FLAT_RUNS)
+$(FLAT_RUNS): check-flat-%: $(CHECK_EXPORTS) scripts/flat_design.tcl scripts/flat_timing.tcl
+	@$(call check_command,scripts/flat_timing.tcl,flat.$*,$(FLAT_ENV) $(FLAT_LIMITS) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	  FLOW_CORNERS=$(word 2,$(subst -, ,$*)) CHECK_PARASITICS="$(CHECK_PARASITICS)")
+
+# LANE SKEW
+LANE_RUNS := $(foreach corner,$(CHECK_CORNERS),check-lanes-$(corner))
+LANE_LIMITS = CHECK_LANE_WINDOW=$(LANE_WINDOW) CHECK_FORWARDED_SPREAD=$(FORWARDED_SPREAD_LIMIT)
+.PHONY: $(LANE_RUNS)
+check-lanes: $(LANE_RUNS)
+$(LANE_RUNS): check-lanes-%: $(CHECK_EXPORTS) scripts/flat_design.tcl scripts/lane_skew.tcl
+	@$(call check_command,scripts/lane_skew.tcl,lanes.$*,$(FLAT_ENV) $(LANE_LIMITS) CHECK_MODE=func FLOW_CORNERS=$* \
+	  CHECK_PARASITICS="$(CHECK_PARASITICS)")
+
+# UTILIZATION
+UTILIZATION_RUNS := $(foreach level,$(CHECK_LEVELS),check-utilization-$(level))
+UTILIZATION_ENV = BUILD_DIR=$(CHECKS_DIR) FLOW_CORNERS=slow BLOCK_LEFS= CHECK_CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
+  CHECK_SOUTH_STRIP_LIMIT=$(SOUTH_STRIP_LIMIT)
+.PHONY: $(UTILIZATION_RUNS)
+check-utilization: $(UTILIZATION_RUNS)
+$(UTILIZATION_RUNS): check-utilization-%: $(CHECKS_DIR)/%/database.stamp scripts/utilization.tcl
+	@$(call check_command,scripts/utilization.tcl,utilization.$*,$(UTILIZATION_ENV) BLOCK=$* \
+	  CHECK_DATABASE=$(CHECK_DATABASE_$*) CHECK_UTILIZATION_LIMIT=$(UTILIZATION_LIMIT_$*))
+
+# SCAN
+# The chains are traced in the netlist with the shift constraints, then a pattern is shifted
+# through each of them in simulation, with the kit's cell and SRAM models.
+CHECK_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CHECK_SRAM_MODELS := $(foreach name,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(CHECK_KIT)/sg13g2_sram/verilog/$(name).v)
+SCAN_NETLISTS_aoa_element := $(CHECKS_DIR)/aoa_element/aoa_element.v
+SCAN_NETLISTS_aoa_emulator := $(CHECK_NETLISTS)
+SCAN_DEFINES_aoa_emulator := TOP_LEVEL
+SCAN_ENV = BUILD_DIR=$(CHECKS_DIR) FLOW_CORNERS=slow BLOCK_LEFS= CHECK_MODE=shift CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+  CHECK_PARASITICS= CHECK_SOURCES="$(CHECK_EXPORTS)"
+
+# simulation_command: command, report name, pattern of the report's lines. It fails unless the
+# report ends in a PASS.
+simulation_command = ( mkdir -p $(REPORTS_DIR) && rm -f $(REPORTS_DIR)/$(2).txt; \
+  timeout $(CHECK_TIMEOUT) $(1) > $(REPORTS_DIR)/$(2).log 2>&1; status=$$?; \
+  grep -E '$(3)' $(REPORTS_DIR)/$(2).log > $(REPORTS_DIR)/$(2).txt; cat $(REPORTS_DIR)/$(2).txt; \
+  [ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/$(2).txt | grep -q ': PASS' || \
+  { echo "$(2): FAIL: exit $$status, see $(REPORTS_DIR)/$(2).log"; false; } )
+SCAN_LINES := ^(chain [0-9]+:|scan shift )
+
+SCAN_RUNS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+.PHONY: $(SCAN_RUNS)
+check-scan: $(SCAN_RUNS)
+$(SCAN_RUNS): check-scan-%: $(CHECK_EXPORTS) scripts/flat_design.tcl scripts/scan_chains.tcl scripts/scan_shift_bench.sv
+	@$(call check_command,scripts/scan_chains.tcl,scan_chains.$*,$(SCAN_ENV) BLOCK=$* CHECK_NETLISTS="$(SCAN_NETLISTS_$*)" \
+	  CHECK_SCAN_LENGTHS=$(REPORTS_DIR)/scan_chains.$*.f)
+	@$(call simulation_command,$(call check_sim_gate,scan_shift_bench,$(SCAN_DEFINES_$*),scripts/scan_shift_bench.sv \
+	  $(SCAN_NETLISTS_$*),$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),$(REPORTS_DIR)/scan_chains.$*.f),scan_shift.$*,$(SCAN_LINES))
+
+# X PROPAGATION
+# The RTL from an unknown start, with the bench's SRAM models and the kit's models of the cells
+# that the RTL names.
+XPROP_SOURCES := $(wildcard rtl/common/*.sv rtl/element/*.sv rtl/top/*.sv) $(wildcard tb/models/*.sv)
+XPROP_LINES := ^(  |xprop )
+
+check-xprop: scripts/xprop_bench.sv $(XPROP_SOURCES)
+	@$(call simulation_command,$(call check_sim_rtl,xprop_bench,scripts/xprop_bench.sv $(XPROP_SOURCES),$(CHECK_CELL_MODELS)),xprop,$(XPROP_LINES))
+
+# BAD INPUTS
+# Each check is run on a bad input and must fail with the fault that input carries. A case passes
+# only when its check exits non-zero and its report names that fault.
+# run_case: report name, expected fault
+run_case = status=$$(cat $(REPORTS_DIR)/$(1).status); \
+  if [ $$status -ne 0 ] && grep -F -q '$(2)' $(REPORTS_DIR)/$(1).txt; then echo "case $(1): the check fails with '$(2)'"; \
+  else echo "case $(1): FAIL: the check did not fail with '$(2)' (exit $$status)"; false; fi
+# keep_status: command, report name
+keep_status = $(1); echo $$? > $(REPORTS_DIR)/$(2).status
+
+CASE_RUNS := case-flat case-lanes case-utilization case-scan case-xprop
+.PHONY: $(CASE_RUNS)
+check-cases: $(CASE_RUNS)
+
+# The element's clock input net inside element 2 gets a hundred times its resistance and capacitance.
+$(CASES_DIR)/element_clock_load.spef: $(CHECKS_DIR)/aoa_element/source.txt
+	@mkdir -p $(@D)
+	awk -v net=core_clk -v factor=100 \
+	  '!id && NF == 2 && $$2 == net && $$1 ~ /^\*[0-9]+$$/ { id = $$1 } \
+	   $$1 == "*D_NET" { inside = ($$2 == id) } \
+	   /^\*(CONN|CAP|RES|END)/ { section = $$1 } \
+	   inside && section == "*CAP" && NF == 3 { $$3 *= factor } \
+	   inside && section == "*RES" && NF == 4 { $$4 *= factor } \
+	   { print }' $(CHECKS_DIR)/aoa_element/aoa_element_slow.spef > $@
+	@! cmp -s $@ $(CHECKS_DIR)/aoa_element/aoa_element_slow.spef
+
+case-flat: $(CASES_DIR)/element_clock_load.spef $(CHECK_EXPORTS)
+	@$(call keep_status,$(call check_command,scripts/flat_timing.tcl,case_flat,$(FLAT_ENV) $(FLAT_LIMITS) CHECK_MODE=func FLOW_CORNERS=slow \
+	  CHECK_PARASITICS="$(CHECK_PARASITICS) u_element2 $(CASES_DIR)/element_clock_load"),case_flat)
+	@$(call run_case,case_flat,core_clk skew)
+
+case-lanes: tests/cases/lane_data_load.spef $(CHECK_EXPORTS)
+	@$(call keep_status,$(call check_command,scripts/lane_skew.tcl,case_lanes,$(FLAT_ENV) $(LANE_LIMITS) CHECK_MODE=func FLOW_CORNERS=slow \
+	  CHECK_PARASITICS="$(CHECK_PARASITICS) aoa_emulator tests/cases/lane_data_load"),case_lanes)
+	@$(call run_case,case_lanes,lane2_data[5])
+
+# Element 3 moved 30 um east in a copy of the top's database.
+$(CASES_DIR)/moved_element.odb: $(CHECKS_DIR)/aoa_emulator/database.stamp tests/cases/utilization_moved_element.tcl
+	@mkdir -p $(@D)
+	BLOCK=aoa_emulator BUILD_DIR=$(CHECKS_DIR) FLOW_CORNERS=slow BLOCK_LEFS= CHECK_DATABASE=$(CHECK_DATABASE_aoa_emulator) \
+	  CHECK_CASE_DATABASE=$@ \
+	  $(CHECK_PNR) $(CHECK_PNR_LOG) $(CASES_DIR)/moved_element.log tests/cases/utilization_moved_element.tcl > /dev/null
+
+case-utilization: $(CASES_DIR)/moved_element.odb
+	@$(call keep_status,$(call check_command,scripts/utilization.tcl,case_utilization,$(UTILIZATION_ENV) BLOCK=aoa_emulator \
+	  CHECK_DATABASE=$< CHECK_UTILIZATION_LIMIT=$(UTILIZATION_LIMIT_aoa_emulator)),case_utilization)
+	@$(call run_case,case_utilization,channel west of u_element3)
+
+# A small element netlist: chain 1 has an inverting link, chain 2 takes both edges of lane_clk.
+case-scan: tests/cases/scan_element.v
+	@$(call keep_status,$(call check_command,scripts/scan_chains.tcl,case_scan_chains,$(SCAN_ENV) BLOCK=aoa_element CHECK_CLOCK_TREE=0 \
+	  CHECK_SOURCES= CHECK_NETLISTS=$< CHECK_SCAN_LENGTHS=$(REPORTS_DIR)/case_scan_chains.f),case_scan_chains)
+	@$(call run_case,case_scan_chains,chain 2 mixes)
+	@$(call keep_status,$(call simulation_command,$(call check_sim_gate,scan_shift_bench,,scripts/scan_shift_bench.sv $<,$(CHECK_CELL_MODELS),$(REPORTS_DIR)/case_scan_chains.f),case_scan_shift,$(SCAN_LINES)),case_scan_shift)
+	@$(call run_case,case_scan_shift,2 of 4 chains lose the pattern)
+
+# The DDR stage's falling-edge clock register loses its reset, in a copy of the RTL.
+$(CASES_DIR)/ddr_output.sv: rtl/element/ddr_output.sv
+	@mkdir -p $(@D)
+	sed '/clock_fall <= 1.b0;/d' $< > $@
+	@! cmp -s $@ $<
+
+case-xprop: $(CASES_DIR)/ddr_output.sv scripts/xprop_bench.sv
+	@$(call keep_status,$(call simulation_command,$(call check_sim_rtl,xprop_bench,scripts/xprop_bench.sv \
+	  $(filter-out rtl/element/ddr_output.sv,$(XPROP_SOURCES)) $<,$(CHECK_CELL_MODELS)),case_xprop,$(XPROP_LINES)),case_xprop)
+	@$(call run_case,case_xprop,fwd_clk0)

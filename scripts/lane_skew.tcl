@@ -1,0 +1,107 @@
+source scripts/flat_design.tcl
+set window $::env(CHECK_LANE_WINDOW)
+set spread_limit $::env(CHECK_FORWARDED_SPREAD)
+set failures {}
+set all_low 1e9
+set all_high -1e9
+set spreads {}
+
+# Early and late arrival at a port for each edge of a clock and each transition: a dict keyed by
+# "rise r", "rise f", "fall r", "fall f".
+proc edge_arrivals {port clock} {
+  with_output_to_variable text {report_arrival -digits 4 [get_ports $port]}
+  set arrivals {}
+  foreach line [split $text \n] {
+    if {[regexp [format {^\(%s ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $clock] $line -> edge rise_early rise_late fall_early fall_late]} {
+      set edge [expr {$edge eq "^" ? "rise" : "fall"}]
+      foreach {transition early late} [list r $rise_early $rise_late f $fall_early $fall_late] {
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+          dict set arrivals "$edge $transition" [list $early $late]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# PER LANE
+# The forwarded clock's arrival at its pin is the latency of the clock generated there. A data or
+# FRAME pin may turn either way on each edge of lane_clk; its earliest and latest arrival are set
+# against the forwarded clock's rising edge after lane_clk rises and its falling edge after lane_clk
+# falls, early against early and late against late.
+set forwarded {}
+foreach lane {0 1 2 3} {
+  set clock_arrivals [edge_arrivals fwd_clk$lane fwd_clk$lane]
+  if {![dict exists $clock_arrivals "rise r"] || ![dict exists $clock_arrivals "fall f"]} {
+    lappend failures "fwd_clk$lane has no clock arrival at its pin"
+    continue
+  }
+  set clock_edges [dict create rise [dict get $clock_arrivals "rise r"] fall [dict get $clock_arrivals "fall f"]]
+  dict set forwarded $lane $clock_edges
+  say ""
+  say [format "lane %d, %s corner: fwd_clk%d rises at %.3f:%.3f ns and falls at %.3f:%.3f ns (early:late)" \
+    $lane $corner $lane {*}[dict get $clock_edges rise] {*}[dict get $clock_edges fall]]
+  say [format "%-16s %10s %10s %10s %10s   (ps against fwd_clk%d)" pin rise_early rise_late fall_early fall_late $lane]
+  set pins [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {expr {"lane${lane}_data\[$bit\]"}}]
+  lappend pins lane${lane}_frame
+  set lane_low 1e9
+  set lane_high -1e9
+  foreach pin $pins {
+    set arrivals [edge_arrivals $pin lane_clk]
+    set row {}
+    foreach edge {rise fall} {
+      lassign [dict get $clock_edges $edge] clock_early clock_late
+      set early {}
+      set late {}
+      foreach transition {r f} {
+        if {[dict exists $arrivals "$edge $transition"]} {
+          lassign [dict get $arrivals "$edge $transition"] pin_early pin_late
+          lappend early $pin_early
+          lappend late $pin_late
+        }
+      }
+      if {![llength $early]} {
+        lappend failures "$pin has no arrival after lane_clk $edge"
+        lappend row - -
+        continue
+      }
+      set offset_early [expr {1000 * ([tcl::mathfunc::min {*}$early] - $clock_early)}]
+      set offset_late [expr {1000 * ([tcl::mathfunc::max {*}$late] - $clock_late)}]
+      lappend row [format %+.0f $offset_early] [format %+.0f $offset_late]
+      foreach offset [list $offset_early $offset_late] {
+        set lane_low [expr {min($lane_low, $offset)}]
+        set lane_high [expr {max($lane_high, $offset)}]
+        if {abs($offset) > 1000 * $window} {
+          lappend failures [format "%s %+.0f ps from fwd_clk%d after lane_clk %s" $pin $offset $lane $edge]
+        }
+      }
+    }
+    say [format "%-16s %10s %10s %10s %10s" $pin {*}$row]
+  }
+  set all_low [expr {min($all_low, $lane_low)}]
+  set all_high [expr {max($all_high, $lane_high)}]
+  say [format "lane %d offsets %+.0f to %+.0f ps, limit +/-%.0f" $lane $lane_low $lane_high [expr {1000 * $window}]]
+}
+
+# FORWARDED CLOCK SPREAD
+say ""
+foreach edge {rise fall} {
+  foreach side {0 1} name {early late} {
+    set times [lmap {lane edges} $forwarded {lindex [dict get $edges $edge] $side}]
+    if {[llength $times] != 4} {
+      continue
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    say [format "fwd_clk0..3 %s %s: %s ns, spread %.0f ps, limit %.0f" $edge $name [join [lmap time $times {format %.3f $time}] " "] \
+      [expr {1000 * $spread}] [expr {1000 * $spread_limit}]]
+    lappend spreads $spread
+    if {$spread > $spread_limit} {
+      lappend failures [format "forwarded clocks %s %s spread %.0f ps" $edge $name [expr {1000 * $spread}]]
+    }
+  }
+}
+
+# VERDICT
+set spread [expr {[llength $spreads] ? [format "%.0f ps" [expr {1000 * [tcl::mathfunc::max {*}$spreads]}]] : "not measured"}]
+verdict "lane skew $block, $corner corner" $failures \
+  [format "data and FRAME %+.0f to %+.0f ps from their forwarded clocks, forwarded clocks spread %s" $all_low $all_high $spread]
