@@ -203,30 +203,29 @@ package aoa_model_pkg;
     function aoa_model copy();
       aoa_model twin;
 
-      twin = new();
-      twin.state = state;
-      twin.queue = queue;
-      twin.templates = templates;
-      twin.head = head;
-      twin.commit = commit;
-      twin.slot_full = slot_full;
-      twin.slot_armed = slot_armed;
-      twin.slot_entry = slot_entry;
-      twin.frame_number = frame_number;
-      twin.path_count = path_count;
-      twin.built = built;
-      twin.taps = taps;
-      twin.applied = applied;
-      twin.broadcasts = broadcasts;
+      twin = new this;
       return twin;
     endfunction
 
+    // Loops rather than whole-array compares, which the simulator's C++ build expands element by element
     function bit same_as(aoa_model other);
-      return state == other.state && queue == other.queue && templates == other.templates
-          && head == other.head && commit == other.commit && slot_full == other.slot_full
-          && slot_armed == other.slot_armed && slot_entry == other.slot_entry
-          && frame_number == other.frame_number && path_count == other.path_count
-          && built == other.built;
+      if (head != other.head || commit != other.commit || frame_number != other.frame_number
+          || path_count != other.path_count || built != other.built)
+        return 0;
+      foreach (slot_full[p])
+        if (slot_full[p] != other.slot_full[p] || slot_armed[p] != other.slot_armed[p]
+            || slot_entry[p] != other.slot_entry[p])
+          return 0;
+      foreach (state[w])
+        if (state[w] != other.state[w])
+          return 0;
+      foreach (queue[w])
+        if (queue[w] != other.queue[w])
+          return 0;
+      foreach (templates[e, w])
+        if (templates[e][w] != other.templates[e][w])
+          return 0;
+      return 1;
     endfunction
 
     // Moves committed entries into free slots, in order, as the scanner does, and counts the
