@@ -4,7 +4,7 @@ Interface
 This note gives what is seen at the pins of ``aoa_emulator`` and ``aoa_element``, the host's
 register and memory map, and the outcome wherever two requests can meet on one address or
 resource. The arithmetic behind the values is in the plan (section "Function"). ``P`` below is
-the RTL parameter ``PATH_COUNT``, set to 16 (see the plan, section "Size").
+the RTL parameter ``PATH_COUNT``, set to 12 (see the plan, section "Size").
 
 Top-level pins
 --------------

@@ -113,7 +113,7 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
 
    * - Step
      - Cycles
-     - At 16 paths
+     - At 12 paths
      - At 18 paths
    * - Prologue (cache read, S0)
      - 4
@@ -121,7 +121,7 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
      - 4
    * - Paths, 32 cycles each
      - 32 count
-     - 512
+     - 384
      - 576
    * - Pipeline drain and done flag
      - 10
@@ -133,7 +133,7 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
      - 10
    * - Total against 614.4
      - 
-     - 536
+     - 408
      - 600
 
 The stream reader and the FIFO hide the swap from the lanes: the reader finishes pushing a frame
@@ -176,11 +176,12 @@ has stream only, and after that frame has left the FIFOs the lanes stop and the 
 again. Since the streaming buffer is cleared behind the reader, both buffers are then clear, the
 FIFOs are empty, and every path has been advanced the same number of times.
 
-Commit latency. The tracker arms committed segments when it starts path 0, about 0.83 of a
-frame into the previous frame's accumulation. The frame built with them is accumulated during
-the next frame period and leaves the lanes in the one after, so from arming to its FRAME is about
-1.2 frames, and a commit written just after an arming waits one more frame: about 2.2 frames in
-all (the workload measures it), against the limit of three frames (768 ``lane_clk`` cycles).
+Commit latency. The tracker arms committed segments when it starts path 0 of the next frame, at
+the start of the current frame's last path: 0.58 of a frame into the accumulation at 12 paths
+(0.94 at 18). The frame built with them is accumulated during the next frame period and leaves the
+lanes in the one after, so from arming to its FRAME is about 1.4 frames, and a commit written just
+after an arming waits one more frame: about 2.4 frames (620 ``lane_clk`` cycles) in all at 12
+paths, against the limit of three frames (768 cycles). Fewer paths arm earlier and so wait longer.
 
 Units
 -----
@@ -453,6 +454,27 @@ TopMetal2 straps, joined to each partition's TopMetal1 and to its own lower grid
 Size
 ----
 
-The estimates are about 16,000 cells per partition and 12,000 of the top's own, about 76,000 in
-all. ``PATH_COUNT`` moves the size most (the path cache and the state it needs); it may be set
-from 12 to 18 after the first synthesis.
+The estimates were about 16,000 cells per partition and 12,000 of the top's own, about 76,000 in
+all, with ``PATH_COUNT`` (12 to 18 accepted) as the main lever. The first synthesis at the slow
+corner, with registers kept as written, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PATH_COUNT``
+     - Partition
+     - Top's own cells
+     - Total, four partitions and the top
+   * - 16
+     - 16,528
+     - 16,924
+     - 83,036
+   * - 12
+     - 16,168
+     - 16,400
+     - 81,072
+
+``PATH_COUNT`` is set to 12, the value nearest the estimate. The design stays about 5,000 cells
+(7%) above it at every allowed value, because the three 16-iteration CORDICs (one in each partition
+and two at the top) take about 5,300 cells each, against about 2,000 in the estimate. The size is
+not padded or cut to meet the figure.

@@ -1,7 +1,7 @@
 // Bit-exact reference model of the emulator core, frame by frame.
 package aoa_model_pkg;
 
-  localparam int PATHS          = 16;
+  localparam int PATHS          = 12;
   localparam int ELEMENTS       = 4;
   localparam int TAPS           = 256;
   localparam int TEMPLATE_WORDS = 512;

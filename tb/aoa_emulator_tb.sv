@@ -1277,8 +1277,8 @@ module aoa_emulator_tb;
       end
 
       // lanes faster than the core fills them: underflow, held until cleared
-      lane_high_ps = 7000;
-      lane_low_ps = 7000;
+      lane_high_ps = 5000;
+      lane_low_ps = 5000;
       reset_window = 1;
       write_expect(CONTROL, 32'h1, OKAY);
       wait_lane_cycles(2000);
@@ -1771,7 +1771,7 @@ module aoa_emulator_tb;
         bit [31:0] value;
 
         address = k == 0 ? PATH_COUNT : TEMPLATE_BASE + 16'h1804;
-        value = k == 0 ? 32'd14 : random_template_word(50);
+        value = k == 0 ? 32'(PATHS - 2) : random_template_word(50);
         order = 0;
         fork
           begin
@@ -1790,7 +1790,7 @@ module aoa_emulator_tb;
             || (data & (k == 0 ? 32'h1F : 32'hFFFF_FFFF)) != value)
           fail($sformatf("read and write together: order %0d, read %08h of %08h", order, data, value));
         if (k == 0) begin
-          add_change(CHANGE_COUNT, 0, 64'd14, change_window_start());
+          add_change(CHANGE_COUNT, 0, 64'(PATHS - 2), change_window_start());
         end else begin
           template_image[3][1] = value;
           add_change(CHANGE_TEMPLATE, 3 * TEMPLATE_WORDS + 1, {32'h0, value}, change_window_start());

@@ -1,6 +1,6 @@
 // Antenna element partition: projection, tap accumulation, frame buffers and DDR lane.
 module aoa_element #(
-  parameter int PATH_COUNT = 16
+  parameter int PATH_COUNT = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

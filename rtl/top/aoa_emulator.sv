@@ -1,6 +1,6 @@
 // Top level of the four-element channel emulator.
 module aoa_emulator #(
-  parameter int PATH_COUNT = 16
+  parameter int PATH_COUNT = 12
 ) (
   output logic [15:0] lane0_data,
   output logic        lane0_frame,

@@ -1,6 +1,6 @@
 // AXI4-Lite slave with the cfg_clk registers and the address map.
 module axi_lite_slave #(
-  parameter int PATH_COUNT = 16
+  parameter int PATH_COUNT = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
