@@ -20,10 +20,10 @@ define ci_step
 endef
 
 ci-top-function:
-	$(call ci_step,top-function,signoff run signoff/aoa_emulator.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI)/top-function)
+	$(call ci_step,top-function,signoff run signoff/aoa_emulator.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI)/top-function)
 
 ci-element-function:
-	$(call ci_step,element-function,signoff run signoff/aoa_element.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI)/element-function)
+	$(call ci_step,element-function,signoff run signoff/aoa_element.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI)/element-function)
 
 ci-element-place:
 	$(call ci_step,element-place,$(MAKE) --no-print-directory place-aoa_element synth-aoa_emulator)
