@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack in ns at the slow corner with 5% OCV
+One row per run that reached a stage worth recording. Run 02 was synthesis only and is recorded
+in its own note. Slack in ns at the slow corner with 5% OCV
 and the specification's uncertainties; hold at the slow corner unless marked. Area is the placed
 standard-cell and macro utilization of the core.
 
