@@ -99,3 +99,19 @@ input_ns = [0.5, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo.write_gray", "u_lane_fifo.read_gray"]
+reason = "FIFO pointers in Gray code: one bit changes per word, so a pointer is late by a word at worst, never wrong"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ddr_output.lane_error"]
+reason = "underflow flag, a level held until lane_run falls, read into the element status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo.memory"]
+reason = "a FIFO word is read only once the synchronized write pointer has passed it, so it has been stable for two lane_clk cycles"
