@@ -4,7 +4,7 @@ BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEVELS := aoa_element aoa_emulator
 
-.PHONY: all synth floorplan place cts views equivalence FORCE $(LEVELS)
+.PHONY: all synth floorplan place cts grt route final views equivalence FORCE $(LEVELS)
 
 all: place
 
@@ -13,6 +13,9 @@ all: place
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+grt: $(foreach level,$(LEVELS),grt-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
 views: $$(ELEMENT_VIEWS)
 
 $(LEVELS): %: place-%
@@ -20,6 +23,9 @@ synth-%: $(BUILD)/$$*/synth/$$*.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 place-%: $(BUILD)/%/place.odb ;
 cts-%: $(BUILD)/%/cts.odb ;
+grt-%: $(BUILD)/%/grt.odb ;
+route-%: $(BUILD)/%/route.odb ;
+final-%: $(BUILD)/%/final/final.odb ;
 equivalence: $(BUILD)/aoa_element/equivalence/report.json
 
 # SOURCES
@@ -73,7 +79,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
 # FLOORPLAN
 $(BUILD)/%/floorplan.inputs: $(BUILD)/$$*/synth/$$*.v $$(VIEWS_$$*) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON) $(wildcard flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl flow/$*/eco.tcl) constraints/$*.func.sdc,)
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON) $(wildcard flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl) constraints/$*.func.sdc,)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/floorplan.log flow/$*/floorplan.tcl > /dev/null
@@ -92,31 +98,51 @@ $(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb FORCE
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/cts.log flow/$*/clock.tcl > /dev/null
 
+# GLOBAL ROUTE
+$(BUILD)/%/grt.inputs: $(BUILD)/%/cts.odb FORCE
+	$(call stamp,$< $(VIEWS_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/common/global_route.tcl constraints/$*.func.sdc,)
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/grt.inputs
+	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/grt.log flow/common/global_route.tcl > /dev/null
+
+# DETAILED ROUTE
+$(BUILD)/%/route.inputs: $(BUILD)/%/grt.odb FORCE
+	$(call stamp,$< $(VIEWS_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/common/detailed_route.tcl constraints/$*.func.sdc,)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
+	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/route.log flow/common/detailed_route.tcl > /dev/null
+
+# FINAL DATABASE AND GDS
+# Fill, the final DEF and database, then the cells' and macros' layouts merged into the GDS.
+GDS_aoa_element := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+GDS_aoa_emulator := $(GDS_aoa_element) $(BUILD)/aoa_element/final/aoa_element.gds
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+GDS_MERGE = klayout -zz -r flow/common/merge_gds.py
+
+$(BUILD)/%/final.inputs: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$< $(VIEWS_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/common/final.tcl flow/common/merge_gds.py,)
+
+$(BUILD)/%/final/final.odb: $(BUILD)/%/final.inputs $$(filter $(BUILD)/%,$$(GDS_$$*))
+	@mkdir -p $(@D)
+	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/final.log flow/common/final.tcl > /dev/null
+	$(GDS_MERGE) -rd top=$* -rd def_file=$(@D)/$*.def -rd out=$(@D)/$*.gds -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(PLATFORM_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)" -rd layouts="$(GDS_$*)" > $(BUILD)/$*/gds.log 2>&1
+
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).def): %: $$(@D)/final.odb ;
+
 # EQUIVALENCE
-# The placed, scan-stitched netlist against the RTL, in the folder's real path with the inputs one
-# folder below, as the checker asks.
 CLOCKS_aoa_element := core_clk lane_clk
-EQUIVALENCE_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 $(BUILD)/aoa_element/equivalence.inputs: $(BUILD)/aoa_element/place.odb FORCE
-	$(call stamp,$< $(SOURCES_aoa_element) flow/common/equivalence.tcl $(EQCHECK_JOB) tools/tools.mk,$(CLOCKS_aoa_element))
+	$(call stamp,$< $(SOURCES_aoa_element) flow/common/equivalence.tcl $(EQCHECK_JOB) tools/tools.mk tools/equivalence.mk,$(CLOCKS_aoa_element))
 
-$(BUILD)/aoa_element/equivalence/report.json: $(BUILD)/aoa_element/equivalence.inputs
-	@rm -rf $(@D) && mkdir -p $(@D)/inputs
-	BLOCK=aoa_element BUILD_DIR=$(BUILD)/aoa_element FLOW_CORNERS=slow BLOCK_LEFS= EQUIVALENCE_NETLIST=$(@D)/inputs/netlist.v \
-	  $(PNR) $(PNR_LOG) $(@D)/netlist.log flow/common/equivalence.tcl > /dev/null
-	$(EQCHECK_REFERENCE) --top aoa_element $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(@D)/inputs/reference.v $(SOURCES_aoa_element) > $(@D)/reference.log 2>&1
-	cp -r $(BUILD)/aoa_element/synth/stages $(@D)/inputs/stages
-	sed -e 's|@TOP@|aoa_element|' -e "s|@LIBERTY@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|" -e 's|,]|]|' \
-	  -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS_aoa_element),'$(clock)',)|" -e 's|,]|]|' -e 's|@THREADS@|$(THREADS)|' \
-	  $(EQCHECK_JOB) > $(@D)/job.yaml
-	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1
+include tools/equivalence.mk
 
 # PARTITION VIEWS
 # Each corner's timing view comes from a session with that corner alone, so that the fast view keeps
 # its own clock-to-output delays.
-$(BUILD)/aoa_element/views.inputs: $(BUILD)/aoa_element/cts.odb FORCE
+$(BUILD)/aoa_element/views.inputs: $(BUILD)/aoa_element/final/final.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/aoa_element/setup.tcl flow/common/views.tcl constraints/aoa_element.func.sdc,)
 
 $(ELEMENT_VIEW_DIR)/aoa_element_%.lib: $(BUILD)/aoa_element/views.inputs

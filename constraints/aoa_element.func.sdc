@@ -66,6 +66,8 @@ set_output_delay -clock fwd_clk -min 0.25 -clock_fall -add_delay $lane_outputs
 
 # Data leave on the lane_clk edge that also makes the forwarded clock edge they are read against, so
 # setup and hold are both checked on that one edge. Opposite edges keep the default half-period checks.
+# The bench samples every lane in the middle of each forwarded-clock half and checks the taps against
+# the model, which holds only if data and clock leave on the same edge.
 set_multicycle_path 0 -setup -rise_from [get_clocks lane_clk] -rise_to [get_clocks fwd_clk]
 set_multicycle_path 0 -setup -fall_from [get_clocks lane_clk] -fall_to [get_clocks fwd_clk]
 set_multicycle_path -1 -hold -rise_from [get_clocks lane_clk] -rise_to [get_clocks fwd_clk]

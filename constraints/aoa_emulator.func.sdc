@@ -25,6 +25,15 @@ foreach lane {0 1 2 3} {
 set_clock_uncertainty -setup 0.05 [get_clocks fwd_clk*]
 set_clock_uncertainty -hold 0.05 [get_clocks fwd_clk*]
 
+# A forwarded clock rises on lane_clk's rising edge and falls on its falling edge, since its two
+# registers hold constant data. The partition's arcs to fwd_clk are an exclusive-or's, so without
+# this the timer also derives a rising forwarded edge from a falling lane_clk edge and gives the
+# shared lane_clk spine no common-path credit. The bench checks every forwarded clock high in
+# lane_clk's high half and low in its low half.
+foreach lane {0 1 2 3} {
+  set_sense -type clock -positive -clocks [get_clocks lane_clk] [get_pins u_element$lane/fwd_clk]
+}
+
 # TEST MODE
 # Functional mode holds the test pins low.
 set_case_analysis 0 [get_ports test_mode]
@@ -85,6 +94,8 @@ foreach lane {0 1 2 3} {
 
 # Data leave on the lane_clk edge that also makes the forwarded clock edge they are read against, so
 # setup and hold are both checked on that one edge. Opposite edges keep the default half-period checks.
+# The bench samples every lane in the middle of each forwarded-clock half and checks the taps against
+# the model, which holds only if data and clock leave on the same edge.
 set_multicycle_path 0 -setup -rise_from [get_clocks lane_clk] -rise_to [get_clocks fwd_clk*]
 set_multicycle_path 0 -setup -fall_from [get_clocks lane_clk] -fall_to [get_clocks fwd_clk*]
 set_multicycle_path -1 -hold -rise_from [get_clocks lane_clk] -rise_to [get_clocks fwd_clk*]

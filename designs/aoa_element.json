@@ -4,6 +4,7 @@
     "rtl/common/cordic_rotator.sv",
     "rtl/common/synchronizer.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/ddr_pin.sv",
     "rtl/common/sram_1p_512x32.sv",
     "rtl/common/sram_2p_256x32.sv",
     "rtl/element/ddr_output.sv",

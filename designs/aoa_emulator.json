@@ -4,6 +4,7 @@
     "rtl/common/cordic_rotator.sv",
     "rtl/common/synchronizer.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/ddr_pin.sv",
     "rtl/common/sram_1p_64x64.sv",
     "rtl/common/sram_1p_512x64.sv",
     "rtl/common/sram_1p_512x32.sv",

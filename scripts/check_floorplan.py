@@ -14,9 +14,12 @@ PIN_EDGES = {
     "test_pins": "south",
 }
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+# The top's signals may also use TopMetal1; TopMetal2 carries its supply alone.
+WIRE_LAYERS = {"aoa_element": SIGNAL_LAYERS, "aoa_emulator": SIGNAL_LAYERS | {"TopMetal1"}}
 SUPPLY_PIN_LAYER = {"aoa_element": "TopMetal1", "aoa_emulator": "TopMetal2"}
 ALLOWED_ORIENTATIONS = {"N", "FS"}
 SCAN_MASTER = re.compile(r"sg13g2_sdfr\w*")
+FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_\d+")
 
 
 def read_settings(path):
@@ -98,8 +101,10 @@ def read_def(path):
     nets, wire_layers = {}, set()
     for entry in def_entries(text, "NETS"):
         connections = []
+        # Connections come before the first '+'; the points of routed wires follow it.
+        first_option = entry.index("+") if "+" in entry else len(entry)
         for index, token in enumerate(entry):
-            if token == "(" and entry[index + 3] == ")":
+            if index < first_option and token == "(" and entry[index + 3] == ")":
                 connections.append((unescape(entry[index + 1]), unescape(entry[index + 2])))
             if token in ("ROUTED", "NEW"):
                 wire_layers.add(entry[index + 1])
@@ -116,7 +121,8 @@ def check_utilization(design, sizes, settings, failures):
     core[3] += row_height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
-                    for c in design["components"].values() if c["master"] in sizes)
+                    for c in design["components"].values()
+                    if c["master"] in sizes and not FILL_MASTER.match(c["master"]))
     utilization = 100 * cell_area / core_area
     limit = float(settings["utilization_limit"])
     print(f"utilization {utilization:.1f}% of a {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um core, limit {limit:.0f}%")
@@ -185,7 +191,7 @@ def check_supply(design, block, failures):
     for name, pin in design["pins"].items():
         if pin["special"] and pin["layers"] != {wanted}:
             failures.append(f"supply pin {name} is on {' '.join(sorted(pin['layers']))}, not {wanted}")
-    extra = design["wire_layers"] - SIGNAL_LAYERS
+    extra = design["wire_layers"] - WIRE_LAYERS[block]
     if extra:
         failures.append(f"signal wires on {' '.join(sorted(extra))}")
 
@@ -232,19 +238,6 @@ def clock_class(instance, design, drivers, pin_nets, ports):
     return ("unknown", edge)
 
 
-def scan_loads(net, loads, design, pin_nets, registers):
-    found, queue = [], [net]
-    while queue:
-        for instance, pin in loads.get(queue.pop(), []):
-            if pin == "SCD" and instance in registers:
-                found.append(instance)
-            elif instance != "PIN" and re.match(r"sg13g2_(buf|inv|dlygate)", design["components"][instance]["master"]):
-                output = pin_nets.get((instance, "X")) or pin_nets.get((instance, "Y"))
-                if output:
-                    queue.append(output)
-    return found
-
-
 def check_scan(design, directions, settings, failures):
     drivers, loads, pin_nets = build_connectivity(design, directions)
     ports = {net: pin for (instance, pin), net in pin_nets.items() if instance == "PIN"}
@@ -253,15 +246,19 @@ def check_scan(design, directions, settings, failures):
     seen = set()
     for chain in re.findall(r"\{(\d+) (\w+) (\w+)\}", settings["scan_chains"]):
         index, clock, edge = chain
-        net = pin_nets.get(("PIN", f"scan_in[{index}]"))
+        # Walk back from the scan output, through buffers, from each register to the one on its SCD.
         members = []
+        net = pin_nets.get(("PIN", f"scan_out[{index}]"))
         while net is not None:
-            following = scan_loads(net, loads, design, pin_nets, registers)
-            if not following:
+            driver = drivers.get(net)
+            while driver and re.match(r"sg13g2_(buf|inv|dlygate)", design["components"][driver[0]]["master"]):
+                net = pin_nets.get((driver[0], "A"))
+                driver = drivers.get(net)
+            if driver is None or driver[0] not in registers or driver[1] != "Q":
                 break
-            register = following[0]
-            members.append(register)
-            net = pin_nets.get((register, "Q"))
+            members.append(driver[0])
+            net = pin_nets.get((driver[0], "SCD"))
+        members.reverse()
         if not members:
             continue
         classes = {clock_class(register, design, drivers, pin_nets, ports) for register in members}

@@ -35,6 +35,7 @@ place_macro -macro_name $template -orientation MX -exact \
   -location [list [expr {$east - $template_width}] [expr {$channel_middle - $template_height}]]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+keep_metal1_off_srams 1.0
 
 # PINS
 set north_start [expr {$west + $frame_buffer_width + $macro_halo}]
@@ -48,7 +49,56 @@ place_pins -hor_layers Metal3 -ver_layers Metal4
 # SCAN SWAP
 scan_swap
 
-source flow/aoa_element/eco.tcl
+# LANE PLACEMENT
+# The lane pins stand at an even pitch, each with its driver and gate in the first row above it and
+# its two registers in the rows above those. Neighbouring pins take alternate rows, since a register
+# is wider than the pitch. These cells keep their places and cells through every later step, so that
+# the pins' paths are alike.
+set block_db [ord::get_db_block]
+set rows [lsort -integer -index 0 [lmap row [$block_db getRows] {list [lindex [$row getOrigin] 1] $row}]]
+set site_width [ord::dbu_to_microns [[[lindex $rows 0 1] getSite] getWidth]]
+set register_master [[ord::get_db] findMaster $lane_register_master]
+foreach {port rise fall pin} $lane_pin_registers {
+  dict set lane_cells $port [list $rise $fall $pin]
+}
+set column 0
+foreach port $lane_pins {
+  set x [expr {round(($lane_start + ($column + 0.5) * $lane_pin_pitch) / 0.48) * 0.48}]
+  place_pin -pin_name $port -layer Metal4 -location [list $x 0.0] -force_to_die_boundary
+  if {[dict exists $lane_cells $port]} {
+    lassign [dict get $lane_cells $port] rise fall pin
+    set rise_cell [netlist_instance $rise\$*]
+    set fall_cell [netlist_instance $fall\$*]
+    $rise_cell swapMaster $register_master
+    $fall_cell swapMaster $register_master
+    set register_width [ord::dbu_to_microns [$register_master getWidth]]
+    set driver_cell [netlist_instance $pin.u_driver]
+    set gate_cell [netlist_instance $pin.u_gate]
+    set driver_width [ord::dbu_to_microns [[$driver_cell getMaster] getWidth]]
+    set places [list $driver_cell [expr {$x - $driver_width}] 0 $gate_cell $x 0 \
+      $rise_cell [expr {$x - $register_width / 2}] [expr {1 + $column % 2}] \
+      $fall_cell [expr {$x - $register_width / 2}] [expr {3 + $column % 2}]]
+    foreach {inst left row_index} $places {
+      set row [lindex $rows $row_index 1]
+      set snapped [expr {round(($left - $west) / $site_width) * $site_width + $west}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [ord::microns_to_dbu $snapped] [lindex [$row getOrigin] 1]
+      $inst setPlacementStatus FIRM
+    }
+    set_dont_touch [get_cells [list [$gate_cell getName] [$driver_cell getName]]]
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells [$gate_cell getName]] -filter "direction == output"]]
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+  }
+  incr column
+}
+
+# LANE GROUP
+# The lane clock leaves and the registers' fanout buffers join the lane cells in a band of rows over
+# the lane pins.
+set region [odb::dbRegion_create $block_db lane_pins]
+odb::dbBox_create $region [ord::microns_to_dbu $lane_start] [ord::microns_to_dbu $south] \
+  [ord::microns_to_dbu $lane_end] [ord::microns_to_dbu [expr {$south + $lane_group_height}]]
+odb::dbGroup_create $region lane_pins
 
 source flow/aoa_element/pdn.tcl
 

@@ -12,24 +12,31 @@ write_db $build_dir/place_first.odb
 # SCAN STITCH
 scan_stitch $scan_chains $scan_band $synchronizer_first_stage
 
+# PORT BUFFERS
+# Every switching port but the lane pins, which their drivers serve, gets a buffer.
+buffer_ports -inputs -outputs
+
 # LANE REGISTERS
-# The lane pin registers take one size and keep it. Each drives its pin gate and one buffer, which
-# takes the register's other loads and the scan chain, so that the pin paths stay short and alike.
-set register_master [[ord::get_db] findMaster $lane_register_master]
+# Each lane pin register drives its pin gate and one buffer right beside it, which takes the
+# register's other loads and the scan chain, so that the pin paths stay short and alike.
 set fanout_master [[ord::get_db] findMaster $lane_fanout_buffer]
-foreach {port rise fall} $lane_pin_registers {
+set group [[ord::get_db_block] findGroup lane_pins]
+foreach {port rise fall pin} $lane_pin_registers {
+  set gate [netlist_instance $pin.u_gate]
   foreach register [list $rise $fall] {
-    set cell [get_cells "[string map {[ \\[ ] \\]} $register]\$*"]
-    set inst [sta::sta_to_db_inst $cell]
-    $inst swapMaster $register_master
+    set inst [netlist_instance $register\$*]
     set q_net [[$inst findITerm Q] getNet]
     set name [string map {[ _ ] {} . _} $register]
     set buffer [odb::dbInst_create [ord::get_db_block] $fanout_master lane_fanout_$name]
-    set fanout_net [odb::dbNet_create [ord::get_db_block] lane_fanout_$name]
+    set fanout_net [odb::dbNet_create [ord::get_db_block] lane_loads_$name]
     foreach iterm [$q_net getITerms] {
-      if {[$iterm isInputSignal] && ![string match lane_pin_gate_* [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $fanout_net
+        $load setDoNotTouch $kept
       }
     }
     foreach bterm [$q_net getBTerms] {
@@ -38,7 +45,12 @@ foreach {port rise fall} $lane_pin_registers {
     }
     [$buffer findITerm A] connect $q_net
     [$buffer findITerm X] connect $fanout_net
-    lappend lane_registers $cell
+    lassign [$inst getLocation] x y
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $buffer setPlacementStatus FIRM
+    $group addInst $buffer
+    lappend lane_registers [get_cells [$inst getName]] [get_cells [$buffer getName]]
   }
 }
 global_connect

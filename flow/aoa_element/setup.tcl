@@ -1,5 +1,7 @@
 # CORE
-set core_width 1160.0
+# Wider than tall: the frame buffers and the template SRAM, flush with opposite edges, leave 100 um
+# between them for the wires from the south half to the accumulator channel and the north pins.
+set core_width 1220.0
 set core_height 1160.0
 set core_margin 10.0
 
@@ -26,23 +28,35 @@ set synchronizer_first_stage {*.stage1*}
 set clock_max_skew 0.15
 set hold_margin 0.1
 
+# ROUTING
+set signal_top_layer Metal5
+set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+
 # PLACEMENT
 # Limit for the routed database; the placed one must stay under it.
 set utilization_limit 52
 set placement_density 0.62
 
-# LANE PIN DRIVERS
-# Each lane pin is the XOR of a rising-edge and a falling-edge register, built as an XNOR and an
-# inverter, whose slow and fast edges partly cancel.
-set lane_pin_gate sg13g2_xnor2_1
-set lane_pin_driver sg13g2_inv_4
+# LANE PINS
+# Each lane pin with its rising-edge and falling-edge registers and the ddr_pin instance that holds
+# its gate and driver.
 set lane_register_master sg13g2_sdfrbpq_2
-set lane_fanout_buffer sg13g2_buf_2
+set lane_fanout_buffer sg13g2_buf_1
 set lane_group_height 30.0
+set lane_pin_pitch 12.0
 set lane_pin_registers {
-  lane_frame u_ddr_output.frame_rise u_ddr_output.frame_fall
-  fwd_clk u_ddr_output.clock_rise u_ddr_output.clock_fall
+  lane_frame u_ddr_output.frame_rise u_ddr_output.frame_fall u_ddr_output.u_frame_pin
+  fwd_clk u_ddr_output.clock_rise u_ddr_output.clock_fall u_ddr_output.u_clock_pin
 }
 for {set bit 0} {$bit < 16} {incr bit} {
-  lappend lane_pin_registers "lane_data\[$bit\]" "u_ddr_output.data_rise\[$bit\]" "u_ddr_output.data_fall\[$bit\]"
+  lappend lane_pin_registers "lane_data\[$bit\]" "u_ddr_output.data_rise\[$bit\]" "u_ddr_output.data_fall\[$bit\]" \
+    "u_ddr_output.g_data\[$bit\].u_pin"
 }
+
+# LANE CLOCK BRANCH
+# Leaves driven straight from the lane_clk pin: buffers for the rising-edge registers, inverters for
+# the falling-edge ones. The rest of lane_clk gets its tree behind one root buffer.
+set lane_leaf_buffer sg13g2_buf_8
+set lane_leaf_inverter sg13g2_inv_2
+set lane_leaf_fanout 6
+set lane_logic_root sg13g2_buf_4

@@ -4,6 +4,94 @@ source flow/common/report.tcl
 read_db $build_dir/place.odb
 source flow/common/design.tcl
 
+# LANE CLOCK SPINE
+# lane_clk runs from its pin along the strip under the partitions as a chain of buffers to the
+# middle of the row, where it forks west and east; each partition's lane_clk pin taps the branch
+# that passes under it. Data and forwarded clock leave a partition through the same lane_clk pin,
+# and as the clock is data on that way their shared path earns no common-path credit, so the spine
+# is kept short: the fork bounds the spread between the lanes instead of delay cells. The top's own
+# lane_clk registers get their tree behind one root buffer.
+set block_db [ord::get_db_block]
+lassign [core_edges] west south east north
+set lane_clock [[$block_db findBTerm lane_clk] getNet]
+set partition_pins {}
+set root [odb::dbInst_create $block_db [[ord::get_db] findMaster $lane_logic_root] lane_clk_logic_root]
+set logic_net [odb::dbNet_create $block_db lane_clk_logic]
+$logic_net setSigType CLOCK
+foreach iterm [$lane_clock getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins [list [ord::dbu_to_microns [[$iterm getBBox] xMin]] $iterm]
+  } elseif {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+[$root findITerm A] connect $lane_clock
+[$root findITerm X] connect $logic_net
+set pin_x [ord::dbu_to_microns [[[$block_db findBTerm lane_clk] getBBox] xMin]]
+set spine_y [expr {$south + $lane_strip / 3}]
+$root setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $spine_y]
+
+# Buffers from one x to another, one step apart; returns {net start end} for each buffer's net.
+set spine_index 0
+proc spine_chain {upstream from_x to_x} {
+  set step [expr {$to_x < $from_x ? -$::lane_spine_step : $::lane_spine_step}]
+  set count [expr {max(1, int(ceil(abs($to_x - $from_x) / $::lane_spine_step)))}]
+  set segments {}
+  for {set i 0} {$i < $count} {incr i} {
+    set name lane_clk_spine$::spine_index
+    set net [odb::dbNet_create [ord::get_db_block] lane_clk_segment$::spine_index]
+    incr ::spine_index
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::lane_spine_buffer] $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $net
+    set x [expr {$from_x + $i * $step}]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $::spine_y]
+    set_dont_touch [get_cells $name]
+    lappend segments [list $net $x [expr {$x + $step}]]
+    set upstream $net
+  }
+  return $segments
+}
+
+# Each pin joins the segment that passes over it, or the last one.
+proc tap_pins {segments pins} {
+  foreach item $pins {
+    lassign $item x iterm
+    set chosen [lindex $segments end 0]
+    foreach segment $segments {
+      lassign $segment net start end
+      if {$x >= min($start, $end) && $x <= max($start, $end)} {
+        set chosen $net
+        break
+      }
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+  }
+}
+
+set half [expr {[llength $partition_pins] / 2}]
+set west_pins [lreverse [lrange $partition_pins 0 [expr {$half - 1}]]]
+set east_pins [lrange $partition_pins $half end]
+set fork_x [expr {([lindex $west_pins 0 0] + [lindex $east_pins 0 0]) / 2}]
+set trunk [spine_chain $lane_clock $pin_x $fork_x]
+set fork_net [lindex $trunk end 0]
+set west_branch [spine_chain $fork_net $fork_x [lindex $west_pins end 0]]
+set east_branch [spine_chain $fork_net $fork_x [lindex $east_pins end 0]]
+tap_pins $west_branch $west_pins
+tap_pins $east_branch $east_pins
+foreach net [$block_db getNets] {
+  if {[string match lane_clk_segment* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+set_dont_touch [get_cells lane_clk_logic_root]
+set_dont_touch [get_nets lane_clk]
+detailed_placement
+
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree's leaves too.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew

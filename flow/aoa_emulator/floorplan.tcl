@@ -19,12 +19,16 @@ source flow/common/design.tcl
 
 # PARTITIONS
 # Four elements in a row along the south edge, element 0 at the west end, above the lane strip.
+# Each origin sits on the routing grid (0.48 um across, 0.42 um up), so that the partitions' pins
+# stand on the top's tracks; the channels come out a little under their width for it.
 lassign [master_size $element_master] element_width element_height
-set element_x $west
+set element_x [expr {ceil($west / 0.48) * 0.48}]
+set element_y [expr {ceil(($south + $lane_strip) / 0.42) * 0.42}]
+set element_pitch [expr {floor(($element_width + $element_channel) / 0.48) * 0.48}]
 foreach element [instances_of $element_master] {
-  place_macro -macro_name $element -orientation R0 -exact -location [list $element_x [expr {$south + $lane_strip}]]
+  place_macro -macro_name $element -orientation R0 -exact -location [list $element_x $element_y]
   lappend element_origins $element_x
-  set element_x [expr {$element_x + $element_width + $element_channel}]
+  set element_x [expr {$element_x + $element_pitch}]
 }
 
 # SRAMS
@@ -40,6 +44,7 @@ place_macro -macro_name $state_table -orientation R0 -exact \
   -location [list [expr {$middle + $sram_gap / 2}] [expr {$north - $table_height}]]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+keep_metal1_off_srams 1.0
 
 # PINS
 # Each lane's pins stand under its partition's lane pins, in the same order; AXI, clocks and resets,
@@ -66,6 +71,45 @@ set_io_pin_constraint -pin_names [get_ports $clock_reset_pins] \
 set_io_pin_constraint -pin_names [get_ports $test_pins] \
   -region bottom:[expr {$east_start + 0.75 * $east_span}]-$east
 place_pins -hor_layers Metal3 -ver_layers Metal4
+
+# LANE PIN BUFFERS
+# Each lane pin stands right under its partition's pin and takes a buffer in the first row above
+# it, so that every lane stub is the same short wire and every port has its own driver. Repair
+# leaves these cells and wires as they are.
+set block_db [ord::get_db_block]
+set first_row [lindex [lsort -integer -index 0 [lmap row [$block_db getRows] {list [lindex [$row getOrigin] 1] $row}]] 0 1]
+set site_width [ord::dbu_to_microns [[$first_row getSite] getWidth]]
+set buffer_master [[ord::get_db] findMaster $lane_pin_buffer]
+set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
+foreach lane {0 1 2 3} origin $element_origins {
+  set pairs [list lane_frame lane${lane}_frame fwd_clk fwd_clk$lane]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend pairs "lane_data\[$bit\]" "lane${lane}_data\[$bit\]"
+  }
+  foreach {partition_pin top_pin} $pairs {
+    lassign [master_pin_span $element_master [list $partition_pin]] low high
+    set x [expr {round(($origin + ($low + $high) / 2) / 0.48) * 0.48}]
+    place_pin -pin_name $top_pin -layer Metal4 -location [list $x 0.0] -force_to_die_boundary
+
+    set name [string map {[ _ ] {}} $top_pin]
+    set port_net [[$block_db findBTerm $top_pin] getNet]
+    set buffer [odb::dbInst_create $block_db $buffer_master lane_pin_buffer_$name]
+    set stub [odb::dbNet_create $block_db lane_stub_$name]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $stub
+    }
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $port_net
+    set left [expr {round(($x - $buffer_width / 2 - $west) / $site_width) * $site_width + $west}]
+    $buffer setOrient [$first_row getOrient]
+    $buffer setLocation [ord::microns_to_dbu $left] [lindex [$first_row getOrigin] 1]
+    $buffer setPlacementStatus FIRM
+    foreach object [list $buffer $stub $port_net] {
+      $object setDoNotTouch 1
+    }
+  }
+}
 
 # SCAN SWAP
 scan_swap

@@ -12,6 +12,10 @@ write_db $build_dir/place_first.odb
 # SCAN STITCH
 scan_stitch $scan_chains $scan_band $synchronizer_first_stage
 
+# PORT BUFFERS
+# Every switching port but the lane pins, which have theirs from the floorplan, gets a buffer.
+buffer_ports -inputs -outputs
+
 # TIMED PLACEMENT
 global_placement -incremental -timing_driven -density $placement_density
 estimate_parasitics -placement

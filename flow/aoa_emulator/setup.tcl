@@ -1,6 +1,7 @@
 # CORE
-set core_width 4900.0
-set core_height 2450.0
+# Four partitions of 1240 um with three 40 um channels, and a 120 um east column; twice as wide as tall.
+set core_width 5200.0
+set core_height 2600.0
 set core_margin 10.0
 
 # PARTITIONS
@@ -26,9 +27,21 @@ set scan_chains {{0 core_clk rise} {1 cfg_clk rise} {2 lane_clk rise} {3 lane_cl
 set scan_band 60.0
 set synchronizer_first_stage {*.stage1*}
 
+# LANE PINS
+set lane_pin_buffer sg13g2_buf_4
+
+# LANE CLOCK SPINE
+set lane_spine_buffer sg13g2_buf_16
+set lane_spine_step 400.0
+set lane_logic_root sg13g2_buf_4
+
 # CLOCK TREE AND REPAIR
 set clock_max_skew 0.15
 set hold_margin 0.1
+
+# ROUTING
+set signal_top_layer TopMetal1
+set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
 
 # PLACEMENT
 # Limit for the routed database; the placed one must stay under it.

@@ -1,6 +1,6 @@
 # WIRES AND ROUTING LAYERS
 source $platform_dir/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-$signal_top_layer -clock Metal2-$signal_top_layer
 
 # CONSTRAINTS
 # Functional constraints with the scan enable left free, so that shift paths get hold repair too.

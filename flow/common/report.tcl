@@ -42,3 +42,47 @@ proc report_clock_slack {file} {
   }
   close $out
 }
+
+# Lane arcs at one corner with the derates off, as the partition's timing view gives them: for each
+# pin, the longest delay from the lane_clk edge that launches it to its rising and its falling edge.
+# M is the largest difference between the longest and the shortest arc of one pin and edge, over
+# both output edges and both data values; S the largest spread of the longest arcs over the pins of
+# one edge and output edge. The derates stay off and the forwarded clock is removed afterwards, so
+# this report comes last.
+proc report_lane_arcs {file corner ports} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  delete_generated_clock [get_clocks fwd_clk]
+  set half_period [expr {[get_property [get_clocks lane_clk] period] / 2.0}]
+  set out [open $file w]
+  puts $out [format "%-14s %10s %10s %10s %10s" pin rise_rise rise_fall fall_rise fall_fall]
+  set arcs {}
+  set mismatch 0.0
+  foreach port $ports {
+    set row [list $port]
+    foreach {edge offset} [list rise 0.0 fall $half_period] {
+      set delays {}
+      foreach transition {rise fall} {
+        foreach path_delay {max min} {
+          set path [find_timing_paths -${edge}_from [get_clocks lane_clk] -${transition}_to [get_ports $port] \
+            -path_delay $path_delay -corner $corner -unconstrained]
+          lappend delays [expr {[get_property $path arrival] - $offset}]
+          if {$path_delay eq "max"} {
+            lappend row [format %.3f [lindex $delays end]]
+            dict lappend arcs $edge$transition [lindex $delays end]
+          }
+        }
+      }
+      set mismatch [expr {max($mismatch, [tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays])}]
+    }
+    puts $out [format "%-14s %10s %10s %10s %10s" {*}$row]
+  }
+  set spread 0.0
+  dict for {kind values} $arcs {
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  set longest [tcl::mathfunc::max {*}[concat {*}[dict values $arcs]]]
+  puts $out [format "A %.3f  M %.3f  S %.3f  0.1A+M+S %.3f" $longest $mismatch $spread \
+    [expr {0.1 * $longest + $mismatch + $spread}]]
+  close $out
+}

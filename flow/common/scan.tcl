@@ -129,8 +129,10 @@ proc remove_unloaded {net} {
 
 # SCAN STITCH
 # chains: one {index clock edge} entry per scan_in/scan_out pair. Registers of one clock and edge are
-# divided among its chains in serpentine order. A chain is put between its scan_in port and what that
-# port fed before, or the scan_out port where the port fed nothing.
+# divided among its chains in serpentine order. Where the scan_out port already carries a chain
+# through the partitions, this level's registers follow it, between its driver and the port, so that
+# the partitions' scan inputs keep their sources. Otherwise a chain is put between its scan_in port
+# and what that port fed before, or the scan_out port where the port fed nothing.
 proc scan_stitch {chains band avoid_last} {
   set block [ord::get_db_block]
   set classes {}
@@ -158,6 +160,24 @@ proc scan_stitch {chains band avoid_last} {
         set members [linsert [lreplace $members $spare $spare] end [lindex $members $spare]]
       }
       set last [lindex $members end]
+      set scan_out [$block findBTerm "scan_out\[$index\]"]
+      set out_driver [driver_of [$scan_out getNet]]
+      if {$out_driver ne "" && [[[$out_driver getInst] getMaster] isBlock]} {
+        # The port's old net goes, so that no net keeps the port's name apart from the port.
+        set old [$scan_out getNet]
+        set previous [odb::dbNet_create $block "partition_scan_out$index"]
+        $out_driver disconnect
+        $out_driver connect $previous
+        foreach inst $members {
+          [$inst findITerm SCD] connect $previous
+          set previous [q_net $inst]
+        }
+        $scan_out disconnect
+        $scan_out connect $previous
+        odb::dbNet_destroy $old
+        puts "scan: chain $index on $class has [llength $members] registers after the partitions, ends at [$last getName]"
+        continue
+      }
       set scan_in [$block findBTerm "scan_in\[$index\]"]
       set head [$scan_in getNet]
       if {$head eq "NULL"} {

@@ -60,6 +60,16 @@ proc master_size {master} {
   list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]
 }
 
+# Database instance of one cell by its netlist name, brackets taken as written; a trailing * takes
+# a register's cell suffix.
+proc netlist_instance {name} {
+  set cells [get_cells [string map {[ \\[ ] \\]} $name]]
+  if {[llength $cells] != 1} {
+    error "[llength $cells] cells match $name"
+  }
+  sta::sta_to_db_inst $cells
+}
+
 # Lowest and highest x in microns of a block master's pins.
 proc master_pin_span {master pins} {
   set cell [[ord::get_db] findMaster $master]
@@ -72,6 +82,22 @@ proc master_pin_span {master pins} {
     }
   }
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+
+# Metal1 obstruction over each SRAM and a margin round it. The router knows only the LEF's plain
+# spacing, and its Metal1 wires along an SRAM's edge broke the wide-metal spacing to the SRAM's own
+# Metal1.
+proc keep_metal1_off_srams {margin} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal1]
+  set margin_dbu [ord::microns_to_dbu $margin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::sram_masters} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin_dbu}] [expr {[$box yMin] - $margin_dbu}] \
+        [expr {[$box xMax] + $margin_dbu}] [expr {[$box yMax] + $margin_dbu}]
+    }
+  }
 }
 
 # Core edges in microns, as the rows were snapped to the site grid.

@@ -1,10 +1,10 @@
 source flow/common/setup.tcl
-read_db $build_dir/cts.odb
+read_db $build_dir/final/final.odb
 source $platform_dir/setRC.tcl
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
-# Views come from the clock tree stage, so that the clock pins show the tree's insertion delay and
-# its first buffer's load rather than every register.
+# Views come from the routed database, so that the clock pins show the tree's insertion delay and
+# its first cells' load rather than every register.
 # The driver of the clock port would count into every arc of the view; the top's own cells drive the
 # partition's pins instead.
 set corner [lindex $corners 0]
@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # VIEWS
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -corner $corner -library_name ${block}_$corner $view_dir/${block}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef $view_dir/$block.lef

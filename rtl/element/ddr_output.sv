@@ -78,8 +78,24 @@ module ddr_output (
   // PINS
   // Each pin is the XOR of one rising-edge and one falling-edge register, so the clock
   // reaches the pins only through register clock inputs.
-  assign lane_data = data_rise ^ data_fall;
-  assign lane_frame = frame_rise ^ frame_fall;
-  assign fwd_clk = clock_rise ^ clock_fall;
+  for (genvar i = 0; i < 16; i++) begin : g_data
+    ddr_pin u_pin (
+      .rise (data_rise[i]),
+      .fall (data_fall[i]),
+      .pin  (lane_data[i])
+    );
+  end
+
+  ddr_pin u_frame_pin (
+    .rise (frame_rise),
+    .fall (frame_fall),
+    .pin  (lane_frame)
+  );
+
+  ddr_pin u_clock_pin (
+    .rise (clock_rise),
+    .fall (clock_fall),
+    .pin  (fwd_clk)
+  );
 
 endmodule

@@ -1,0 +1,32 @@
+source flow/common/setup.tcl
+source flow/$block/setup.tcl
+source flow/common/report.tcl
+read_db $build_dir/grt.odb
+set ::clock_tree_built 1
+source flow/common/design.tcl
+set_propagated_clock [all_clocks]
+
+# FILL
+# Plain fill cells only: decap cells break the Metal1 spacing rule next to some cells. Placed before
+# detailed routing, the fill is part of what the router checks.
+filler_placement sg13g2_fill_*
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_top_layer \
+  -output_drc $build_dir/route.drc.rpt
+check_antennas -report_file $build_dir/route.antenna.rpt
+
+# SAVE
+# The database is written before extraction, which drops the router's patches.
+write_db $build_dir/route.odb
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_slack $build_dir/route.slack.txt
+report_checks -path_delay min_max -group_path_count 3 -corner slow -format full_clock_expanded > $build_dir/route.paths.txt
+report_design_area
+if {[info exists lane_pin_registers]} {
+  report_lane_arcs $build_dir/route.lane.txt slow [lmap {port rise fall pin} $lane_pin_registers {set port}]
+}
