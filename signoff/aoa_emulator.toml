@@ -77,3 +77,25 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.5, 16.0]
 output_ns = [0.0, 16.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "every access is a 32-bit word, so the byte address bits are not decoded, and the protection bits are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.lane_request", "u_lanes.lane_run", "u_element*.lane_error"]
+reason = "levels held for many cycles: the run request into lane_clk, the lanes' run state and each element's underflow flag back into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "lane_rst_n"]
+modes = ["func"]
+reason = "raw reset pins into the reset controller's synchronizers"
+
+# DECKS
+[decks]
+extra_rules = false

@@ -554,6 +554,7 @@ module aoa_emulator_tb;
 
   // LANE CAPTURE
   bit        allow_lane_reset = 0;
+  bit        reset_seen = 0;                          // lane pins judged once the first reset has acted
   bit        reset_window = 0;
   bit        expect_continuous = 0;
   bit        arm_continuous = 0;
@@ -589,6 +590,9 @@ module aoa_emulator_tb;
     bit frame;
     bit [15:0] q [ELEMENTS];
     bit nonzero;
+
+    if (!reset_seen)
+      return;
 
     active = 1;
     idle = 1;
@@ -1167,6 +1171,7 @@ module aoa_emulator_tb;
       ->pins.changed;
       allow_lane_reset = 1;
       #(200ns);
+      reset_seen = 1;
       fork
         begin
           pins.cfg_rst_n = 1'b1;
