@@ -12,5 +12,5 @@ $(BUILD)/aoa_element/equivalence/report.json: $(BUILD)/aoa_element/equivalence.i
 	cp -r $(BUILD)/aoa_element/synth/stages $(@D)/inputs/stages
 	sed -e 's|@TOP@|aoa_element|' -e "s|@LIBERTY@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	  -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS_aoa_element),'$(clock)',)|" -e 's|,]|]|' -e 's|@THREADS@|$(THREADS)|' \
-	  $(EQCHECK_JOB) > $(@D)/job.yaml
+	  $(EQUIVALENCE_JOB) > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1

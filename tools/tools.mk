@@ -13,4 +13,4 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 # EQUIVALENCE
 EQCHECK = eqcheck
 EQCHECK_REFERENCE = gatesyn ref
-EQCHECK_JOB = tools/eqcheck.job.in
+EQUIVALENCE_JOB = tools/eqcheck.job.in
