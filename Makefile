@@ -135,7 +135,7 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)
 CLOCKS_aoa_element := core_clk lane_clk
 
 $(BUILD)/aoa_element/equivalence.inputs: $(BUILD)/aoa_element/place.odb FORCE
-	$(call stamp,$< $(SOURCES_aoa_element) flow/common/equivalence.tcl $(EQCHECK_JOB) tools/tools.mk tools/equivalence.mk,$(CLOCKS_aoa_element))
+	$(call stamp,$< $(SOURCES_aoa_element) flow/common/equivalence.tcl $(EQUIVALENCE_JOB) tools/tools.mk tools/equivalence.mk,$(CLOCKS_aoa_element))
 
 include tools/equivalence.mk
 
