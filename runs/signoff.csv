@@ -1,0 +1,17 @@
+name,figure,value
+aoa_element,bench_commit_lane_cycles,635
+aoa_element,bench_frame_lane_cycles,256
+aoa_element,cell_area_um2,358085
+aoa_element,core_area_um2,1.41078e+06
+aoa_element,die_area_um2,1.4632e+06
+aoa_element,excepted_endpoints,248
+aoa_element,exceptions,16
+aoa_element,hold_slack_ns,0.025469
+aoa_element,max_delays_ns,48.333
+aoa_element,multicycles,-1
+aoa_element,period_ns,8.333
+aoa_element,power_mw,19.453
+aoa_element,setup_slack_ns,0.026897
+aoa_element,synth_cells,16222
+aoa_element,timed_endpoints,13229
+aoa_element,wire_length_um,1.35052e+06
