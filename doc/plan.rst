@@ -372,9 +372,17 @@ Each data and FRAME pin is the exclusive-or of a rising-edge register ``r`` and 
 register ``f`` (a rising-edge cell on the inverted clock). At the rising edge ``r <= I ^ f``, and
 at the falling edge ``f <= Q ^ r``, so the pin shows I in the high half and Q in the low half. The
 forwarded clock uses the same cells with I = 1 and Q = 0. No clock reaches a mux select or a gate
-input on its way to a pin, because a clock used as data gets no common-path credit. The lane's
-registers share one leaf clock net, sit in a tight group beside their pins and are clocked from
-the partition's ``lane_clk`` pin through a short dedicated branch.
+input on its way to a pin, because a clock used as data gets no common-path credit. Every pin is
+driven by the same two kit cells behind the ``ddr_pin`` wrapper, an XNOR and an inverter, so that
+synthesis cannot give data and forwarded clock different gates. The lane's registers sit at a fixed
+pitch beside their pins and are clocked from the partition's ``lane_clk`` pin through a short
+dedicated branch of three leaf buffers for each clock edge, since the kit's fanout limit of 8 rules
+out a single leaf net.
+
+The forwarded clock rises on ``lane_clk``'s rising edge and falls on its falling edge. Its
+exclusive-or arcs are non-unate, so the top constrains the sense of each partition's ``fwd_clk``
+pin; without it the timer derives a rising forwarded edge from a falling ``lane_clk`` edge and the
+shared ``lane_clk`` spine gets no common-path credit.
 
 Lane window budget. At the top the partition is timed by its Liberty view, where each path from
 the ``lane_clk`` pin to a lane pin is one arc, derated 5% as a whole. With ``A`` the longest arc,
@@ -424,7 +432,9 @@ Floorplan
 
 Partition. Macros take 272,250 um2 and standard cells about 420,000 um2 after tree and repair
 (including 250 to 450 hold delay cells on the SRAM inputs), so a core of about 1,160 x 1,160 um
-gives 51.4%.
+would give 51.4%. The first routing trial at that size left a 40 um channel between the frame
+buffers and the template SRAM at about 200% congestion, so the core is 1,220 x 1,160 um, with a
+100 um channel. At 12 paths the routed partition holds 358,000 um2 of cells, 44.7% of the core.
 
 - Frame buffer 0 sits in the north-west corner with its pins facing south, frame buffer 1 below
   it, mirrored so that its pins face north, and the accumulator in the channel between them.
@@ -434,9 +444,11 @@ gives 51.4%.
   the south edge beside the lane pins and the ``lane_clk`` pin.
 - Macros keep the orientations R0 and MX, flush with the core edge, with halos of 20 to 40 um.
 
-Top. Four partitions of about 1,180 x 1,180 um, two SRAMs (200,600 um2) and about 0.32 mm2 of
-cells give a core of about 4,900 x 2,450 um at 50%. The row takes 4 x 1,180 + 3 x 40 = 4,840 um,
-which leaves an east column of about 60 um for the 120 or so pins at the east end.
+Top. The first placement put 0.357 mm2 of the top's own cells beside four partitions and two
+SRAMs (200,600 um2), 51.1% of a 4,900 x 2,450 um core. With the partition at 1,240 um including
+its margins, the core is 5,200 x 2,600 um: the row takes 4 x 1,240 + 3 x 40 = 5,080 um, which
+leaves an east column of 120 um for the 120 or so pins at the east end, and the routed top is at
+47.5%.
 
 - The partitions stand in a row along the south edge, element 0 at the west end, 40 um apart.
 - A strip of rows under them carries the ``lane_clk`` spine and the lane pins' stubs.

@@ -54,3 +54,21 @@ standard-cell and macro utilization of the core.
      - n/a
      - n/a
      - 51.5%
+   * - 03
+     - aoa_element
+     - sign-off (routed)
+     - +0.027 / 0
+     - shift +2.818
+     - +0.025 slow, +0.079 fast
+     - 0
+     - 0
+     - 44.7%
+   * - 03
+     - aoa_emulator
+     - detailed route
+     - +0.723 / 0
+     - cfg_clk +3.746, lane_clk +5.629, fwd_clk0..3 -0.012
+     - +0.070 core, +0.004 fwd_clk
+     - 0
+     - 0
+     - 47.5%
