@@ -152,6 +152,52 @@ $(ELEMENT_VIEW_DIR)/aoa_element_%.lib: $(BUILD)/aoa_element/views.inputs
 
 $(ELEMENT_VIEW_DIR)/aoa_element.lef: $(ELEMENT_VIEW_DIR)/aoa_element_slow.lib ;
 
+# HAND-OFF VIEWS
+# The top's views are written like the partition's, one corner a session, with the partition's
+# views of the same corner.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEW_DIR := $(BUILD)/aoa_emulator/views
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,aoa_emulator.gds aoa_emulator.lef aoa_emulator.v aoa_emulator.spef \
+  aoa_emulator_slow.lib aoa_emulator_typ.lib aoa_emulator_fast.lib aoa_emulator.func.sdc aoa_emulator.shift.sdc)
+
+.PHONY: handoff signoff
+handoff: $(HANDOFF_FILES)
+
+$(TOP_VIEW_DIR)/aoa_emulator_%.lib: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS)
+	@mkdir -p $(TOP_VIEW_DIR)
+	BLOCK=aoa_emulator BUILD_DIR=$(BUILD)/aoa_emulator FLOW_CORNERS=$* FLOW_HOOKS=$(PNR_HOOKS) \
+	  BLOCK_LEFS=$(ELEMENT_VIEW_DIR)/aoa_element.lef BLOCK_LIBS_$(shell echo $* | tr a-z A-Z)=$(ELEMENT_VIEW_DIR)/aoa_element_$*.lib \
+	  $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/$*.log flow/common/views.tcl > /dev/null
+
+$(TOP_VIEW_DIR)/aoa_emulator.lef: $(TOP_VIEW_DIR)/aoa_emulator_slow.lib ;
+
+$(TOP_VIEW_DIR)/aoa_emulator.spef: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS)
+	BLOCK=aoa_emulator BUILD_DIR=$(BUILD)/aoa_emulator FLOW_CORNERS=slow FLOW_HOOKS=$(PNR_HOOKS) \
+	  BLOCK_LEFS=$(ELEMENT_VIEW_DIR)/aoa_element.lef BLOCK_LIBS_SLOW=$(ELEMENT_VIEW_DIR)/aoa_element_slow.lib SPEF_OUT=$@ \
+	  $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/spef.log flow/common/parasitics.tcl > /dev/null
+
+$(HANDOFF)/aoa_emulator_%.lib: $(TOP_VIEW_DIR)/aoa_emulator_%.lib
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/aoa_emulator.lef: $(TOP_VIEW_DIR)/aoa_emulator.lef
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/aoa_emulator.spef: $(TOP_VIEW_DIR)/aoa_emulator.spef
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/aoa_emulator.%: $(BUILD)/aoa_emulator/final/final.odb
+	@mkdir -p $(@D) && cp $(BUILD)/aoa_emulator/final/aoa_emulator.$* $@
+$(HANDOFF)/aoa_emulator.%.sdc: constraints/aoa_emulator.%.sdc
+	@mkdir -p $(@D) && cp $< $@
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, then the project's own
+# checks; each part runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	$(MAKE) final-aoa_emulator handoff
+	status=0; \
+	signoff run signoff/aoa_element.toml || status=1; \
+	signoff run signoff/aoa_emulator.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 .SECONDARY:
 
 -include checks.mk
