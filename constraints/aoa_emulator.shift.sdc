@@ -53,11 +53,15 @@ set_output_delay {*}$outside -max 16.0 $cfg_outputs
 set_output_delay {*}$outside -min 0.0 $cfg_outputs
 
 # LANE CLOCK INTERFACE
-set lane_inputs [get_ports {lane_rst_n scan_in[2]}]
+set lane_inputs [get_ports {scan_in[2]}]
 set lane_outputs [get_ports {scan_out[2] lane*_data[*] lane*_frame fwd_clk*}]
 set outside [at_mean_arrival lane_clk]
 set_input_delay {*}$outside -max 16.0 $lane_inputs
 set_input_delay {*}$outside -min 0.5 $lane_inputs
+# In shift mode the lane reset bypasses its synchronizer and reaches the falling-edge lane registers,
+# whose recovery check is half a cycle, so the tester is given 12 ns rather than 16.
+set_input_delay {*}$outside -max 12.0 [get_ports lane_rst_n]
+set_input_delay {*}$outside -min 0.5 [get_ports lane_rst_n]
 set_output_delay {*}$outside -max 16.0 $lane_outputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
 # The falling-edge chain is timed against the falling edge that clocks it.

@@ -73,6 +73,11 @@ input_ns = [0.5, 8.0]
 output_ns = [0.0, 8.0]
 
 [[timing.port]]
+name = "lane_rst_n"
+modes = ["shift"]
+input_ns = [0.5, 12.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.5, 16.0]
