@@ -36,8 +36,8 @@ First review
      - The first frame after reset is built from unwritten memories.
      - serious
      - Sequencer idle after core reset until ``run``; memories open to the host while idle.
-     - Bench ``+test=review`` from random memory contents passes; gate simulation from random
-       starts not run yet.
+     - Bench ``+test=review`` from random memory contents; sign-off gate simulation from three
+       random starts and all ones at both levels. Passes.
    * - DR-04
      - Tracking latency in the prologue gives 618 of 614 cycles at 18 paths.
      - serious
@@ -66,13 +66,14 @@ First review
      - Run request and lane status are unlisted crossings.
      - minor
      - Two-flop synchronizers on these levels at the top, listed as crossings.
-     - Sign-off crossings check at the top. Open.
+     - Sign-off crossings check at the top. Passes.
    * - DR-09
      - The lane window fails at the top through the partition's timing view (60 ps of hold).
      - serious
      - Budget ``0.1 A + M + S`` within 200 ps; DDR group on a short branch from the
        ``lane_clk`` pin.
-     - Top sign-off timing of the lane ports; per-lane skew report at both corners. Open.
+     - Top sign-off timing of the lane ports: -0.010 ns at the slow corner, open and listed;
+       ``make check-lanes`` at both corners passes.
    * - DR-10
      - 400 ps of uncertainty on the forwarded clocks leaves no lane window.
      - serious
@@ -87,12 +88,14 @@ First review
      - SRAM input hold at the slow corner needs 250 to 450 delay cells per partition.
      - minor
      - Counted in the estimates; hold repaired at both corners.
-     - Sign-off slack at both corners. Open.
+     - Sign-off hold slack at slow and fast, both levels (element +0.025, top +0.006 ns at slow).
+       Passes.
    * - DR-13
      - A 1,150 um partition core gives 52.3%.
      - minor
      - Partition core about 1,160 um, set from the first synthesis.
-     - ``make check-utilization``: element 48.0% placed; the routed figure is open.
+     - ``make check-utilization`` on the routed databases: element 44.7% on a 1,220 x 1,160 um
+       core. Passes.
 
 Second review
 -------------
@@ -148,5 +151,5 @@ Second review
      - The lane budget ``0.1 A + M`` leaves nothing for arc and stub mismatch between pins.
      - serious
      - A term ``S`` for that mismatch; ``A`` at most 1.0 ns, ``M`` 60 ps, ``S`` 40 ps.
-     - ``make check-lanes`` at both corners (placement estimates: -18 to +10 ps). Top sign-off
-       timing and the extracted figures are open.
+     - Partition arcs A 0.895 ns and S 10 ps within budget, M 101 ps over its 60 ps; top sign-off
+       lane window -0.010 ns. Open and listed.
