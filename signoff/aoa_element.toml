@@ -115,8 +115,3 @@ reason = "underflow flag, a level held until lane_run falls, read into the eleme
 scheme = "qualified"
 from = ["u_lane_fifo.memory"]
 reason = "a FIFO word is read only once the synchronized write pointer has passed it, so it has been stable for two lane_clk cycles"
-
-# REGISTER CHECK
-[[retimed]]
-registers = ["u_path_cache.*", "u_path_projector.*"]
-reason = "the register check reports these next states as different while every output is proved equal; the equivalence check proves the placed netlist equal to the RTL (make equivalence), and the random runs cover what they feed"

@@ -34,10 +34,12 @@ module cordic_rotator (
     endcase
   endfunction
 
-  logic               valid [0:STAGES];
-  logic signed [19:0] x     [0:STAGES];
-  logic signed [19:0] y     [0:STAGES];
-  logic signed [17:0] z     [0:STAGES];
+  // Stage k of the pipeline is index k of each array. The arrays run from STAGES down to 0, and the
+  // valid bits form a vector, so that every reader of the RTL gives stage k's register the same name.
+  logic [STAGES:0]    valid;
+  logic signed [19:0] x     [STAGES:0];
+  logic signed [19:0] y     [STAGES:0];
+  logic signed [17:0] z     [STAGES:0];
 
   // QUADRANT PRE-ROTATION
   logic               flip;

@@ -22,11 +22,11 @@ module path_cache #(
   output logic [15:0] read_gain_q
 );
 
-  logic        entry_enable   [PATH_COUNT];
-  logic [7:0]  entry_tap      [PATH_COUNT];
-  logic [3:0]  entry_fraction [PATH_COUNT];
-  logic [15:0] entry_gain_i   [PATH_COUNT];
-  logic [15:0] entry_gain_q   [PATH_COUNT];
+  logic [PATH_COUNT-1:0] entry_enable;
+  logic [7:0]            entry_tap      [PATH_COUNT];
+  logic [3:0]            entry_fraction [PATH_COUNT];
+  logic [15:0]           entry_gain_i   [PATH_COUNT];
+  logic [15:0]           entry_gain_q   [PATH_COUNT];
 
   // ENTRIES
   for (genvar i = 0; i < PATH_COUNT; i++) begin : g_entry

@@ -108,10 +108,12 @@ module path_projector (
   );
 
   // ENTRY FIELDS ALONGSIDE THE ROTATION
-  logic [4:0] side_path    [CORDIC_LATENCY];
-  logic       side_enable  [CORDIC_LATENCY];
-  logic [7:0] side_tap     [CORDIC_LATENCY];
-  logic [3:0] side_fraction[CORDIC_LATENCY];
+  // Index i is the field i + 1 cycles after it entered. The arrays run down to 0 and the enable bits
+  // form a vector, so that every reader of the RTL gives each register the same name.
+  logic [CORDIC_LATENCY-1:0] side_enable;
+  logic [4:0]                side_path     [CORDIC_LATENCY-1:0];
+  logic [7:0]                side_tap      [CORDIC_LATENCY-1:0];
+  logic [3:0]                side_fraction [CORDIC_LATENCY-1:0];
 
   always_ff @(posedge clk) begin
     side_path[0] <= delay_path;
