@@ -187,6 +187,21 @@ $(HANDOFF)/aoa_emulator.%: $(BUILD)/aoa_emulator/final/final.odb
 $(HANDOFF)/aoa_emulator.%.sdc: constraints/aoa_emulator.%.sdc
 	@mkdir -p $(@D) && cp $< $@
 
+# LANE PIN CELL STUDY
+# The lane window left at the top by each choice of DDR register, gate, pin driver and top pin
+# buffer, from the kit's Liberty at the slow and fast corners (runs/04-lane-window.rst).
+LANE_STUDY := $(BUILD)/lane_cells
+.PHONY: lane-cells
+lane-cells: $(LANE_STUDY)/report.txt
+
+$(LANE_STUDY)/report.txt: scripts/lane_cells.py scripts/lane_cells.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/lane_cells.py netlist $(@D)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  STUDY_CORNER=$$corner STUDY_DIR=$(@D) $(PNR) $(PNR_LOG) $(@D)/$$corner.log scripts/lane_cells.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/lane_cells.py report $(@D) > $@.new && mv $@.new $@
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the project's own
 # checks; each part runs even when an earlier one fails, and the target fails if any did.

@@ -28,7 +28,9 @@ set scan_band 60.0
 set synchronizer_first_stage {*.stage1*}
 
 # LANE PINS
-set lane_pin_buffer sg13g2_buf_4
+# buf_8: of buf_2 to buf_16 and inverter pairs, the one whose rising and falling delays into the
+# 60 fF pin load match best at both corners, which the lane window needs (runs/04-lane-window.rst).
+set lane_pin_buffer sg13g2_buf_8
 
 # LANE CLOCK SPINE
 set lane_spine_buffer sg13g2_buf_16
