@@ -38,13 +38,14 @@ CHECK_CLOCK_TREE := $(if $(filter place,$(foreach level,$(CHECK_LEVELS),$(CHECK_
 
 # DATABASE STAMPS
 # The checks read the databases as they stand and never build them. A stamp holds the hash of its
-# level's database and changes only when the database does.
+# level's database and of the extracted parasitics beside it, and changes only when they do.
 .PHONY: check-force
 check-force:
 
 $(CHECKS_DIR)/%/database.stamp: check-force
 	@mkdir -p $(@D)
 	@sha256sum $(CHECK_DATABASE_$*) > $@.new 2> /dev/null || { rm -f $@.new; echo "$*: FAIL: no database under $(BUILD)/$*"; exit 1; }
+	@sha256sum $(wildcard $(basename $(CHECK_DATABASE_$*)).*.spef) /dev/null >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # NETLISTS AND PARASITICS
@@ -150,7 +151,7 @@ run_case = status=$$(cat $(REPORTS_DIR)/$(1).status); \
 # keep_status: command, report name
 keep_status = $(1); echo $$? > $(REPORTS_DIR)/$(2).status
 
-CASE_RUNS := case-flat case-lanes case-utilization case-scan case-xprop
+CASE_RUNS := case-flat case-flat-lane case-lanes case-utilization case-scan case-xprop
 .PHONY: $(CASE_RUNS)
 check-cases: $(CASE_RUNS)
 
@@ -170,6 +171,12 @@ case-flat: $(CASES_DIR)/element_clock_load.spef $(CHECK_EXPORTS)
 	@$(call keep_status,$(call check_command,scripts/flat_timing.tcl,case_flat,$(FLAT_ENV) $(FLAT_LIMITS) CHECK_MODE=func FLOW_CORNERS=slow \
 	  CHECK_PARASITICS="$(CHECK_PARASITICS) u_element2 $(CASES_DIR)/element_clock_load"),case_flat)
 	@$(call run_case,case_flat,core_clk skew)
+
+# One lane pin of the top gets a 1 pF load behind 1.2 kohm.
+case-flat-lane: tests/cases/lane_data_load.spef $(CHECK_EXPORTS)
+	@$(call keep_status,$(call check_command,scripts/flat_timing.tcl,case_flat_lane,$(FLAT_ENV) $(FLAT_LIMITS) CHECK_MODE=func FLOW_CORNERS=slow \
+	  CHECK_PARASITICS="$(CHECK_PARASITICS) aoa_emulator tests/cases/lane_data_load"),case_flat_lane)
+	@$(call run_case,case_flat_lane,setup on fwd_clk2)
 
 case-lanes: tests/cases/lane_data_load.spef $(CHECK_EXPORTS)
 	@$(call keep_status,$(call check_command,scripts/lane_skew.tcl,case_lanes,$(FLAT_ENV) $(LANE_LIMITS) CHECK_MODE=func FLOW_CORNERS=slow \

@@ -8,8 +8,9 @@ set spreads {}
 
 # Early and late arrival at a port for each edge of a clock and each transition: a dict keyed by
 # "rise r", "rise f", "fall r", "fall f".
-proc edge_arrivals {port clock} {
-  with_output_to_variable text {report_arrival -digits 4 [get_ports $port]}
+proc edge_arrivals {name clock {kind port}} {
+  set object [expr {$kind eq "port" ? [get_ports $name] : [get_pins $name]}]
+  with_output_to_variable text {report_arrival -digits 4 $object}
   set arrivals {}
   foreach line [split $text \n] {
     if {[regexp [format {^\(%s ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $clock] $line -> edge rise_early rise_late fall_early fall_late]} {
@@ -25,15 +26,24 @@ proc edge_arrivals {port clock} {
 }
 
 # PER LANE
-# The forwarded clock's arrival at its pin is the latency of the clock generated there. A data or
-# FRAME pin may turn either way on each edge of lane_clk; its earliest and latest arrival are set
-# against the forwarded clock's rising edge after lane_clk rises and its falling edge after lane_clk
-# falls, early against early and late against late.
+# A forwarded clock's edges are taken at the driver of its pin, as the arrival of a rise after
+# lane_clk rises and of a fall after lane_clk falls. The clock generated at the pin is not read: it
+# leaves through an exclusive-or, and flat the timer derives each of its edges from both lane_clk
+# edges (the top's constraints fix that sense at the partition's pin, which a flat read lacks). A
+# data or FRAME pin may turn either way on each edge of lane_clk; its earliest and latest arrival
+# are set against the forwarded clock's rising edge after lane_clk rises and its falling edge after
+# lane_clk falls, early against early and late against late.
 set forwarded {}
 foreach lane {0 1 2 3} {
-  set clock_arrivals [edge_arrivals fwd_clk$lane fwd_clk$lane]
+  set port [get_ports -quiet fwd_clk$lane]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    lappend failures "fwd_clk$lane has no single driver"
+    continue
+  }
+  set clock_arrivals [edge_arrivals [get_full_name $driver] lane_clk pin]
   if {![dict exists $clock_arrivals "rise r"] || ![dict exists $clock_arrivals "fall f"]} {
-    lappend failures "fwd_clk$lane has no clock arrival at its pin"
+    lappend failures "fwd_clk$lane has no arrival from both lane_clk edges at its driver"
     continue
   }
   set clock_edges [dict create rise [dict get $clock_arrivals "rise r"] fall [dict get $clock_arrivals "fall f"]]
