@@ -16,7 +16,23 @@ check_placement
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_top_layer \
   -output_drc $build_dir/route.drc.rpt
-check_antennas -report_file $build_dir/route.antenna.rpt
+
+# ANTENNAS
+# Global routing foresees only part of what the routed wires break (25 nets at global route and
+# 254 after detailed routing of the top, run 04). Each round repairs the routed nets with bridges
+# or diodes and routes again; the fill makes room for the diodes and comes back after them.
+set antenna_nets [check_antennas -report_file $build_dir/route.antenna.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_placement
+  filler_placement sg13g2_fill_*
+  global_connect
+  check_placement
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_top_layer \
+    -output_drc $build_dir/route.drc.rpt
+  set antenna_nets [check_antennas -report_file $build_dir/route.antenna.rpt]
+}
 
 # SAVE
 # The database is written before extraction, which drops the router's patches.

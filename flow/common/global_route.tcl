@@ -52,9 +52,11 @@ foreach {layers adjustment} $routing_layer_adjustments {
 global_route -congestion_report_file $build_dir/grt.congestion.rpt -allow_congestion
 
 # REPAIR ON GLOBAL ROUTES
+# Extracted wires load a pin more than the global-route estimate: a state table output came to
+# 75.5 fF against its 64 fF limit at the top (run 04), so a fifth of each limit is kept in hand.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
