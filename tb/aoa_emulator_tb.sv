@@ -569,6 +569,8 @@ module aoa_emulator_tb;
   bit        measure_interval = 0;
   int        frames_seen = 0;
   int        checks_done = 0;
+  bit        record_frames = 0;
+  realtime   frame_times [$];                       // FRAME samples while record_frames is set
 
   always @(posedge lane_clk) begin
     #((lane_high_ps / 2) * 1ps);
@@ -629,6 +631,8 @@ module aoa_emulator_tb;
       end
 
     if (frame) begin
+      if (record_frames)
+        frame_times.push_back($realtime);
       if (position != 0 && position != TAPS && !reset_window)
         fail($sformatf("FRAME after %0d taps", position));
       expect_continuous = arm_continuous;
@@ -1259,6 +1263,29 @@ module aoa_emulator_tb;
         fail($sformatf("%0d of 12 commits measured", commit_latency.size()));
     endtask
 
+    // The lanes outrun the core here, so frames start as fast as the accumulation allows. The last
+    // tap's S0 is 32 count + 1 cycles after frame_start and its S6 write six later; the done flag, the
+    // sequencer's copy of it and the next frame_start then follow a cycle apart once the pipeline is
+    // empty. The plan's schedule gives the upper bound. The first FRAME also waits for the lanes to
+    // start, so it is left out, and one cycle is allowed for sampling on lane_clk.
+    task check_accumulation_period(int count);
+      int first;
+      int intervals;
+      real cycles;
+
+      first = 1;
+      intervals = frame_times.size() - first - 1;
+      if (intervals < 3) begin
+        fail($sformatf("%0d frames while the lanes outran the core", frame_times.size()));
+        return;
+      end
+      cycles = (frame_times[$] - frame_times[first]) / (intervals * core_period_ns);
+      note($sformatf("frames %0.2f core cycles apart while the lanes outran the core", cycles));
+      if (cycles < 32 * count + 10 || cycles > 32 * count + 25)
+        fail($sformatf("frames %0.2f core cycles apart at %0d paths, expected %0d to %0d", cycles, count,
+                       32 * count + 11, 32 * count + 24));
+    endtask
+
     task test_lane_phase();
       int periods [4] = '{10000, 10009, 9991, 10004};
       bit [1:0] response;
@@ -1285,8 +1312,12 @@ module aoa_emulator_tb;
       lane_high_ps = 5000;
       lane_low_ps = 5000;
       reset_window = 1;
+      frame_times = {};
+      record_frames = 1;
       write_expect(CONTROL, 32'h1, OKAY);
-      wait_lane_cycles(2000);
+      wait_lane_cycles(2700);
+      record_frames = 0;
+      check_accumulation_period(worlds[0].model.path_count);
       read_expect(STATUS, 32'h8, 32'h8);
       for (int e = 0; e < ELEMENTS; e++)
         read_expect(ELEMENT_STATUS + 16'(4 * e), 32'h4, 32'h4);
