@@ -187,6 +187,12 @@ $(HANDOFF)/aoa_emulator.%: $(BUILD)/aoa_emulator/final/final.odb
 $(HANDOFF)/aoa_emulator.%.sdc: constraints/aoa_emulator.%.sdc
 	@mkdir -p $(@D) && cp $< $@
 
+# LAYOUT PICTURE
+# The routed top for the README, drawn from its final DEF.
+.PHONY: picture
+picture: $(BUILD)/aoa_emulator/final/aoa_emulator.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png --lef $(ELEMENT_VIEW_DIR)/aoa_element.lef
+
 # LANE PIN CELL STUDY
 # The lane window left at the top by each choice of DDR register, gate, pin driver and top pin
 # buffer, from the kit's Liberty at the slow and fast corners (runs/04-lane-window.rst).

@@ -72,8 +72,8 @@ First review
      - serious
      - Budget ``0.1 A + M + S`` within 200 ps; DDR group on a short branch from the
        ``lane_clk`` pin.
-     - Top sign-off timing of the lane ports: -0.010 ns at the slow corner, open and listed;
-       ``make check-lanes`` at both corners passes.
+     - Top sign-off timing of the lane ports: +0.023 ns setup and +0.018 ns hold at the slow
+       corner (run 04); ``make check-lanes`` and flat timing at both corners pass.
    * - DR-10
      - 400 ps of uncertainty on the forwarded clocks leaves no lane window.
      - serious
@@ -151,5 +151,5 @@ Second review
      - The lane budget ``0.1 A + M`` leaves nothing for arc and stub mismatch between pins.
      - serious
      - A term ``S`` for that mismatch; ``A`` at most 1.0 ns, ``M`` 60 ps, ``S`` 40 ps.
-     - Partition arcs A 0.895 ns and S 10 ps within budget, M 101 ps over its 60 ps; top sign-off
-       lane window -0.010 ns. Open and listed.
+     - Partition arcs A 0.99 ns and S 5 ps within budget, M 114 ps over its 60 ps, open and
+       listed. The window itself passes at the top (+0.023 ns setup, +0.018 ns hold, run 04).

@@ -72,3 +72,21 @@ standard-cell and macro utilization of the core.
      - 0
      - 0
      - 47.5%
+   * - 04
+     - aoa_element
+     - sign-off (routed)
+     - +0.793 / 0
+     - lane window +0.024, shift +2.823
+     - +0.024 slow, +0.051 fast
+     - 0
+     - 0
+     - 44.7%
+   * - 04
+     - aoa_emulator
+     - sign-off (routed)
+     - +0.715 / 0
+     - lane window +0.023, shift +1.860
+     - +0.028 slow, +0.030 fast
+     - 0
+     - 0
+     - 47.5%
