@@ -136,6 +136,9 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
      - 408
      - 600
 
+The table is a bound. The design takes 32 count + 11 cycles from one ``frame_start`` to the next
+when the lanes do not hold it back (395 at 12 paths), and the bench checks the period in that case.
+
 The stream reader and the FIFO hide the swap from the lanes: the reader finishes pushing a frame
 while the 16-word FIFO still holds 38 core cycles of taps, and the next frame's first word
 reaches the FIFO 14 cycles after the swap.
