@@ -197,6 +197,14 @@ skew -7 to +14 ps with the forwarded clocks spread over 439 ps (slow) and -4 to 
 (fast), utilization 44.7% and 47.5%, a 256-bit pattern through every scan chain, and no control
 output unknown after reset.
 
+Reproduction
+------------
+
+``make signoff`` on a fresh clone of the commit that carries this record's figures (eight threads)
+rebuilt both levels to GDS, wrote the hand-off views, gave ``SIGNOFF PASS`` at both levels and
+passed every one of the project's checks, in 28 minutes 22 seconds. Its final DEFs are
+byte-identical to those of the working build.
+
 RTL freeze
 ----------
 
