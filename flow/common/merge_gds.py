@@ -35,5 +35,8 @@ for index in top_cell.each_child_cell():
 if missing:
     raise RuntimeError(f"{len(missing)} cells have no layout, such as {sorted(missing)[0]}")
 
-layout.write(out)
+# No date in the header, so that the same database always streams the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out}: {layout.cells()} cells")
