@@ -200,6 +200,12 @@ output unknown after reset.
 Reproduction
 ------------
 
+The GDS merge now writes no date into the header, so the same database streams a byte-identical
+file and a partition's sign-off record stays valid for its GDS across rebuilds. Both whole runs were
+repeated on the GDS files of that commit, element first, and gave ``SIGNOFF PASS`` with the same
+figures (9.1 and 18.9 minutes, this while a probe run of the top's DRC with the kit's extra rules
+shared the machine). The excerpts in ``runs/excerpts/`` are from these runs.
+
 ``make signoff`` on a fresh clone of the commit that carries this record's figures (eight threads)
 rebuilt both levels to GDS, wrote the hand-off views, gave ``SIGNOFF PASS`` at both levels and
 passed every one of the project's checks, in 28 minutes 22 seconds. Its final DEFs are
