@@ -72,7 +72,7 @@ First review
      - serious
      - Budget ``0.1 A + M + S`` within 200 ps; DDR group on a short branch from the
        ``lane_clk`` pin.
-     - Top sign-off timing of the lane ports: +0.023 ns setup and +0.018 ns hold at the slow
+     - Top sign-off timing of the lane ports: +0.023 ns setup and +0.028 ns hold at the slow
        corner (run 04); ``make check-lanes`` and flat timing at both corners pass.
    * - DR-10
      - 400 ps of uncertainty on the forwarded clocks leaves no lane window.
@@ -152,4 +152,4 @@ Second review
      - serious
      - A term ``S`` for that mismatch; ``A`` at most 1.0 ns, ``M`` 60 ps, ``S`` 40 ps.
      - Partition arcs A 0.99 ns and S 5 ps within budget, M 114 ps over its 60 ps, open and
-       listed. The window itself passes at the top (+0.023 ns setup, +0.018 ns hold, run 04).
+       listed. The window itself passes at the top (+0.023 ns setup, +0.028 ns hold, run 04).

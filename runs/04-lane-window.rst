@@ -88,7 +88,7 @@ left the top's lane slack within 5 ps of the 60 fF build in the flow's report.
      - +0.023 ns
    * - Hold (output_hold)
      - +0.006 ns
-     - +0.018 ns
+     - +0.028 ns
 
 The partition's ``M`` stays over its 60 ps share (114 ps at its own 60 fF load, flow report), and is
 listed in ``signoff/pending``. The register's rising and falling outputs and the XNOR's two input
