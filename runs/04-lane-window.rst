@@ -204,7 +204,9 @@ The GDS merge now writes no date into the header, so the same database streams a
 file and a partition's sign-off record stays valid for its GDS across rebuilds. Both whole runs were
 repeated on the GDS files of that commit, element first, and gave ``SIGNOFF PASS`` with the same
 figures (9.1 and 18.9 minutes, this while a probe run of the top's DRC with the kit's extra rules
-shared the machine). The excerpts in ``runs/excerpts/`` are from these runs.
+shared the machine). The excerpts in ``runs/excerpts/`` are from these runs. ``make signoff`` on a
+fresh clone of commit ``238ba6d`` then passed again at both levels and in every check, in 30
+minutes 32 seconds, with both GDS files byte-identical to the working build's.
 
 ``make signoff`` on a fresh clone of the commit that carries this record's figures (eight threads)
 rebuilt both levels to GDS, wrote the hand-off views, gave ``SIGNOFF PASS`` at both levels and
