@@ -213,6 +213,33 @@ rebuilt both levels to GDS, wrote the hand-off views, gave ``SIGNOFF PASS`` at b
 passed every one of the project's checks, in 28 minutes 22 seconds. Its final DEFs are
 byte-identical to those of the working build.
 
+The same target on a fresh clone of commit ``7d6d593``, on a second machine with 15 cores and eight
+threads, passed at both levels and in every check in 33 minutes 7 seconds. Every slack, power and
+IR figure in both sign-off reports matches run 04's to the report's last digit, and so does each line
+of ``make checks``.
+
+Probes
+------
+
+Two runs outside the sign-off configuration looked at what the top's DRC leaves out. Both read the
+GDS of that last rebuild.
+
+- The top's DRC with the kit's extra rules (``--only drc`` with ``extra_rules = true`` in a copy of
+  the configuration) passed. The command ran 862 rules and counted no violation, in 135 minutes
+  while other runs shared the machine. The front-end deck took 63 minutes and the latch-up deck
+  131. One deck left a marker that the command does not count, since it lies inside a partition,
+  which the top checks as a black box: ``M2.d`` (Metal2 area under 0.144 um2) on a 0.2 x 0.52 um
+  wire in ``u_element2``. In the GDS that wire merges with the Metal2 of a Via1 and a Via2 on the
+  same spot, and the polygon measures 0.1449 um2. The copy of the GDS that the command checks
+  holds a partition's shapes only near the top's own wiring, and there it kept the wire but not
+  the two vias (0.104 um2). The element's own sign-off, which runs the extra rules, passes the whole
+  polygon.
+- Antennas across the partitions' edges. The kit's antenna deck counts a diode on a net even where
+  only a metal above the gate's wire joins it. We ran a stricter copy, made at run time, which
+  counts a diode only on the layers that join it to the gate, on the top's GDS. It found no marker
+  in 17 minutes 31 seconds. A small case with one gate under a 400 um Metal1 wire gave seven
+  markers (Ant.b, on the cumulative ratio of each layer).
+
 RTL freeze
 ----------
 
@@ -224,6 +251,6 @@ Not checked
 -----------
 
 - DRC at the top runs without the kit's extra rules (``[decks] extra_rules = false``), as at a
-  release; with them one deck had not finished after 90 minutes in run 03.
+  release. The probe above ran them once, outside the sign-off configuration.
 - The sign-off DRC reports that density was not checked.
 - The element's register check rests on 20,000 random cycles for 119 of its 10,040 points.
