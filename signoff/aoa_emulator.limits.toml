@@ -82,3 +82,7 @@ max = 256
 [[goal]]
 figure = "bench_commit_lane_cycles"
 max = 768
+
+[[goal]]
+figure = "die_area_um2"
+max = 11450000
