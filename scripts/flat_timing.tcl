@@ -10,34 +10,13 @@ set setup [clock_slacks max $corner]
 set hold [clock_slacks min $corner]
 
 # FORWARDED CLOCKS
-# Two things that the timer does not do for a forwarded clock in a flat read are done here, for the
-# lane groups alone; every other group keeps the first timing.
-# - Sense. A forwarded clock leaves through an exclusive-or, so the timer derives each of its edges
-#   from both lane_clk edges. The top's constraints fix the sense at the partition's pin. Flat, each
-#   forwarded clock's source latency is set from the lane_clk edge that makes it: the arrival, at the
-#   driver of its pin, of a rise after lane_clk rises and of a fall after lane_clk falls (the last
-#   wire to the pin, about 1 ps, is left out).
-# - Common-path credit. The timer gives a set latency none against the lane's data, though both run
-#   through the lane_clk spine to the partition. The credit is the spread between the latest and the
-#   earliest arrival of that edge at the spine's last pin before the partition, the driver of the
-#   partition's lane_clk net, as the top's sign-off takes it at the partition's lane_clk pin: it is
-#   added to the early latency and taken from the late one.
+# Defined with -divide_by 1, a forwarded clock takes each of its edges from both lane_clk edges,
+# because it leaves through an exclusive-or. The top's sense at the partition's pin does not act in
+# a flat read, and a sense on the gate's own pin acts on the gate's arcs, not on the lane_clk edge.
+# Each forwarded clock is defined anew on lane_clk's edges, rise from rise and fall from fall, which
+# the timer follows, with the common-path credit of the lane_clk spine; the other constraints on
+# these clocks stay.
 set forwarded [lsearch -all -inline [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] fwd_clk*]
-
-# Early and late arrival of one transition after one lane_clk edge at a pin.
-proc lane_clk_arrival {pin edge transition} {
-  with_output_to_variable text {report_arrival -digits 4 $pin}
-  set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
-  if {![regexp [format {\(lane_clk %s\) r (\S+):(\S+) f (\S+):(\S+)} $mark] $text -> rise_early rise_late fall_early fall_late]} {
-    return {}
-  }
-  set pair [expr {$transition eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
-  if {![string is double -strict [lindex $pair 0]] || ![string is double -strict [lindex $pair 1]]} {
-    return {}
-  }
-  return $pair
-}
-
 if {[llength $forwarded]} {
   set raw {}
   foreach clock $forwarded {
@@ -47,43 +26,28 @@ if {[llength $forwarded]} {
       }
     }
   }
-  set lane_fall [sta::time_sta_ui [lindex [[lindex [get_clocks lane_clk] 0] waveform] 1]]
   foreach clock $forwarded {
-    regexp {([0-9]+)$} $clock -> lane
     set port [get_ports -quiet $clock]
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
-    set partition_pin [get_pins -quiet u_element$lane/lane_clk]
-    set spine_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $partition_pin] -filter "direction == output"]
-    if {[llength $driver] != 1 || [llength $spine_pin] != 1} {
-      lappend failures "$clock: no single driver of its pin or of u_element$lane/lane_clk"
+    if {[llength $port] != 1} {
+      lappend failures "$clock: no port of that name"
       continue
     }
-    set latency {}
-    foreach edge {rise fall} {
-      set pin_arrival [lane_clk_arrival $driver $edge $edge]
-      set spine_arrival [lane_clk_arrival $spine_pin $edge $edge]
-      if {![llength $pin_arrival] || ![llength $spine_arrival]} {
-        lappend failures "$clock: no $edge arrival after lane_clk $edge at [get_full_name $driver] or [get_full_name $spine_pin]"
-        continue
-      }
-      lassign $pin_arrival early late
-      set offset [expr {$edge eq "fall" ? $lane_fall : 0.0}]
-      set credit [expr {[lindex $spine_arrival 1] - [lindex $spine_arrival 0]}]
-      set_clock_latency -source -$edge -early [expr {$early - $offset + $credit}] [get_clocks $clock]
-      set_clock_latency -source -$edge -late [expr {$late - $offset - $credit}] [get_clocks $clock]
-      lappend latency [format "%s %.3f:%.3f ns, credit %.3f ns" $edge [expr {$early - $offset}] [expr {$late - $offset}] $credit]
+    create_generated_clock -name $clock -source [get_ports lane_clk] -edges {1 2 3} $port
+    if {$::clock_tree_built} {
+      set_propagated_clock [get_clocks $clock]
     }
-    say "$clock from its own lane_clk edges (early:late): [join $latency {; }]"
   }
   foreach {table path_delay} {setup max hold min} {
-    set credited [clock_slacks $path_delay $corner]
+    set derived [clock_slacks $path_delay $corner]
     foreach clock $forwarded {
-      if {[dict exists $credited $clock]} {
-        dict set $table $clock [dict get $credited $clock]
+      if {![dict exists $derived $clock]} {
+        lappend failures "$clock: no timed paths on lane_clk's edges"
+        continue
       }
+      dict set $table $clock [dict get $derived $clock]
     }
   }
-  say [format "forwarded clocks: worst setup %.3f ns and hold %.3f ns before sense and credit" \
+  say [format "forwarded clocks: worst setup %.3f ns and hold %.3f ns on both lane_clk edges" \
     [tcl::mathfunc::min {*}[dict get $raw setup]] [tcl::mathfunc::min {*}[dict get $raw hold]]]
 }
 if {![dict size $setup] || ![dict size $hold]} {
