@@ -223,3 +223,4 @@ signoff:
 
 -include checks.mk
 -include ci.mk
+include tests.mk

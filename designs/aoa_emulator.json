@@ -85,7 +85,11 @@
       "+test=reset_lane",
       "+test=host_state",
       "+test=host_access",
-      "+test=review"
+      "+test=review",
+      "+test=reset_min_core +seed=3",
+      "+test=reset_min_cfg +seed=5",
+      "+test=reset_min_lane +seed=7",
+      "+test=reset_min_all +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -45,6 +45,10 @@ module aoa_emulator_tb;
   localparam int RESET_PS = 100000;
   localparam int MAXIMUM_WORLDS = 256;
   localparam int SCAN_BACKLOG = 16;
+  localparam int CORE_RESET = 1;
+  localparam int CFG_RESET = 2;
+  localparam int LANE_RESET = 4;
+  localparam int START_WINDOW = 36;
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -1994,6 +1998,219 @@ module aoa_emulator_tb;
       wait_checks(3);
       stop_run();
     endtask
+
+    // RESETS AT MINIMUM LENGTH
+    // Each step asserts the chosen resets for exactly 100 ns with the asserting edge in one core_clk
+    // cycle of a crossing, at a random point of that cycle, and makes a host access in the first
+    // cfg_clk cycle after the release.
+    int start_lead = 0;                               // core cycles from run's response to the first FRAME
+
+    function string reset_names(int kinds);
+      string names;
+
+      names = "";
+      if (kinds & CORE_RESET)
+        names = {names, " core"};
+      if (kinds & CFG_RESET)
+        names = {names, " cfg"};
+      if (kinds & LANE_RESET)
+        names = {names, " lane"};
+      return names;
+    endfunction
+
+    task wait_core_cycle(longint target);
+      wait (core_cycle >= target);
+    endtask
+
+    // Waits for the given core cycle, then for a random point of it.
+    task land_in_cycle(longint target);
+      wait_core_cycle(target);
+      #(($urandom_range(core_high_ps + core_low_ps - 400, 200)) * 1ps);
+    endtask
+
+    task pulse_resets(int kinds);
+      if (kinds & (CORE_RESET | LANE_RESET)) begin
+        allow_lane_reset = 1;
+        reset_window = 1;
+      end
+      arm_continuous = 0;
+      expect_continuous = 0;
+      if (kinds & CORE_RESET)
+        pins.core_rst_n = 1'b0;
+      if (kinds & CFG_RESET)
+        pins.cfg_rst_n = 1'b0;
+      if (kinds & LANE_RESET)
+        pins.lane_rst_n = 1'b0;
+      ->pins.changed;
+      #(RESET_PS * 1ps);
+      pins.core_rst_n = 1'b1;
+      pins.cfg_rst_n = 1'b1;
+      pins.lane_rst_n = 1'b1;
+      ->pins.changed;
+      if ((kinds & CFG_RESET) && !(kinds & CORE_RESET))
+        add_change(CHANGE_COUNT, 0, 64'(PATHS), change_window_start());
+    endtask
+
+    // First cfg_clk cycle after the release. After a core reset without a cfg reset, run is cleared
+    // here, before the buffers' clearing ends, so that the sequencer stays idle while the model is
+    // read back.
+    task access_after(int kinds);
+      bit [31:0] data;
+      bit [1:0] response;
+
+      if (kinds & CFG_RESET) begin
+        read_expect(CONTROL, 32'h0, 32'hFFFF_FFFF);
+      end else if (kinds & CORE_RESET) begin
+        write_expect(CONTROL, 32'h0, OKAY);
+        axi_read(STATUS, data, response);
+        if (response == OKAY && data[2])
+          fail($sformatf("STATUS %08h: lanes running right after a core reset", data));
+      end else begin
+        axi_read(STATUS, data, response);
+        if (response != OKAY || data[2])
+          fail($sformatf("STATUS %08h (%0d) right after a lane reset", data, response));
+      end
+    endtask
+
+    // Back to a stopped sequencer and a model that matches the design.
+    task recover(int kinds);
+      if (kinds & CORE_RESET) begin
+        resynchronize(1);
+        allow_lane_reset = 0;
+      end else if (kinds & CFG_RESET) begin
+        wait_idle();
+        allow_lane_reset = 0;
+        stop_run();
+      end else begin
+        skip_allowance = 3;
+        if (sequencer_running) begin
+          wait_frames(1);
+          allow_lane_reset = 0;
+          wait_checks(1);
+          stop_run();
+        end
+        allow_lane_reset = 0;
+      end
+    endtask
+
+    // Run start: the run request into lane_clk and the lane status back fall in the cycles before
+    // the first FRAME. The lead is measured once without a reset.
+    task measure_start_lead();
+      longint response_cycle;
+
+      start_run();
+      response_cycle = core_cycle;
+      wait_frames(1);
+      start_lead = int'(core_cycle - response_cycle);
+      wait_checks(1);
+      stop_run();
+      note($sformatf("first FRAME %0d core cycles after run's response", start_lead));
+    endtask
+
+    int resets_before_frame = 0;
+
+    task reset_in_start(int kinds, int step);
+      longint response_cycle;
+      int seen;
+
+      start_run();
+      response_cycle = core_cycle;
+      seen = frames_seen;
+      land_in_cycle(response_cycle + start_lead - START_WINDOW + step);
+      resets_before_frame += frames_seen == seen;
+      pulse_resets(kinds);
+      access_after(kinds);
+      recover(kinds);
+    endtask
+
+    // Bridge crossing: a state write's high half, with the resets in each core cycle of its request
+    // and acknowledge, while the sequencer is stopped.
+    task reset_in_bridge(int kinds, int step, int word);
+      bit [63:0] old_value;
+      bit [63:0] new_value;
+      bit [63:0] value;
+      bit [1:0] response;
+      longint start_cycle;
+
+      read_state(word, old_value);
+      new_value = {$urandom, $urandom};
+      write_expect(STATE_BASE + 16'(8 * word), new_value[31:0], OKAY);
+      response = SLVERR;
+      fork
+        axi_write(STATE_BASE + 16'(8 * word) + 16'h4, new_value[63:32], response);
+        begin
+          start_cycle = core_cycle;
+          land_in_cycle(start_cycle + step);
+          pulse_resets(kinds);
+        end
+      join
+      if (!(kinds & CFG_RESET) && axi_aborted)
+        fail("core reset ended an AXI write");
+      access_after(kinds);
+      wait_idle();
+      read_state(word, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("state word %0d holds %016h after a cut write of %016h over %016h", word, value, new_value,
+                       old_value));
+      if (!axi_aborted && response == OKAY && value != new_value)
+        fail($sformatf("state write answered OKAY across a%s reset %0d core cycles in is lost", reset_names(kinds),
+                       step));
+      if (kinds & CORE_RESET)
+        resynchronize(0);
+      allow_lane_reset = 0;
+    endtask
+
+    // FIFO crossing: while frames stream, at points 2.5 ns apart over one lane_clk cycle.
+    task reset_in_fifo(int kinds, int step);
+      start_run();
+      wait_checks(1);
+      wait_frames(1);
+      wait_lane_cycles($urandom_range(200, 20));
+      @(posedge lane_clk);
+      #((2500 * step + $urandom_range(2000, 100)) * 1ps);
+      pulse_resets(kinds);
+      access_after(kinds);
+      recover(kinds);
+    endtask
+
+    // A random start: path count, paths, templates, lane_clk phase and some frames of traffic.
+    task random_start();
+      int count;
+      int shift_ps;
+
+      power_up();
+      shift_ps = $urandom_range(19000);
+      lane_stretch_ps = shift_ps;
+      load_setup();
+      count = $urandom_range(PATHS, 4);
+      write_path_count(count, count);
+      start_run();
+      wait_checks($urandom_range(3, 1));
+      stop_run();
+      note($sformatf("random start: %0d paths, lane_clk shifted by %0d ps", count, shift_ps));
+    endtask
+
+    task test_reset_minimum(int kinds);
+      random_start();
+      note($sformatf("resets of 100 ns:%s", reset_names(kinds)));
+
+      if (kinds != LANE_RESET)
+        for (int step = 0; step < 20; step++)
+          reset_in_bridge(kinds, step, 58 + step % 4);
+
+      measure_start_lead();
+      for (int step = 0; step < START_WINDOW + 4; step++)
+        reset_in_start(kinds, step);
+      note($sformatf("run start: %0d of %0d resets before the first FRAME", resets_before_frame, START_WINDOW + 4));
+
+      if (kinds != CFG_RESET)
+        for (int step = 0; step < 8; step++)
+          reset_in_fifo(kinds, step);
+
+      start_run();
+      wait_checks(2);
+      stop_run();
+    endtask
   endclass
 
   // MAIN
@@ -2022,6 +2239,10 @@ module aoa_emulator_tb;
       "host_state":  tests.test_host_state();
       "host_access": tests.test_host_access();
       "review":      tests.test_review();
+      "reset_min_core": tests.test_reset_minimum(CORE_RESET);
+      "reset_min_cfg":  tests.test_reset_minimum(CFG_RESET);
+      "reset_min_lane": tests.test_reset_minimum(LANE_RESET);
+      "reset_min_all":  tests.test_reset_minimum(CORE_RESET | CFG_RESET | LANE_RESET);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
