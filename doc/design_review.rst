@@ -153,3 +153,288 @@ Second review
      - A term ``S`` for that mismatch; ``A`` at most 1.0 ns, ``M`` 60 ps, ``S`` 40 ps.
      - Partition arcs A 0.99 ns and S 5 ps within budget, M 114 ps over its 60 ps, open and
        listed. The window itself passes at the top (+0.023 ns setup, +0.028 ns hold, run 04).
+
+Third review
+------------
+
+This review was given the requirements and the plan's floorplan section (partition and top),
+with the interface pins, the RTL and the kit's SRAM and technology views, and worked the cases
+on paper. Positions are in the partition's core coordinates. Wire delay is estimated at 0.25 to
+0.4 ns/mm for a buffered Metal2 to Metal5 wire at the slow corner and a 16 x 16 multiplier at
+4.5 ns, so every delay below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - TR-1
+     - Every net between the north-west band and the rest of the partition must pass the 10 um
+       column where the template (from x = 693.4 um) overlaps frame buffer 0 (to x = 702.8 um).
+       Metal1 to Metal4 are blocked above and below the 25 um gap there, and a Metal5 track over
+       either macro cannot turn south, because no Metal4 track crosses either macro and both
+       meet a core edge. The gap holds 59 tracks each on Metal3 and Metal5, 118 in all, and the
+       5 um west and east margins add about 40. From the element's port list at least 206 nets
+       must cross: 97 broadcast and ``element_id``, 8 frame controls, 2 done flags, 86 between
+       the host port and the template port and status, and 13 for the clock, resets, scan
+       enable, test mode and four chains in and out. That is 175% of the gap's tracks (130% with
+       the margins), and 307 nets if the path cache also sits in the north band.
+     - serious
+     - The gap between the template and frame buffer 0 is 65 um, which gives 154 tracks each on
+       Metal3 and Metal5 (67% used by 206 nets). No Metal5 strap runs in it, since the SRAMs'
+       straps stop 2 um outside them. The 40 um come from the south part, and the plan states
+       the crossing count beside the gap.
+     - Global route of the partition (run 05), overflow and nets across the gap, then detailed
+       route of the partition. Open.
+   * - TR-2
+     - The plan counts Metal5 over frame buffer 0 as a second link from the north-west band to
+       the east column. Frame buffer 0 is flush with the west edge and no Metal4 track crosses
+       it, so a Metal5 track over it can be reached only from its east end or from the 5 um west
+       margin (about 10 tracks each on Metal2 and Metal4). It adds no passage for the north band.
+     - minor
+     - The plan no longer counts that link, and names the gap of TR-1 as the only passage.
+     - Global route of the partition (run 05). Open.
+   * - TR-3
+     - The 150 um channel keeps 100 um after the two 25 um halos, 26 rows by 702.8 um or about
+       69,000 um2. The plan puts there about 700 flip-flops counted from the RTL (frame buffers
+       174, accumulator without its multipliers 445, stream reader about 70, each a 63.5 um2 scan
+       cell), about 10,000 um2 of adders, forwarding and muxes, about 210 hold delay cells for
+       the buffers' inputs and up to 500 tie cells. That is 58,000 to 62,000 um2, or 84 to 90%
+       local density against 52% for the partition.
+     - minor
+     - The channel is 170 um, so 120 um of rows remain after the halos (about 84,000 um2, 69 to
+       74%), and the forwarding history and the product sums go into the east column, which
+       opens off the channel's east end. The halos stay 25 um, for the pins' escape routes. The
+       plan gives the channel's cell budget.
+     - Placement density map and global route overflow of the channel (run 05). Open.
+   * - TR-4
+     - The ``lane_clk`` pin stands east of the AXI pins, so a spine fed from the east end reaches
+       element 3's ``lane_clk`` pin after about 0.7 mm and element 0's after about 4.2 mm. The
+       3.5 mm difference is 0.9 to 1.4 ns, more than the 0.8 ns allowed between ``fwd_clk0`` and
+       ``fwd_clk3`` before ``M`` is added.
+     - minor
+     - The plan states that the top's ``lane_clk`` spine balances the four partitions' pins, with
+       its buffers in the 50 um strip, so that ``fwd_clk0..3`` stay within 0.8 ns of one another.
+     - Top clock tree report and forwarded-clock skew at both corners after the top's route
+       (run 05). Open.
+   * - TR-5
+     - Frame buffer pins. Both buffers have every pin on Metal2 along one long edge, x = 2.2 to
+       700.6 um. Frame buffer 0 (R0) faces south at y = 756.7 um and frame buffer 1 (MX) faces
+       north at y = 606.7 um, so each bit has the same x in both. About 340 connected pins per
+       buffer escape straight down their own Metal2 tracks (1,464 in 700 um) through the 25 um
+       halo (59 Metal3 tracks for jogs). The 82 registers per buffer fill about two rows at the
+       halo's edge, and the address and control pins gather at x = 316 to 387 um.
+     - none
+     - none needed
+     - Detailed route of the partition (run 05). Open.
+   * - TR-6
+     - Template pins. They face south at y = 918.7 um, x = 696.7 to 1,106.7 um. Only
+       ``A_DIN[0]`` and ``A_BIST_DIN[0]`` (x = 696.7 and 697.5 um) lie over frame buffer 0 and
+       need a jog in the gap. ``A_DOUT[0]`` (x = 704.0 um) finds its nearest row site at
+       (727.8, 893.7) um, 49 um away.
+     - none
+     - none needed
+     - Detailed route of the partition (run 05). Open.
+   * - TR-7
+     - Frame buffer read into its capture register. ``B_DOUT`` clock to output is 5.15 to
+       5.57 ns at the slow corner. With 0.3 ns for the gated macro clock, 0.02 ns of wire, 0.15 ns
+       of setup and 250 ps of uncertainty the path takes 6.3 ns of 8.333 ns, leaving about
+       2.0 ns.
+     - none
+     - none needed
+     - Partition timing at the slow corner after route (run 05). Open.
+   * - TR-8
+     - Accumulator loop. The adder reaches the write registers of both buffers, at most 345 um in
+       x and 75 um in y from mid-channel: 0.45 ns clock to output, 0.3 ns forwarding select,
+       2.0 ns for the 19-bit add, 0.4 ns saturation, 0.17 ns of wire, setup and uncertainty,
+       about 3.7 ns. Write register to ``A_DIN`` is under 40 um against a negative setup
+       (-0.22 to -1.08 ns). Capture register to the accumulator's read register (under 425 um)
+       is about 1.3 ns. The distance-1 loop through the sum history stays in the channel.
+     - none
+     - none needed
+     - Partition timing at the slow corner after route (run 05). Open.
+   * - TR-9
+     - Template to multiplier. ``A_DOUT`` clock to output is 6.27 to 6.69 ns at the slow
+       corner, so the capture register 49 um away closes at 7.1 ns, about 1.2 ns to spare. The
+       capture register to the products, within 200 um in the east column, is about 5.4 ns.
+     - none
+     - none needed
+     - Partition timing at the slow corner after route (run 05). Open.
+   * - TR-10
+     - Layers over the SRAMs. Metal1, Metal3 and Metal5 run horizontally at 0.42 um pitch and
+       Metal2 and Metal4 vertically at 0.48 um. Both macros obstruct all of Metal1 to Metal3,
+       and their Metal4 supply pins and obstructions leave no free track across their height,
+       so the plan's statement that only Metal5 crosses them, east to west, holds.
+     - none
+     - none needed
+     - Global route of the partition (run 05). Open.
+   * - TR-11
+     - South half. Beside both buffers the east column gives 407 um (x = 702.8 to 1,110 um),
+       848 tracks each on Metal2 and Metal4, for about 205 vertical nets (97 broadcast, 51
+       projector output, 39 on the FIFO's write side, about 18 of control and test), 12% of
+       them. The channel gives 356 tracks each on Metal3 and Metal5 for about 290 horizontal
+       nets (41%). The stream reader to the lane FIFO is about 1.2 mm, about 1.8 ns of
+       8.333 ns.
+     - none
+     - none needed
+     - Global route of the partition (run 05). Open.
+   * - TR-12
+     - Partition pins. The 199 north pins (159 in, 40 out) take 668 um, 3.4 um each. The 23
+       south pins lie in 222 um (35 to 55% of the width) beside the DDR stage. Each lane pin of
+       the top is 55 um under its partition pin, the same stub for data, FRAME and forwarded
+       clock.
+     - none
+     - none needed
+     - Pin placement check in CI and top lane window after route (run 05). Open.
+   * - TR-13
+     - Partition area. 630,500 um2 on a 1,110 um core is 51.2%. Taking away the SRAMs and about
+       94,000 um2 of halos leaves 866,000 um2 of rows, so the 358,250 um2 of cells average 41%.
+       The north band (127,600 um2) holds about 25,000 um2 and the south part 494,000 um2.
+     - none
+     - none needed
+     - ``make check-utilization`` on the routed partition (run 05). Open.
+   * - TR-14
+     - Power over the SRAMs. The horizontal Metal5 straps cross the macros' vertical Metal4
+       supply pins (``VDDARRAY!`` from 53.4 um in the buffers and 45.5 um in the template). No
+       signal needs Metal5 over a macro (TR-2), so the straps take no needed track there,
+       except in the gap of TR-1.
+     - none
+     - none needed
+     - Power grid and IR drop checks of the partition (run 05). Open.
+   * - TR-15
+     - Top pin order and arrangement. East of lane 3 (about x = 4,100 um) stand 144 pins (AXI
+       120, clocks 3, resets 3, test 18) in 670 um, 4.6 um each. The roughly 107 AXI pins under
+       element 3 reach the east end in the 50 um strip, 238 tracks on Metal3 and Metal5 (45%).
+       The row is 4 x 1,120 + 3 x 40 = 4,600 um and the top is at 49.2%.
+     - none
+     - none needed
+     - Top global route (run 05). Open.
+   * - TR-16
+     - ``core_clk`` insertion. From the top pin at the south-east end to element 0's north pin is
+       about 5.5 mm (1.4 to 2.2 ns), and inside the partition through the gap and the east column
+       to the south-west corner about 2.0 mm (0.5 to 0.8 ns) plus about 0.8 ns of leaf levels,
+       3.0 to 4.2 ns against 5.1 ns. The partition's trunk needs the gap of TR-1.
+     - none
+     - none needed
+     - Clock tree reports of both levels at the slow corner (run 05). Open.
+   * - TR-17
+     - Broadcast. From the tracker's registers at the row's middle to element 0's and element
+       3's north pins is at most about 2.5 mm, 1.5 to 1.9 ns of 8.333 ns. Inside the partition
+       the input register to the projector, through the gap, is about 1.5 mm (about 2 ns).
+     - none
+     - none needed
+     - Top timing at the slow corner after route (run 05). Open.
+
+Third review, revised arrangement
+---------------------------------
+
+This review was given the revised partition arrangement of the plan's floorplan section, with the
+earlier rows, the interface pins, the RTL and the kit's SRAM and technology views, and worked the
+cases on paper. Positions, tracks and delays are estimated as in the third review, and where a case
+fails the Fix column gives the proposed change, which the plan does not yet carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - TR-18
+     - Template pins in the 40 um gap. All 188 signal pins of the template are on Metal2 along its
+       south edge (x = 3.3 to 413.4 um, y = 918.66 um). The wrapper ``sram_1p_512x32`` connects 77
+       of them (clock, select, write, read, 9 address, 32 data in, 32 data out) and ties 111
+       (``A_DLY`` and 32 ``A_BM`` high, the BIST clock, enable, select, write, read, 9 address,
+       32 data and 32 mask low). The two 25 um halos cover the whole gap (y = 878.66 to 903.66 um
+       and 893.66 to 918.66 um), so no tie cell can sit under its pin. With one tie cell per pin,
+       as the channel's budget in TR-3 counts them for the buffers, all 188 nets cross the gap's
+       east end at x = 416.64 um, where it gives 95 tracks each on Metal3 and Metal5. That is 188
+       of 190 tracks (99%) before any capacity adjustment or via stack, against the plan's count
+       of about 80 wires. The count assumes no Metal5 strap in the gap.
+     - serious
+     - Frame buffer 0 has no pins on its north edge, so its keep-out there shrinks to 2 um. Rows
+       233 to 235 (y = 880.74 to 892.08 um, 441 um long, about 5,000 um2) then lie under the
+       template's pins and take its 111 tie cells (806 um2) and 32 capture registers (2,030 um2),
+       so 77 nets leave the gap (41%). The plan states that count beside the gap.
+     - Partition global route, nets and overflow across the gap's east end, then detailed route.
+       Open.
+   * - TR-19
+     - Westmost template pins. The nearest row site to ``A_DOUT[0]`` (x = 10.75 um) is at
+       (441.64, 907.20) um, 442 um of wire that no buffer can break, since no row lies nearer, and
+       ``A_DIN[0]`` is 450 um from its register. With the technology view's ground capacitance on
+       Metal3 (0.092 fF/um) the ``A_DOUT[0]`` load is about 45 fF of the pin's 64 fF
+       ``max_capacitance``. With neighbours on both sides in a full gap, about 0.2 fF/um, every
+       output wire over about 300 um exceeds the limit, which is ``A_DOUT[0]`` to ``A_DOUT[12]``
+       (92 fF for bit 0).
+     - minor
+     - The rows of TR-18 hold the 32 capture registers, which puts each under its pin (under
+       20 um of wire).
+     - Partition route with extracted parasitics, capacitance and slew report on ``A_DOUT``.
+       Open.
+   * - TR-20
+     - Template read and template to multiplier. The slow-corner Liberty view gives ``A_DOUT``
+       6.27 to 6.69 ns from ``A_CLK`` (6.53 ns at 45 fF and a 0.19 ns clock slew). With 5% OCV on
+       the macro (0.33 ns), 0.01 ns for the 442 um wire (230 ohm), 0.15 ns of setup and 250 ps of
+       uncertainty the capture register closes at 7.43 ns of 8.333 ns. The capture register to
+       the products in the east column (at most 710 um, east on Metal3 and Metal5 in the north
+       band, south on Metal2 and Metal4 past frame buffer 0's east end) is 0.45 + 0.28 + 4.5 +
+       0.15 + 0.25 = 5.6 ns. The accumulator's template request to the template port's input
+       registers (about 500 um) is about 2.5 ns.
+     - none
+     - none needed
+     - Partition timing at the slow corner after route with extracted parasitics. Open.
+   * - TR-21
+     - Accumulator loop. The distance-1 loop (``sum_history[1]``, the AND-OR base select, the
+       19-bit add, saturation) closes on its own registers in about 3.6 ns. The new word reaches
+       both buffers' write-data registers, at most about 730 um in x and 60 um in y on Metal3 and
+       Metal5 in the 170 um channel (0.3 ns at most), about 3.9 ns in all. Each write register is
+       25 um from its ``A_DIN`` pin, against a negative setup.
+     - none
+     - none needed
+     - Partition timing at the slow corner after route. Open.
+   * - TR-22
+     - North ports and the east column, and TR-1 and TR-2 again. The 199 north pins stand from
+       x = 441.64 to 1,110 um (3.4 um each). The 78 over frame buffer 0 reach the east column
+       through the north band, 231 um of Metal3 and Metal5 above the buffer. About 175 nets run
+       south beside frame buffer 0 (97 broadcast and ``element_id``, 10 frame, 3 clock and
+       resets, 10 scan and test, 11 template request and busy, 32 template data, 12 status and
+       host busy) in 848 tracks each on Metal2 and Metal4 (x = 702.83 to 1,110 um), 10% of them.
+       The 10 um column of TR-1 no longer exists and no net needs Metal5 over frame buffer 0
+       (TR-2), so both are resolved. The gap of TR-1 now serves only the template (TR-18).
+     - none
+     - none needed
+     - Partition global route, overflow beside frame buffer 0. Open.
+   * - TR-23
+     - South half. Beside frame buffer 1 the east column gives the same 1,696 vertical tracks to
+       the about 205 nets of TR-11 (12%). The channel gives 404 tracks each on Metal3 and Metal5
+       for about 290 horizontal nets (36%). The stream reader reaches the lane FIFO by the east
+       column, 0.5 to 0.8 mm (0.3 ns at most of wire), and the DDR stage sits south of frame
+       buffer 1 beside the lane pins (x = 388.5 to 604.5 um).
+     - none
+     - none needed
+     - Partition global route and timing after route. Open.
+   * - TR-24
+     - Halos and channel. After the two 25 um halos the channel keeps y = 596.69 to 716.69 um,
+       31 rows (158 to 188) by 702.83 um, about 82,400 um2. The cells that must sit there by their
+       pins are the buffers' 164 input and capture registers (10,400 um2), 508 tie cells
+       (3,700 um2) and about 210 hold cells (3,400 um2), 21% of the rows. The plan's 60,000 um2
+       (73%) can spread east, since the rows continue into the east column.
+     - none
+     - none needed
+     - Placement density map of the channel after global placement. Open.
+   * - TR-25
+     - Earlier passed rows. TR-6 and TR-9 are replaced by TR-18 to TR-20. TR-5 holds with the
+       pins at y = 741.69 and 571.69 um, and TR-8 and TR-11 by TR-21 and TR-23. The rows outside
+       the SRAMs total 868,800 um2 (halos 91,000 um2), so TR-13's 41% and 51.2% stand. TR-14 holds
+       if no Metal5 strap runs in the gap. In TR-16 and TR-17 the trunk and the broadcast now run
+       down the east column (2.0 mm and 1.2 mm at most), no longer than before. TR-7, TR-10,
+       TR-12 and TR-15 do not change.
+     - none
+     - none needed
+     - Partition and top route and timing at both corners. Open.

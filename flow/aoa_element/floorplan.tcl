@@ -18,30 +18,57 @@ make_tracks TopMetal2
 source flow/common/design.tcl
 
 # MACROS
-# Frame buffer 0 in the north-west corner with its pins facing south, frame buffer 1 below it
-# mirrored to face north across the accumulator channel, the template SRAM on the east edge with
-# its pins level with the channel.
-lassign [instances_of $frame_buffer_master] frame_buffer0 frame_buffer1
-lassign [master_size $frame_buffer_master] frame_buffer_width frame_buffer_height
-place_macro -macro_name $frame_buffer0 -orientation R0 -exact \
-  -location [list $west [expr {$north - $frame_buffer_height}]]
-place_macro -macro_name $frame_buffer1 -orientation MX -exact \
-  -location [list $west [expr {$north - 2 * $frame_buffer_height - $accumulator_channel}]]
-
+# The template in the north-west corner with its pins facing south, frame buffer 0 under it with its
+# pins facing south, and frame buffer 1 mirrored below to face north across the accumulator
+# channel. The east column beside them runs from the south part to the north edge.
 set template [lindex [instances_of $template_master] 0]
 lassign [master_size $template_master] template_width template_height
-set channel_middle [expr {$north - $frame_buffer_height - $accumulator_channel / 2}]
-place_macro -macro_name $template -orientation MX -exact \
-  -location [list [expr {$east - $template_width}] [expr {$channel_middle - $template_height}]]
+place_macro -macro_name $template -orientation R0 -exact \
+  -location [list $west [expr {$north - $template_height}]]
+
+lassign [instances_of $frame_buffer_master] frame_buffer0 frame_buffer1
+lassign [master_size $frame_buffer_master] frame_buffer_width frame_buffer_height
+set frame_buffer0_top [expr {$north - $template_height - $template_gap}]
+place_macro -macro_name $frame_buffer0 -orientation R0 -exact \
+  -location [list $west [expr {$frame_buffer0_top - $frame_buffer_height}]]
+place_macro -macro_name $frame_buffer1 -orientation MX -exact \
+  -location [list $west [expr {$frame_buffer0_top - 2 * $frame_buffer_height - $accumulator_channel}]]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 keep_metal1_off_srams 1.0
 
+# ROWS UNDER THE TEMPLATE
+# Frame buffer 0 has no pins on its north edge, so its halo there shrinks to a small margin and the
+# rows between it and the template's halo come back whole: the template's input drivers, capture
+# registers and buffers stand there by its pins, rather than up to 440 um east of them.
+set block_db [ord::get_db_block]
+set core_rows [lsort -real -index 0 [lmap row [$block_db getRows] {list [ord::dbu_to_microns [lindex [$row getOrigin] 1]] $row}]]
+set row_site [[lindex $core_rows 0 1] getSite]
+set row_height [ord::dbu_to_microns [$row_site getHeight]]
+set row_x [lindex [[lindex $core_rows 0 1] getOrigin] 0]
+set site_count [[lindex $core_rows 0 1] getSiteCount]
+set band_low [expr {$frame_buffer0_top + $template_row_margin}]
+set band_high [expr {$north - $template_height - $macro_halo}]
+for {set index 0} {$south + ($index + 1) * $row_height <= $band_high} {incr index} {
+  set y [expr {$south + $index * $row_height}]
+  if {$y < $band_low - 0.001} {
+    continue
+  }
+  foreach item $core_rows {
+    if {abs([lindex $item 0] - $y) < 0.001} {
+      odb::dbRow_destroy [lindex $item 1]
+    }
+  }
+  set orientation [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block_db template_row_$index $row_site $row_x [ord::microns_to_dbu $y] \
+    $orientation HORIZONTAL $site_count [$row_site getWidth]
+}
+
 # PINS
-set north_start [expr {$west + $frame_buffer_width + $macro_halo}]
+set north_start [expr {$west + $template_width + $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$north_start-$east
 set lane_start [expr {$west + 0.35 * $core_width}]
-set lane_end [expr {$west + 0.55 * $core_width}]
+set lane_end [expr {$lane_start + ([llength $lane_pins] + 1) * $lane_pin_pitch}]
 set_io_pin_constraint -pin_names [get_ports $lane_pins] -region bottom:$lane_start-$lane_end -group -order
 set_io_pin_constraint -pin_names [get_ports $lane_control_pins] -region bottom:$lane_end-[expr {$lane_end + 40}]
 place_pins -hor_layers Metal3 -ver_layers Metal4

@@ -1,22 +1,25 @@
 # CORE
-# Wider than tall: the frame buffers and the template SRAM, flush with opposite edges, leave 100 um
-# between them for the wires from the south half to the accumulator channel and the north pins.
-set core_width 1220.0
-set core_height 1160.0
-set core_margin 10.0
+# Square, at the specification's utilization (the plan's Floorplan section).
+set core_width 1110.0
+set core_height 1110.0
+set core_margin 5.0
 
 # MACROS
 set frame_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set template_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set macro_halo 25.0
 # Room between the frame buffers for the accumulator's rows, halos included.
-set accumulator_channel 150.0
+set accumulator_channel 170.0
+# Between the template and frame buffer 0, for the template's pin wires on their way east.
+set template_gap 40.0
+# Frame buffer 0's halo on its north edge, which has no pins.
+set template_row_margin 2.0
 
 # PINS
 set north_pins {core_clk core_rst_n stream_rst_n bcast_* frame_* host_* element_id* scan_* test_mode}
 set lane_pins {lane_data[0] lane_data[1] lane_data[2] lane_data[3] lane_data[4] lane_data[5] lane_data[6] lane_data[7]
-  lane_frame fwd_clk lane_clk
-  lane_data[8] lane_data[9] lane_data[10] lane_data[11] lane_data[12] lane_data[13] lane_data[14] lane_data[15]}
+  lane_frame fwd_clk lane_data[8] lane_data[9] lane_clk
+  lane_data[10] lane_data[11] lane_data[12] lane_data[13] lane_data[14] lane_data[15]}
 set lane_control_pins {lane_rst_n lane_run lane_ready lane_error}
 
 # SCAN
