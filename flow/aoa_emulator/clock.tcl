@@ -10,7 +10,8 @@ source flow/common/design.tcl
 # that passes under it. Data and forwarded clock leave a partition through the same lane_clk pin,
 # and as the clock is data on that way their shared path earns no common-path credit, so the spine
 # is kept short: the fork bounds the spread between the lanes instead of delay cells. The top's own
-# lane_clk registers get their tree behind one root buffer.
+# lane_clk registers get their tree behind one root buffer at the fork, so that they see about the
+# partitions' insertion rather than 0.4 ns less.
 set block_db [ord::get_db_block]
 lassign [core_edges] west south east north
 set lane_clock [[$block_db findBTerm lane_clk] getNet]
@@ -27,11 +28,9 @@ foreach iterm [$lane_clock getITerms] {
   }
 }
 set partition_pins [lsort -real -index 0 $partition_pins]
-[$root findITerm A] connect $lane_clock
 [$root findITerm X] connect $logic_net
 set pin_x [ord::dbu_to_microns [[[$block_db findBTerm lane_clk] getBBox] xMin]]
 set spine_y [expr {$south + $lane_strip / 3}]
-$root setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $spine_y]
 
 # Buffers from one x to another, one step apart; returns {net start end} for each buffer's net.
 set spine_index 0
@@ -79,6 +78,8 @@ set east_pins [lrange $partition_pins $half end]
 set fork_x [expr {([lindex $west_pins 0 0] + [lindex $east_pins 0 0]) / 2}]
 set trunk [spine_chain $lane_clock $pin_x $fork_x]
 set fork_net [lindex $trunk end 0]
+[$root findITerm A] connect $fork_net
+$root setLocation [ord::microns_to_dbu $fork_x] [ord::microns_to_dbu $spine_y]
 set west_branch [spine_chain $fork_net $fork_x [lindex $west_pins end 0]]
 set east_branch [spine_chain $fork_net $fork_x [lindex $east_pins end 0]]
 tap_pins $west_branch $west_pins
@@ -96,6 +97,40 @@ detailed_placement
 # The cells' fanout limit of 8 binds the tree's leaves too.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# CONFIGURATION CLOCK BALANCE
+# core_clk's tree reaches into the partitions and arrives about 1.4 ns later than cfg_clk's at the
+# top's registers, so every timed 2:1 path would need that much hold delay, which then eats its
+# setup. Buffers in front of cfg_clk's tree bring its mean arrival at the registers to core_clk's.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set cfg_net [[$block_db findBTerm cfg_clk] getNet]
+set balance_master [[ord::get_db] findMaster $cfg_balance_buffer]
+lassign [[[$block_db findBTerm cfg_clk] getBBox] xMin] pin_x
+set balance_count 0
+while {[mean_clock_arrival cfg_clk slow] < [mean_clock_arrival core_clk slow] - $cfg_balance_tolerance} {
+  if {$balance_count == $cfg_balance_limit} {
+    error "cfg_clk is still [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}] ns ahead of core_clk after $balance_count buffers"
+  }
+  set buffer [odb::dbInst_create $block_db $balance_master cfg_clk_balance$balance_count]
+  set tree_net [odb::dbNet_create $block_db cfg_clk_balanced$balance_count]
+  $tree_net setSigType CLOCK
+  foreach iterm [$cfg_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $cfg_net
+  [$buffer findITerm X] connect $tree_net
+  $buffer setLocation $pin_x [ord::microns_to_dbu [expr {$south + $lane_strip / 3}]]
+  incr balance_count
+  estimate_parasitics -placement
+}
+puts [format "cfg_clk balance: %d buffers, mean arrival %.3f ns against core_clk %.3f ns" $balance_count \
+  [mean_clock_arrival cfg_clk slow] [mean_clock_arrival core_clk slow]]
+if {$balance_count} {
+  set_dont_touch [get_cells cfg_clk_balance*]
+}
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers once the tree stands.

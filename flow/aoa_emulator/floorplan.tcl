@@ -32,51 +32,51 @@ foreach element [instances_of $element_master] {
 }
 
 # SRAMS
-# State table and segment queue at the north edge over the middle of the row, pins facing the tracker.
-set middle [expr {($west + $element_x - $element_channel) / 2}]
-set segment_queue [lindex [instances_of $segment_queue_master] 0]
-lassign [master_size $segment_queue_master] queue_width queue_height
-place_macro -macro_name $segment_queue -orientation R0 -exact \
-  -location [list [expr {$middle - $sram_gap / 2 - $queue_width}] [expr {$north - $queue_height}]]
+# Both SRAMs face south over the tracker's band: the state table centred over the partitions' north
+# pins, which the broadcast reaches, and the segment queue over element 3, toward the AXI pins.
+set north_pins {}
+foreach mterm [[[ord::get_db] findMaster $element_master] getMTerms] {
+  if {[regexp {^(bcast|frame|host)_} [$mterm getName]]} {
+    lappend north_pins [$mterm getName]
+  }
+}
+lassign [master_pin_span $element_master $north_pins] north_low north_high
+set north_middle [expr {([tcl::mathop::+ {*}$element_origins] / 4.0) + ($north_low + $north_high) / 2}]
+set sram_y [expr {$element_y + $element_height + $tracker_band}]
 set state_table [lindex [instances_of $state_table_master] 0]
 lassign [master_size $state_table_master] table_width table_height
 place_macro -macro_name $state_table -orientation R0 -exact \
-  -location [list [expr {$middle + $sram_gap / 2}] [expr {$north - $table_height}]]
+  -location [list [expr {round(($north_middle - $table_width / 2) / 0.48) * 0.48}] $sram_y]
+set segment_queue [lindex [instances_of $segment_queue_master] 0]
+lassign [master_size $segment_queue_master] queue_width queue_height
+place_macro -macro_name $segment_queue -orientation R0 -exact \
+  -location [list [expr {round(([lindex $element_origins end] + $element_width - $queue_width) / 0.48) * 0.48}] $sram_y]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 keep_metal1_off_srams 1.0
 
 # PINS
-# Each lane's pins stand under its partition's lane pins, in the same order; AXI, clocks and resets,
-# then the test pins follow east of lane 3.
-lassign [master_pin_span $element_master {lane_data[0] lane_data[15]}] lane_low lane_high
-foreach lane {0 1 2 3} origin $element_origins {
-  set lane_pins {}
-  foreach bit {0 1 2 3 4 5 6 7} {
-    lappend lane_pins "lane${lane}_data\[$bit\]"
-  }
-  lappend lane_pins lane${lane}_frame fwd_clk$lane
-  foreach bit {8 9 10 11 12 13 14 15} {
-    lappend lane_pins "lane${lane}_data\[$bit\]"
-  }
-  set_io_pin_constraint -pin_names [get_ports $lane_pins] -group -order \
-    -region bottom:[expr {$origin + $lane_low - 20}]-[expr {$origin + $lane_high + 20}]
+# Every pin stands where the pin-order file puts it, all on the south edge.
+set pin_file [open flow/aoa_emulator/pin_order.csv]
+gets $pin_file
+set pin_x {}
+while {[gets $pin_file line] >= 0} {
+  lassign [split $line ,] order pin interface direction layer x y
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+  dict set pin_x $pin $x
 }
-set east_start [expr {[lindex $element_origins end] + $lane_high + 40}]
-set east_span [expr {$east - $east_start}]
-set_io_pin_constraint -pin_names [get_ports $axi_pins] \
-  -region bottom:$east_start-[expr {$east_start + 0.6 * $east_span}]
-set_io_pin_constraint -pin_names [get_ports $clock_reset_pins] \
-  -region bottom:[expr {$east_start + 0.6 * $east_span}]-[expr {$east_start + 0.75 * $east_span}]
-set_io_pin_constraint -pin_names [get_ports $test_pins] \
-  -region bottom:[expr {$east_start + 0.75 * $east_span}]-$east
-place_pins -hor_layers Metal3 -ver_layers Metal4
+close $pin_file
+set block_db [ord::get_db_block]
+foreach bterm [$block_db getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $pin_x [$bterm getName]]} {
+    error "pin [$bterm getName] is not in the pin-order file"
+  }
+}
 
 # LANE PIN BUFFERS
-# Each lane pin stands right under its partition's pin and takes a buffer in the first row above
-# it, so that every lane stub is the same short wire and every port has its own driver. Repair
-# leaves these cells and wires as they are.
-set block_db [ord::get_db_block]
+# Each lane pin must stand right under its partition's pin, and takes a buffer in the first row
+# above it, so that every lane stub is the same short wire and every port has its own driver.
+# Repair leaves these cells and wires as they are.
 set first_row [lindex [lsort -integer -index 0 [lmap row [$block_db getRows] {list [lindex [$row getOrigin] 1] $row}]] 0 1]
 set site_width [ord::dbu_to_microns [[$first_row getSite] getWidth]]
 set buffer_master [[ord::get_db] findMaster $lane_pin_buffer]
@@ -89,7 +89,9 @@ foreach lane {0 1 2 3} origin $element_origins {
   foreach {partition_pin top_pin} $pairs {
     lassign [master_pin_span $element_master [list $partition_pin]] low high
     set x [expr {round(($origin + ($low + $high) / 2) / 0.48) * 0.48}]
-    place_pin -pin_name $top_pin -layer Metal4 -location [list $x 0.0] -force_to_die_boundary
+    if {abs($x - [dict get $pin_x $top_pin]) > 0.001} {
+      error "the pin-order file puts $top_pin at [dict get $pin_x $top_pin] um, its partition's pin is at $x um"
+    }
 
     set name [string map {[ _ ] {}} $top_pin]
     set port_net [[$block_db findBTerm $top_pin] getNet]

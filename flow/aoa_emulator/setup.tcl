@@ -1,8 +1,8 @@
 # CORE
-# Four partitions of 1240 um with three 40 um channels, and a 120 um east column; twice as wide as tall.
-set core_width 5200.0
-set core_height 2600.0
-set core_margin 10.0
+# Four partitions of 1120 um with three 40 um channels and a 170 um east end; twice as wide as tall.
+set core_width 4770.0
+set core_height 2380.0
+set core_margin 5.0
 
 # PARTITIONS
 set element_master aoa_element
@@ -14,7 +14,8 @@ set lane_strip 50.0
 set state_table_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set segment_queue_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_halo 20.0
-set sram_gap 40.0
+# Rows between the partitions' north pins and the SRAMs' pins, for the tracker and the broadcast.
+set tracker_band 180.0
 
 # PINS
 set lane_pins {lane*_data* lane*_frame fwd_clk*}
@@ -38,6 +39,9 @@ set lane_spine_step 400.0
 set lane_logic_root sg13g2_buf_4
 
 # CLOCK TREE AND REPAIR
+set cfg_balance_buffer sg13g2_buf_8
+set cfg_balance_tolerance 0.08
+set cfg_balance_limit 24
 set clock_max_skew 0.15
 set hold_margin 0.1
 
