@@ -51,14 +51,18 @@ foreach lane {0 1 2 3} {
   say ""
   say [format "lane %d, %s corner: fwd_clk%d rises at %.3f:%.3f ns and falls at %.3f:%.3f ns (early:late)" \
     $lane $corner $lane {*}[dict get $clock_edges rise] {*}[dict get $clock_edges fall]]
-  say [format "%-16s %10s %10s %10s %10s   (ps against fwd_clk%d)" pin rise_early rise_late fall_early fall_late $lane]
+  say [format "%-16s %10s %10s %10s %10s %12s %12s   (ps against fwd_clk%d)" \
+    pin rise_early rise_late fall_early fall_late early_margin late_margin $lane]
   set pins [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {expr {"lane${lane}_data\[$bit\]"}}]
   lappend pins lane${lane}_frame
   set lane_low 1e9
   set lane_high -1e9
+  set lane_worst {}
   foreach pin $pins {
     set arrivals [edge_arrivals $pin lane_clk]
     set row {}
+    set pin_low 1e9
+    set pin_high -1e9
     foreach edge {rise fall} {
       lassign [dict get $clock_edges $edge] clock_early clock_late
       set early {}
@@ -79,18 +83,40 @@ foreach lane {0 1 2 3} {
       set offset_late [expr {1000 * ([tcl::mathfunc::max {*}$late] - $clock_late)}]
       lappend row [format %+.0f $offset_early] [format %+.0f $offset_late]
       foreach offset [list $offset_early $offset_late] {
-        set lane_low [expr {min($lane_low, $offset)}]
-        set lane_high [expr {max($lane_high, $offset)}]
+        set pin_low [expr {min($pin_low, $offset)}]
+        set pin_high [expr {max($pin_high, $offset)}]
         if {abs($offset) > 1000 * $window} {
           lappend failures [format "%s %+.0f ps from fwd_clk%d after lane_clk %s" $pin $offset $lane $edge]
         }
       }
     }
-    say [format "%-16s %10s %10s %10s %10s" $pin {*}$row]
+
+    # Margins to the window edges
+    # A negative margin is an offset outside the window, already counted as a fault above.
+    if {$pin_low > $pin_high} {
+      lappend row - -
+    } else {
+      set margin_early [expr {1000 * $window + $pin_low}]
+      set margin_late [expr {1000 * $window - $pin_high}]
+      lappend row [format %.0f $margin_early] [format %.0f $margin_late]
+      foreach margin [list $margin_early $margin_late] side {early late} {
+        if {![llength $lane_worst] || $margin < [lindex $lane_worst 0]} {
+          set lane_worst [list $margin $pin $side]
+        }
+      }
+      set lane_low [expr {min($lane_low, $pin_low)}]
+      set lane_high [expr {max($lane_high, $pin_high)}]
+    }
+    say [format "%-16s %10s %10s %10s %10s %12s %12s" $pin {*}$row]
+  }
+  if {![llength $lane_worst]} {
+    say [format "lane %d worst margin: not measured" $lane]
+    continue
   }
   set all_low [expr {min($all_low, $lane_low)}]
   set all_high [expr {max($all_high, $lane_high)}]
-  say [format "lane %d offsets %+.0f to %+.0f ps, limit +/-%.0f" $lane $lane_low $lane_high [expr {1000 * $window}]]
+  say [format "lane %d offsets %+.0f to %+.0f ps, window +/-%.0f ps" $lane $lane_low $lane_high [expr {1000 * $window}]]
+  say [format "lane %d worst margin: %.0f ps at %s, %s side" $lane {*}$lane_worst]
 }
 
 # FORWARDED CLOCK SPREAD
@@ -102,13 +128,25 @@ foreach edge {rise fall} {
       continue
     }
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    say [format "fwd_clk0..3 %s %s: %s ns, spread %.0f ps, limit %.0f" $edge $name [join [lmap time $times {format %.3f $time}] " "] \
-      [expr {1000 * $spread}] [expr {1000 * $spread_limit}]]
+    say [format "fwd_clk0..3 %s %s: %s ns, spread %.0f ps, limit %.0f, margin %.0f ps" $edge $name \
+      [join [lmap time $times {format %.3f $time}] " "] [expr {1000 * $spread}] [expr {1000 * $spread_limit}] \
+      [expr {1000 * ($spread_limit - $spread)}]]
+    if {![llength $spreads] || $spread > [tcl::mathfunc::max {*}$spreads]} {
+      set worst_spread "$edge $name"
+    }
     lappend spreads $spread
     if {$spread > $spread_limit} {
       lappend failures [format "forwarded clocks %s %s spread %.0f ps" $edge $name [expr {1000 * $spread}]]
     }
   }
+}
+
+if {[llength $spreads] == 4} {
+  set spread [tcl::mathfunc::max {*}$spreads]
+  say [format "fwd_clk0..3 worst spread: %.0f ps (%s), limit %.0f ps, margin %.0f ps" [expr {1000 * $spread}] $worst_spread \
+    [expr {1000 * $spread_limit}] [expr {1000 * ($spread_limit - $spread)}]]
+} else {
+  say "fwd_clk0..3 worst spread: not measured"
 }
 
 # VERDICT
