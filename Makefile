@@ -154,38 +154,84 @@ $(ELEMENT_VIEW_DIR)/aoa_element.lef: $(ELEMENT_VIEW_DIR)/aoa_element_slow.lib ;
 
 # HAND-OFF VIEWS
 # The top's views are written like the partition's, one corner a session, with the partition's
-# views of the same corner.
+# views of the same corner. The partition's LEF and Liberty go along, since the top's netlist
+# instantiates it.
 HANDOFF := $(BUILD)/handoff
 TOP_VIEW_DIR := $(BUILD)/aoa_emulator/views
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,aoa_emulator.gds aoa_emulator.lef aoa_emulator.v aoa_emulator.spef \
-  aoa_emulator_slow.lib aoa_emulator_typ.lib aoa_emulator_fast.lib aoa_emulator.func.sdc aoa_emulator.shift.sdc)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,aoa_emulator.gds aoa_emulator.lef aoa_emulator.v aoa_element.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),aoa_emulator_$(corner).lib aoa_emulator_$(corner).spef aoa_element_$(corner).lib \
+    $(foreach mode,$(HANDOFF_MODES),aoa_emulator.$(mode).$(corner).sdc)))
+top_corner_env = BLOCK=aoa_emulator BUILD_DIR=$(BUILD)/aoa_emulator FLOW_CORNERS=$(1) FLOW_HOOKS=$(PNR_HOOKS) \
+  BLOCK_LEFS=$(ELEMENT_VIEW_DIR)/aoa_element.lef BLOCK_LIBS_$(shell echo $(1) | tr a-z A-Z)=$(ELEMENT_VIEW_DIR)/aoa_element_$(1).lib
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-read signoff
 handoff: $(HANDOFF_FILES)
 
 $(TOP_VIEW_DIR)/aoa_emulator_%.lib: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS)
 	@mkdir -p $(TOP_VIEW_DIR)
-	BLOCK=aoa_emulator BUILD_DIR=$(BUILD)/aoa_emulator FLOW_CORNERS=$* FLOW_HOOKS=$(PNR_HOOKS) \
-	  BLOCK_LEFS=$(ELEMENT_VIEW_DIR)/aoa_element.lef BLOCK_LIBS_$(shell echo $* | tr a-z A-Z)=$(ELEMENT_VIEW_DIR)/aoa_element_$*.lib \
-	  $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/$*.log flow/common/views.tcl > /dev/null
+	$(call top_corner_env,$*) $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/$*.log flow/common/views.tcl > /dev/null
 
 $(TOP_VIEW_DIR)/aoa_emulator.lef: $(TOP_VIEW_DIR)/aoa_emulator_slow.lib ;
 
-$(TOP_VIEW_DIR)/aoa_emulator.spef: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS)
-	BLOCK=aoa_emulator BUILD_DIR=$(BUILD)/aoa_emulator FLOW_CORNERS=slow FLOW_HOOKS=$(PNR_HOOKS) \
-	  BLOCK_LEFS=$(ELEMENT_VIEW_DIR)/aoa_element.lef BLOCK_LIBS_SLOW=$(ELEMENT_VIEW_DIR)/aoa_element_slow.lib SPEF_OUT=$@ \
-	  $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/spef.log flow/common/parasitics.tcl > /dev/null
+# The kit's extraction rules hold one process corner, so the three files differ only in the
+# session's corner; the delays of each corner come from its Liberty.
+$(TOP_VIEW_DIR)/aoa_emulator_%.spef: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS)
+	@mkdir -p $(TOP_VIEW_DIR)
+	$(call top_corner_env,$*) SPEF_OUT=$@ $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/spef_$*.log flow/common/parasitics.tcl > /dev/null
 
-$(HANDOFF)/aoa_emulator_%.lib: $(TOP_VIEW_DIR)/aoa_emulator_%.lib
+# Port budgets follow the clock tree's latency, which differs by more than a nanosecond from the
+# slow to the fast corner, so each mode has one SDC per corner. The check keeps paths of this
+# machine and sourced helpers out of them.
+portable_sdc = test -s $(1) && { grep -n -E '(/opt|/work|/var|/tmp|/home|/usr)/|^[[:space:]]*source[[:space:]]|-reference_pin' $(1); test $$? -eq 1; } \
+  && { grep -n -F '$(PDK_ROOT)' $(1); test $$? -eq 1; }
+
+$(HANDOFF)/aoa_emulator.%.sdc: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS) scripts/handoff_sdc.tcl \
+  constraints/aoa_emulator.$$(basename $$*).sdc
+	@mkdir -p $(@D) $(TOP_VIEW_DIR)
+	$(call top_corner_env,$(subst .,,$(suffix $*))) HANDOFF_MODE=$(basename $*) SDC_OUT=$@.new \
+	  $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/sdc.$*.log scripts/handoff_sdc.tcl > /dev/null
+	$(call portable_sdc,$@.new)
+	mv $@.new $@
+
+$(HANDOFF)/aoa_emulator_%: $(TOP_VIEW_DIR)/aoa_emulator_%
 	@mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/aoa_emulator.lef: $(TOP_VIEW_DIR)/aoa_emulator.lef
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/aoa_emulator.spef: $(TOP_VIEW_DIR)/aoa_emulator.spef
-	@mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/aoa_emulator.%: $(BUILD)/aoa_emulator/final/final.odb
 	@mkdir -p $(@D) && cp $(BUILD)/aoa_emulator/final/aoa_emulator.$* $@
-$(HANDOFF)/aoa_emulator.%.sdc: constraints/aoa_emulator.%.sdc
+$(HANDOFF)/aoa_element%: $(ELEMENT_VIEW_DIR)/aoa_element%
 	@mkdir -p $(@D) && cp $< $@
+
+# HAND-OFF READ
+# A fresh session per mode and corner reads the kit and the hand-off files alone, as a chip team
+# would. Every object that the SDC or the SPEF names must match the netlist.
+HANDOFF_READ := $(BUILD)/handoff_read
+UNMATCHED_MESSAGES := not found|no such|unmatched|cannot find|can.t find|does not exist|names otherwise|unknown (cell|pin|port|net|instance|clock)
+
+handoff-read: $(HANDOFF_FILES) scripts/handoff_read.tcl
+	@rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
+	@status=0; unmatched=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  run=$(HANDOFF_READ)/$$mode.$$corner; \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_RESULT=$$run.txt \
+	    $(PNR) $(PNR_LOG) $$run.log scripts/handoff_read.tcl > /dev/null || { echo "$$run: session failed"; status=1; }; \
+	  messages=$$(grep -c -i -E '$(UNMATCHED_MESSAGES)' $$run.log); \
+	  parasitics=$$(sed -n 's/^unannotated //p' $$run.txt 2> /dev/null); \
+	  case "$$messages" in ''|*[!0-9]*) echo "$$run: no message count"; status=1; messages=0;; esac; \
+	  case "$$parasitics" in ''|*[!0-9]*) echo "$$run: no annotation count"; status=1; parasitics=0;; esac; \
+	  unmatched=$$((unmatched + messages + parasitics)); \
+	done; done; \
+	{ echo "Generated by make handoff-read from $(BUILD)/aoa_emulator/final/final.odb with the partition views of $(BUILD)/aoa_element/final/final.odb"; \
+	  printf '%-6s %-6s %-10s %10s %10s %10s %10s\n' mode corner clock setup_wns setup_tns hold_wns hold_tns; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    grep -v '^unannotated' $(HANDOFF_READ)/$$mode.$$corner.txt 2> /dev/null; \
+	  done; done; \
+	  echo "Unmatched objects: $$unmatched in $(words $(HANDOFF_MODES)) modes x $(words $(HANDOFF_CORNERS)) corners (not-found messages and unannotated drivers)"; \
+	} > $(HANDOFF_READ)/report.txt; \
+	cat $(HANDOFF_READ)/report.txt; \
+	test $$status -eq 0 && test $$unmatched -eq 0
 
 # LAYOUT PICTURE
 # The routed top for the README, drawn from its final DEF.
