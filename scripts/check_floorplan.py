@@ -149,15 +149,21 @@ def check_macros(design, sizes, settings, core, failures):
         gaps = [box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3]]
         if min(abs(gap) for gap in gaps) > 1.0 and component["master"].startswith("RM_"):
             failures.append(f"macro {name} is not flush with a core edge")
-    # Rows are cut at the halo, so a cell closer than the halo less a row is out of place.
+    # Rows are cut at the halo, so a cell closer than the halo less a row is out of place. Where the
+    # block keeps rows over an unrotated SRAM's north edge, which has no pins, that edge's keep-out is
+    # the block's smaller margin.
     keep_out = halo - 3.78
+    north_margin = float(settings.get("template_row_margin", halo))
     for name, component in design["components"].items():
         if name in macros:
             continue
         width, height = sizes[component["master"]]
         for macro, box in boxes.items():
+            north = keep_out
+            if macros[macro]["orientation"] == "N" and macros[macro]["master"].startswith("RM_"):
+                north = min(keep_out, north_margin)
             if (component["x"] < box[2] + keep_out and component["x"] + width > box[0] - keep_out
-                    and component["y"] < box[3] + keep_out and component["y"] + height > box[1] - keep_out):
+                    and component["y"] < box[3] + north and component["y"] + height > box[1] - keep_out):
                 failures.append(f"cell {name} lies within the {halo:.0f} um halo of {macro}")
                 break
     print(f"macros {len(macros)}, halo {halo:.0f} um")
