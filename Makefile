@@ -234,10 +234,15 @@ handoff-read: $(HANDOFF_FILES) scripts/handoff_read.tcl
 	test $$status -eq 0 && test $$unmatched -eq 0
 
 # LAYOUT PICTURE
-# The routed top for the README, drawn from its final DEF.
-.PHONY: picture
-picture: $(BUILD)/aoa_emulator/final/aoa_emulator.def
-	$(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png --lef $(ELEMENT_VIEW_DIR)/aoa_element.lef
+# The routed top for the README with the partition's own final DEF drawn in each of its four
+# places, and the partition alone.
+.PHONY: picture partition-picture
+picture: $(BUILD)/aoa_emulator/final/aoa_emulator.def $(BUILD)/aoa_element/final/aoa_element.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png --lef $(ELEMENT_VIEW_DIR)/aoa_element.lef \
+	  --partition $(word 2,$^)
+
+partition-picture: $(BUILD)/aoa_element/final/aoa_element.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< doc/partition.png --width 600
 
 # LANE PIN CELL STUDY
 # The lane window left at the top by each choice of DDR register, gate, pin driver and top pin
