@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 0.5 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # CONFIGURATION CLOCK
-# The tester drives cfg_clk at the shift rate too, in step with core_clk.
+# In shift mode cfg_clk is not the divided clock: the tester drives it at the shift rate too, its
+# rising edges with core_clk's, so the two are timed as one phase.
 create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.5 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]

@@ -2,52 +2,164 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``aoa_emulator`` in the instrument ASIC. The pins,
-registers and reset behaviour are in the interface note; the budgets are in the plan.
+registers and reset behaviour are in the interface note, and the budgets in the plan. Figures
+come from run 05 unless marked.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a rectangle twice as wide as tall, with every pin on its south edge in the pad order
-of the previous instrument: lanes 0 to 3 from west to east (each lane's 16 data pins and FRAME
-around its forwarded clock), then the AXI4-Lite port, the clocks and resets, and the test pins at
-the east end. Signals use Metal1 to TopMetal1 inside the block; the block's supply pins are its
-TopMetal2 straps.
+The block is 4,780 x 2,390 um, twice as wide as tall, with a 5 um margin round its core. Every
+signal pin is on the south edge, on Metal4, in the order of ``flow/aoa_emulator/pin_order.csv``.
+That file is the one source of the pin order: the floorplan places each pin at the position it
+gives, and ``make check-pins`` compares it with the final DEF. Each row gives the order from west
+to east, the pin, its interface, direction, layer, and the x of the pin's centre and the y of its
+lower edge in um from the block's origin.
+
+- Lanes 0 to 3 come first, 72 pins from x = 405.6 to 4,099.7 um. Each lane's 16 data pins and
+  FRAME stand around its forwarded clock at a 12 um pitch, right under its partition's lane pins.
+- The AXI4-Lite port, then ``core_clk``, ``cfg_clk``, ``lane_clk`` and the three resets, then
+  ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` follow from x = 4,140.5 to
+  4,758.2 um at a 4.32 um pitch.
+
+Inside the block signals use Metal1 to TopMetal1, and the supply straps TopMetal2, so the chip
+can route over the block only on TopMetal2 between the straps.
+
+Supply
+------
+
+The supply pins are the block's TopMetal2 straps, VDD and VSS alternating, 5 um wide at an 80 um
+pitch. Under them run TopMetal1 straps (4 um, 80 um pitch) and the Metal1 rails of the rows. Each
+partition's own TopMetal1 straps are joined to the top's TopMetal2, and the SRAMs' Metal4 supply
+pins to Metal5 straps over them. The chip's grid connects to the TopMetal2 straps from above.
+
+The block's share of the 3% static drop on each rail is 1.5%. Sign-off measures it with ideal
+supplies at the straps' pins: 0.060% on VDD and 0.041% on VSS at the top, and
+0.055% and 0.037% inside a partition. Power on the workload run is 92.4 mW at the typical
+corner.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 84
 
    * - Pin
      - What the chip must provide
    * - ``core_clk``
-     - 120 MHz from the chip clock pad
+     - 120 MHz from the chip clock pad. Insertion in the block is about 3.1 ns at the slow corner
+       and 1.4 ns at the fast one, with 0.43 ns and 0.15 ns of skew over every register and SRAM
+       of all levels.
    * - ``cfg_clk``
-     - The clock block's divide-by-two of ``core_clk``, rising edges aligned at the block pins.
-       The paths between the two clocks are timed, so the two pins must be balanced by the chip's
-       clock network as the block's constraints assume (``cfg_clk`` is a generated clock of
-       ``core_clk`` in every mode)
+     - The clock block's divide-by-two of ``core_clk``, rising edges aligned at the block's
+       pins. The paths between the two clocks are timed, so the chip's clock network must
+       balance the two pins as the constraints assume (``cfg_clk`` is a generated clock of
+       ``core_clk`` in functional mode). Inside the block ``cfg_clk``'s tree is delayed to
+       arrive with ``core_clk``'s.
    * - ``lane_clk``
-     - 50 MHz from the playback FPGA, asynchronous to the other two
+     - 50 MHz from the playback FPGA, asynchronous to the other two. Insertion to the lane
+       registers is about 2.0 ns at the slow corner.
    * - ``fwd_clk0..3``
-     - Outputs, generated in the block from ``lane_clk``, edge aligned with their lane's data
+     - Outputs, made in the block from ``lane_clk``, edge aligned with their lane's data. They
+       lie within 424 ps of one another at the slow corner and 195 ps at the fast one, against
+       0.8 ns.
 
 In shift mode every clock pin runs at 25 MHz from the tester, with ``test_mode`` and ``scan_en``
-high.
+high. The shift constraints create ``cfg_clk`` as a clock of its own with the same period and
+waveform as ``core_clk``, and time the paths between the two as one phase. The tester, through the
+chip's clock block, must therefore drive ``cfg_clk`` at the shift rate too, its rising edges
+within 0.2 ns of ``core_clk``'s at the block pins. The shift-mode hold slack of those paths on the
+routed top is 0.24 ns from ``core_clk`` to ``cfg_clk`` and 0.44 ns the other way at the fast
+corner, so 0.2 ns leaves a margin in both directions. ``lane_clk`` runs apart from the other two.
 
 Resets
 ------
 
 The three resets are asynchronous and active low, and each must be held for at least 100 ns. They
-can be asserted in any order and at any time; the interface note says what each does alone.
+can be asserted in any order and at any time, alone or together, and the interface note says what
+each does alone. After a release the block takes a host access in the first ``cfg_clk`` cycle.
+After ``core_rst_n`` the frame buffers are cleared for 256 ``core_clk`` cycles before the first
+frame.
 
-Constraints and views
----------------------
+Lane window
+-----------
 
-The block's constraints are ``constraints/aoa_emulator.func.sdc`` and
-``constraints/aoa_emulator.shift.sdc``. The AXI4-Lite port is budgeted at 7.5 ns of input and
-output delay against ``cfg_clk``. The lane pins are constrained against their forwarded clocks at
-both edges with a window of +/-250 ps, which the FPGA centres itself. The hand-off views (GDS, LEF,
-Liberty per corner, netlist, SPEF and these SDC files) are built by the Makefile from a clean
-checkout.
+Each lane is a source-synchronous DDR output. Data and FRAME change on both edges of the lane's
+forwarded clock and stand within +/-250 ps of each edge at the pins, with 60 fF on each pin. The
+FPGA must therefore delay its capture clock by a quarter period (5 ns) against the forwarded
+clock, or centre its capture by training, so that it samples in the middle of each 10 ns half.
+FRAME marks tap 0 of a frame, and comes on the same ``lane_clk`` cycle in all four lanes.
+
+The per-lane skew report ``doc/lane_skew_report.txt`` (``make lane-report``) gives every pin's
+arrival against both edges of its forwarded clock at the slow and fast corners, the margin to the
+window on each side, and the spread of the four forwarded clocks. The worst margins are 234 ps at
+the slow corner and 239 ps at the fast one, and the top's sign-off meets the window with
+0.021 ns of setup and 0.026 ns of hold to spare at the slow corner.
+
+Scan
+----
+
+The block has full scan in eight chains, split by clock domain and edge, with ``test_mode`` and
+``scan_en`` high during shift at 25 MHz. ``test_mode`` also opens the clock gates and bypasses
+the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14
+
+   * - Chain
+     - Registers on
+     - Length
+   * - 0
+     - the top's ``core_clk``
+     - 2,583
+   * - 1
+     - the top's ``cfg_clk``
+     - 142
+   * - 2
+     - ``lane_clk`` rising edge: the top's lane controller, then elements 0 to 3
+     - 245
+   * - 3
+     - ``lane_clk`` falling edge: elements 0 to 3
+     - 72
+   * - 4 to 7
+     - ``core_clk`` of element 0 to 3
+     - 2,994 each
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the final databases, and ``make
+handoff-read`` reads them back in a fresh timing session with the kit's libraries alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Use
+   * - ``aoa_emulator.gds``
+     - Chip assembly and DRC and LVS at the chip. The partitions and the kit's cells and SRAMs
+       are merged in.
+   * - ``aoa_emulator.lef``
+     - Chip floorplan and routing: outline, pins and obstructions.
+   * - ``aoa_emulator_{slow,typ,fast}.lib``
+     - Chip timing with the block as one cell, one file per corner.
+   * - ``aoa_emulator.v``, ``aoa_element.lef``, ``aoa_element_{slow,typ,fast}.lib``
+     - The block's netlist, with the partition's views that it instantiates, for timing or
+       simulation of the block's gates in the chip.
+   * - ``aoa_emulator_{slow,typ,fast}.spef``
+     - Extracted parasitics of the block's own nets, per corner, with the netlist.
+   * - ``aoa_emulator.{func,shift}.{slow,typ,fast}.sdc``
+     - The block's constraints per mode and corner, with the port budgets written as numbers.
+
+Known limits of the views:
+
+- The kit's extraction rules hold one process corner, so the three SPEF files carry the same
+  resistance and capacitance. Corners differ through the cell libraries alone.
+- The port budgets count from the clock tree's latency, which changes by more than a nanosecond
+  from the slow to the fast corner. Each SDC holds only at its own corner and only with propagated
+  clocks after the chip's tree.
+- The Liberty views model each lane path as one arc from ``lane_clk``. Their sense to the
+  forwarded clocks is set in the SDC on the partitions' ``fwd_clk`` pins, which a flat netlist
+  lacks.
