@@ -188,8 +188,9 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        Metal3 and Metal5 (67% used by 206 nets). No Metal5 strap runs in it, since the SRAMs'
        straps stop 2 um outside them. The 40 um come from the south part, and the plan states
        the crossing count beside the gap.
-     - Global route of the partition (run 05), overflow and nets across the gap, then detailed
-       route of the partition. Open.
+     - Run 05: with the gap at 65 um the projector's pipeline filled the north-west band, and fenced
+       there it overflowed beside frame buffer 0 (up to 1600% near (633.6, 820.8) um). Closed by the
+       revised arrangement (TR-22).
    * - TR-2
      - The plan counts Metal5 over frame buffer 0 as a second link from the north-west band to
        the east column. Frame buffer 0 is flush with the west edge and no Metal4 track crosses
@@ -197,7 +198,7 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        margin (about 10 tracks each on Metal2 and Metal4). It adds no passage for the north band.
      - minor
      - The plan no longer counts that link, and names the gap of TR-1 as the only passage.
-     - Global route of the partition (run 05). Open.
+     - Closed with TR-1 by the revised arrangement (TR-22).
    * - TR-3
      - The 150 um channel keeps 100 um after the two 25 um halos, 26 rows by 702.8 um or about
        69,000 um2. The plan puts there about 700 flip-flops counted from the RTL (frame buffers
@@ -210,7 +211,9 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        74%), and the forwarding history and the product sums go into the east column, which
        opens off the channel's east end. The halos stay 25 um, for the pins' escape routes. The
        plan gives the channel's cell budget.
-     - Placement density map and global route overflow of the channel (run 05). Open.
+     - Run 05: the accumulator and the buffers' registers fill the channel, and global route leaves
+       2 gcell edges of the partition over their adjusted capacity by 2 tracks, all with free
+       tracks. Closed.
    * - TR-4
      - The ``lane_clk`` pin stands east of the AXI pins, so a spine fed from the east end reaches
        element 3's ``lane_clk`` pin after about 0.7 mm and element 0's after about 4.2 mm. The
@@ -219,8 +222,8 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
      - minor
      - The plan states that the top's ``lane_clk`` spine balances the four partitions' pins, with
        its buffers in the 50 um strip, so that ``fwd_clk0..3`` stay within 0.8 ns of one another.
-     - Top clock tree report and forwarded-clock skew at both corners after the top's route
-       (run 05). Open.
+     - Run 05: ``fwd_clk0..3`` within 424 ps at the slow corner and 195 ps at the fast one (``make
+       check-lanes``). Closed.
    * - TR-5
      - Frame buffer pins. Both buffers have every pin on Metal2 along one long edge, x = 2.2 to
        700.6 um. Frame buffer 0 (R0) faces south at y = 756.7 um and frame buffer 1 (MX) faces
@@ -230,7 +233,7 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        halo's edge, and the address and control pins gather at x = 316 to 387 um.
      - none
      - none needed
-     - Detailed route of the partition (run 05). Open.
+     - Run 05: detailed route with no violation, and LVS clean. Closed.
    * - TR-6
      - Template pins. They face south at y = 918.7 um, x = 696.7 to 1,106.7 um. Only
        ``A_DIN[0]`` and ``A_BIST_DIN[0]`` (x = 696.7 and 697.5 um) lie over frame buffer 0 and
@@ -238,7 +241,7 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        (727.8, 893.7) um, 49 um away.
      - none
      - none needed
-     - Detailed route of the partition (run 05). Open.
+     - Replaced by TR-18 to TR-20.
    * - TR-7
      - Frame buffer read into its capture register. ``B_DOUT`` clock to output is 5.15 to
        5.57 ns at the slow corner. With 0.3 ns for the gated macro clock, 0.02 ns of wire, 0.15 ns
@@ -246,7 +249,8 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        2.0 ns.
      - none
      - none needed
-     - Partition timing at the slow corner after route (run 05). Open.
+     - Run 05: the partition's register paths pass with +0.835 ns at the slow corner (sign-off).
+       Closed.
    * - TR-8
      - Accumulator loop. The adder reaches the write registers of both buffers, at most 345 um in
        x and 75 um in y from mid-channel: 0.45 ns clock to output, 0.3 ns forwarding select,
@@ -256,14 +260,15 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        is about 1.3 ns. The distance-1 loop through the sum history stays in the channel.
      - none
      - none needed
-     - Partition timing at the slow corner after route (run 05). Open.
+     - Run 05: the partition's register paths pass with +0.835 ns at the slow corner (sign-off).
+       Closed.
    * - TR-9
      - Template to multiplier. ``A_DOUT`` clock to output is 6.27 to 6.69 ns at the slow
        corner, so the capture register 49 um away closes at 7.1 ns, about 1.2 ns to spare. The
        capture register to the products, within 200 um in the east column, is about 5.4 ns.
      - none
      - none needed
-     - Partition timing at the slow corner after route (run 05). Open.
+     - Replaced by TR-20.
    * - TR-10
      - Layers over the SRAMs. Metal1, Metal3 and Metal5 run horizontally at 0.42 um pitch and
        Metal2 and Metal4 vertically at 0.48 um. Both macros obstruct all of Metal1 to Metal3,
@@ -271,7 +276,7 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        so the plan's statement that only Metal5 crosses them, east to west, holds.
      - none
      - none needed
-     - Global route of the partition (run 05). Open.
+     - Run 05: no router violation, and the routing check of sign-off passes. Closed.
    * - TR-11
      - South half. Beside both buffers the east column gives 407 um (x = 702.8 to 1,110 um),
        848 tracks each on Metal2 and Metal4, for about 205 vertical nets (97 broadcast, 51
@@ -281,7 +286,7 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        8.333 ns.
      - none
      - none needed
-     - Global route of the partition (run 05). Open.
+     - Run 05: 2 gcell edges over their adjusted capacity by 2 tracks, all with free tracks. Closed.
    * - TR-12
      - Partition pins. The 199 north pins (159 in, 40 out) take 668 um, 3.4 um each. The 23
        south pins lie in 222 um (35 to 55% of the width) beside the DDR stage. Each lane pin of
@@ -289,14 +294,15 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        clock.
      - none
      - none needed
-     - Pin placement check in CI and top lane window after route (run 05). Open.
+     - Run 05: the floorplan check in CI passes, and the top's lane window passes with +0.021 ns
+       setup and +0.026 ns hold at the slow corner. Closed.
    * - TR-13
      - Partition area. 630,500 um2 on a 1,110 um core is 51.2%. Taking away the SRAMs and about
        94,000 um2 of halos leaves 866,000 um2 of rows, so the 358,250 um2 of cells average 41%.
        The north band (127,600 um2) holds about 25,000 um2 and the south part 494,000 um2.
      - none
      - none needed
-     - ``make check-utilization`` on the routed partition (run 05). Open.
+     - Run 05: 51.4% (``make check-utilization``). Closed.
    * - TR-14
      - Power over the SRAMs. The horizontal Metal5 straps cross the macros' vertical Metal4
        supply pins (``VDDARRAY!`` from 53.4 um in the buffers and 45.5 um in the template). No
@@ -304,7 +310,7 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        except in the gap of TR-1.
      - none
      - none needed
-     - Power grid and IR drop checks of the partition (run 05). Open.
+     - Run 05: grid check passes, static IR drop 0.055% on VDD and 0.037% on VSS. Closed.
    * - TR-15
      - Top pin order and arrangement. East of lane 3 (about x = 4,100 um) stand 144 pins (AXI
        120, clocks 3, resets 3, test 18) in 670 um, 4.6 um each. The roughly 107 AXI pins under
@@ -312,7 +318,8 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        The row is 4 x 1,120 + 3 x 40 = 4,600 um and the top is at 49.2%.
      - none
      - none needed
-     - Top global route (run 05). Open.
+     - Run 05: the top's global route leaves 57 gcell edges over their adjusted capacity by 58
+       tracks, all with free tracks, and detailed route no violation. Closed.
    * - TR-16
      - ``core_clk`` insertion. From the top pin at the south-east end to element 0's north pin is
        about 5.5 mm (1.4 to 2.2 ns), and inside the partition through the gap and the east column
@@ -320,14 +327,15 @@ on paper. Positions are in the partition's core coordinates. Wire delay is estim
        3.0 to 4.2 ns against 5.1 ns. The partition's trunk needs the gap of TR-1.
      - none
      - none needed
-     - Clock tree reports of both levels at the slow corner (run 05). Open.
+     - Run 05: ``core_clk`` insertion 3.14 ns over all levels at the slow corner (``make check-
+       flat``). Closed.
    * - TR-17
      - Broadcast. From the tracker's registers at the row's middle to element 0's and element
        3's north pins is at most about 2.5 mm, 1.5 to 1.9 ns of 8.333 ns. Inside the partition
        the input register to the projector, through the gap, is about 1.5 mm (about 2 ns).
      - none
      - none needed
-     - Top timing at the slow corner after route (run 05). Open.
+     - Run 05: the top's register paths pass with +0.665 ns at the slow corner (sign-off). Closed.
 
 Third review, revised arrangement
 ---------------------------------
@@ -362,8 +370,10 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
        233 to 235 (y = 880.74 to 892.08 um, 441 um long, about 5,000 um2) then lie under the
        template's pins and take its 111 tie cells (806 um2) and 32 capture registers (2,030 um2),
        so 77 nets leave the gap (41%). The plan states that count beside the gap.
-     - Partition global route, nets and overflow across the gap's east end, then detailed route.
-       Open.
+     - Run 05: the wrapper's 111 tied pins share 4 tie nets, so 81 nets leave the gap. The first
+       sign-off failed on ``A_DOUT[15]`` (64.83 fF) and the slew at ``A_WEN`` (0.601 ns), as no row
+       stood by the pins. With frame buffer 0's north halo at 2 um and three rows in the gap,
+       electrical passes, and the worst SRAM pin is 36.7 fF. Closed.
    * - TR-19
      - Westmost template pins. The nearest row site to ``A_DOUT[0]`` (x = 10.75 um) is at
        (441.64, 907.20) um, 442 um of wire that no buffer can break, since no row lies nearer, and
@@ -375,8 +385,7 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
      - minor
      - The rows of TR-18 hold the 32 capture registers, which puts each under its pin (under
        20 um of wire).
-     - Partition route with extracted parasitics, capacitance and slew report on ``A_DOUT``.
-       Open.
+     - Closed with TR-18 (run 05, electrical check passes).
    * - TR-20
      - Template read and template to multiplier. The slow-corner Liberty view gives ``A_DOUT``
        6.27 to 6.69 ns from ``A_CLK`` (6.53 ns at 45 fF and a 0.19 ns clock slew). With 5% OCV on
@@ -388,7 +397,8 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
        registers (about 500 um) is about 2.5 ns.
      - none
      - none needed
-     - Partition timing at the slow corner after route with extracted parasitics. Open.
+     - Run 05: the template read into its capture register is the partition's worst register path,
+       +0.835 ns at the slow corner. Closed.
    * - TR-21
      - Accumulator loop. The distance-1 loop (``sum_history[1]``, the AND-OR base select, the
        19-bit add, saturation) closes on its own registers in about 3.6 ns. The new word reaches
@@ -397,7 +407,7 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
        25 um from its ``A_DIN`` pin, against a negative setup.
      - none
      - none needed
-     - Partition timing at the slow corner after route. Open.
+     - Run 05: the partition's register paths pass with +0.835 ns at the slow corner. Closed.
    * - TR-22
      - North ports and the east column, and TR-1 and TR-2 again. The 199 north pins stand from
        x = 441.64 to 1,110 um (3.4 um each). The 78 over frame buffer 0 reach the east column
@@ -409,7 +419,7 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
        (TR-2), so both are resolved. The gap of TR-1 now serves only the template (TR-18).
      - none
      - none needed
-     - Partition global route, overflow beside frame buffer 0. Open.
+     - Run 05: 2 gcell edges over their adjusted capacity by 2 tracks, all with free tracks. Closed.
    * - TR-23
      - South half. Beside frame buffer 1 the east column gives the same 1,696 vertical tracks to
        the about 205 nets of TR-11 (12%). The channel gives 404 tracks each on Metal3 and Metal5
@@ -418,7 +428,7 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
        buffer 1 beside the lane pins (x = 388.5 to 604.5 um).
      - none
      - none needed
-     - Partition global route and timing after route. Open.
+     - Run 05: as TR-22, and the register paths pass with +0.835 ns. Closed.
    * - TR-24
      - Halos and channel. After the two 25 um halos the channel keeps y = 596.69 to 716.69 um,
        31 rows (158 to 188) by 702.83 um, about 82,400 um2. The cells that must sit there by their
@@ -427,7 +437,8 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
        (73%) can spread east, since the rows continue into the east column.
      - none
      - none needed
-     - Placement density map of the channel after global placement. Open.
+     - Run 05: the channel holds the accumulator and the buffers' registers, and global route leaves
+       2 gcell edges over by 2 tracks in the partition. Closed.
    * - TR-25
      - Earlier passed rows. TR-6 and TR-9 are replaced by TR-18 to TR-20. TR-5 holds with the
        pins at y = 741.69 and 571.69 um, and TR-8 and TR-11 by TR-21 and TR-23. The rows outside
@@ -437,4 +448,4 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
        TR-12 and TR-15 do not change.
      - none
      - none needed
-     - Partition and top route and timing at both corners. Open.
+     - Run 05: both levels give ``SIGNOFF PASS`` with the area goals. Closed.

@@ -326,8 +326,14 @@ Clocks, modes and resets
      - 20 ns
      - Generated from ``lane_clk`` at each lane's output pin (``fwd_clk`` on the partition)
 
-The modes are ``func`` and ``shift``, with every clock at 25 MHz from the tester in shift. Scan is
-full, with chains split by clock domain and edge.
+The modes are ``func`` and ``shift``, with every clock at 25 MHz from the tester in shift. In shift
+``cfg_clk`` is a clock of its own, driven in phase with ``core_clk``, since the clock block does not
+divide then. Scan is full, with chains split by clock domain and edge.
+
+At the top, ``core_clk``'s tree reaches into the partitions, so it arrives at the top's registers
+about 2.4 ns after the pin, while ``cfg_clk``'s own tree takes under 1 ns. A chain of buffers in
+front of ``cfg_clk``'s tree brings its mean arrival to within 80 ps of ``core_clk``'s, so that the
+timed 2:1 paths need no large hold repair.
 
 Crossings. ``cfg_clk`` and ``core_clk`` exchange data over timed paths. A request from cfg to
 core is a toggle that the core side sees on one of its two edges per cfg cycle; the answer is a
@@ -391,15 +397,33 @@ Lane window budget. At the top the partition is timed by its Liberty view, where
 the ``lane_clk`` pin to a lane pin is one arc, derated 5% as a whole. With ``A`` the longest arc,
 ``M`` the rise and fall mismatch of the output path and ``S`` the mismatch between a lane's arcs
 and top-level stubs, the window needs ``0.1 A + M + S`` within 200 ps (250 ps less 50 ps of
-uncertainty). We hold ``A`` to 1.0 ns, ``M`` to 60 ps and ``S`` to 40 ps.
+uncertainty). The first shares (``A`` 1.0 ns, ``M`` 60 ps, ``S`` 40 ps, at the partition's own
+60 fF pin load) were set before the cells were known.
+
+The shares are now derived from the cell study (``make lane-cells``) at the load that the top
+presents. Each partition lane pin drives a 4 fF stub and the top's lane buffer, 14 fF in all at
+the slow corner (the top's extraction, run 05), so the partition's figures are taken at 20 fF:
+
+- ``A``: the ``lane_clk`` pin and its leaf take about 0.2 ns, the scan register 0.35 ns, the XNOR
+  0.17 ns and the inverter 0.12 ns into 20 fF, so ``A`` is held to 0.9 ns, 90 ps of the window.
+- ``M``: the register's two output edges and the XNOR's two input senses differ by about 65 ps
+  with either of the kit's exclusive-or gates, and the inverter adds about 15 ps at 20 fF, so
+  ``M`` is held to 80 ps.
+- The top's buffer takes about 20 ps: a tenth of its 0.15 ns into the 60 fF pin, and 4 ps between
+  its rising and falling delays (run 05, slow corner).
+- ``S`` takes the remaining 10 ps, which the fixed places of the lane cells allow.
+
+Measured on the routed partition at 20 fF (run 05, slow corner) ``A`` is 0.894 ns, ``M`` 100 ps
+and ``S`` 8 ps, so ``M`` is 20 ps over its share and the sum is 197 ps against 180 ps. Two other
+changes were tried and undone: leaves of ``buf_16`` and ``inv_4`` load the ``lane_clk`` pin more
+(``A`` 1.06 ns, ``M`` 118 ps), and ``sdfrbpq_1`` registers give ``M`` 116 ps. Of the kit's cells
+the chosen ones leave the widest window at the top, so the remaining 20 ps stand as an open item,
+and the top's window, which the budget protects, is met at both corners.
 
 Each lane pin of the top has its own buffer in the first row above it, a ``buf_8``, and its delay
 counts into the window with the partition's arc. Of the buffers and inverter pairs of the kit, it
 is the one whose rising and falling delays into the 60 fF pin load match best at both corners
-(``make lane-cells``). The partition's ``M`` is over its share (113 ps at its own 60 fF load), since
-the register's rising and falling outputs and the XNOR's two input senses differ by about 65 ps
-with either of the kit's exclusive-or gates. The window is met all the same, because the buffer
-adds little mismatch of its own.
+(``make lane-cells``).
 
 The forwarded clocks carry 50 ps of setup and hold uncertainty, not ``lane_clk``'s 400 ps, because
 data and forwarded clock leave on the same ``lane_clk`` edge and share its jitter, so the +/-250 ps
@@ -431,8 +455,8 @@ Budgets
    * - Utilization
      - 52% in the partition, 50% at the top, on the routed database
    * - Lane arc at the top
-     - ``0.1 A + M + S`` at most 200 ps, ``A`` at most 1.0 ns, ``M`` at most 60 ps, ``S`` at most
-       40 ps
+     - ``0.1 A + M + S`` at most 180 ps at the partition's pin under 20 fF, ``A`` at most 0.9 ns,
+       ``M`` at most 80 ps, ``S`` at most 10 ps, and 20 ps for the top's lane buffer
    * - Static IR drop
      - 1.5% in the partition and 1.5% at the top, 3% per rail in all
    * - SRAM inputs
@@ -441,31 +465,92 @@ Budgets
 Floorplan
 ---------
 
-Partition. Macros take 272,250 um2 and standard cells about 420,000 um2 after tree and repair
-(including 250 to 450 hold delay cells on the SRAM inputs), so a core of about 1,160 x 1,160 um
-would give 51.4%. The first routing trial at that size left a 40 um channel between the frame
-buffers and the template SRAM at about 200% congestion, so the core is 1,220 x 1,160 um, with a
-100 um channel. At 12 paths the routed partition holds 358,000 um2 of cells, 44.7% of the core.
+The outlines are sized to the specification's utilization, which is the figure an outline is
+sized to and not only a ceiling. Run 04 put the partition's cells and SRAMs at 630,500 um2 after
+tree, repair and scan (358,250 um2 of cells and 272,250 um2 of SRAMs), and the top's own at
+564,600 um2 (364,000 um2 of cells and 200,600 um2 of SRAMs).
 
-- Frame buffer 0 sits in the north-west corner with its pins facing south, frame buffer 1 below
-  it, mirrored so that its pins face north, and the accumulator in the channel between them.
-- The template SRAM sits east of that channel with its pins toward the multiplier.
-- The north edge east of frame buffer 0 takes the broadcast, frame, host and test pins.
-- The south half holds the projector, path cache, stream reader and FIFO; the DDR stage sits at
-  the south edge beside the lane pins and the ``lane_clk`` pin.
-- Macros keep the orientations R0 and MX, flush with the core edge, with halos of 20 to 40 um.
+.. list-table::
+   :header-rows: 1
 
-Top. The first placement put 0.357 mm2 of the top's own cells beside four partitions and two
-SRAMs (200,600 um2), 51.1% of a 4,900 x 2,450 um core. With the partition at 1,240 um including
-its margins, the core is 5,200 x 2,600 um: the row takes 4 x 1,240 + 3 x 40 = 5,080 um, which
-leaves an east column of 120 um for the 120 or so pins at the east end, and the routed top is at
-47.5%.
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Utilization from run 04's areas
+     - Goal on die area (um2)
+   * - ``aoa_element``
+     - 1,120 x 1,120
+     - 1,254,400
+     - 1,110 x 1,110
+     - 51.2% (limit 52%)
+     - 1,270,000
+   * - ``aoa_emulator``
+     - 4,780 x 2,390
+     - 11,424,200
+     - 4,770 x 2,380
+     - 49.2% (limit 50%), the partitions counted at their outline
+     - 11,450,000
 
-- The partitions stand in a row along the south edge, element 0 at the west end, 40 um apart.
-- A strip of rows under them carries the ``lane_clk`` spine and the lane pins' stubs.
-- The east column carries the AXI, clock, reset and test pins and their routes north.
-- The tracker, state table and segment queue sit in the north half over the middle of the row,
-  and the broadcast registers along the partitions' north edges.
+Both cores have a 5 um margin, which holds the pins and their access. The top stays twice as wide
+as tall. Its row takes 4 x 1,120 + 3 x 40 = 4,600 um, which leaves 170 um of the core at the east
+end.
+
+Partition
+~~~~~~~~~
+
+The frame buffers (702.83 x 136.97 um) and the template SRAM (416.64 x 191.34 um) together are
+1,119.5 um wide, more than the 1,110 um core, so they cannot share a band. The SRAMs' pins are all
+on one long edge, and their obstructions cover Metal1 to Metal4, so a signal can cross an SRAM
+only east to west on Metal5 and can turn north or south only beside it. The arrangement follows
+the data flow from the north edge down, with every SRAM against the west edge, so that the east
+column beside them is one free passage from the south part to the north edge:
+
+- The template SRAM sits in the north-west corner with its pins facing south. Its 77 connected
+  pins and four shared tie nets (81 nets) run east in the 40 um gap above frame buffer 0 (95
+  tracks each on Metal3 and Metal5) to the template port beside the host port. Frame buffer 0
+  has no pins on its north edge, so its halo there is only 2 um, and three rows in the gap hold
+  the template's drivers and capture registers by its pins.
+- The north edge east of the template (about 670 um) takes the broadcast, frame, host and test
+  ports, straight over the east column, so that no port's wire has to pass an SRAM.
+- Frame buffer 0 sits under the template with its pins facing south. Frame buffer 1 sits 170 um
+  below it, mirrored so that its pins face north. The accumulator, the buffers' own input and
+  capture registers and the stream reader fill the channel between them, about 60,000 um2 in the
+  84,000 um2 of rows left after the halos. The channel opens east into the east column, where the
+  path cache and the projector feed the multiplier.
+- The south part (about 410 um of rows, the whole width) holds the lane FIFO and the rest of the
+  projector and path cache. The DDR stage sits at the south edge beside the lane pins, from 35% of
+  the width, with the ``lane_clk`` pin among them.
+- Macros keep the orientations R0 and MX, flush with the west edge, with 25 um halos except on
+  frame buffer 0's north edge.
+
+A first trial with the template in the north-east corner left the north pins over a band that
+reached the rest of the partition only through the gap where the template and frame buffer 0
+overlap by 10 um in x, about 200 nets through 118 tracks. At global route the projector's
+pipeline filled that band and the gap overflowed. With the template in the north-west corner and
+the rows under it, the router reported 2 gcell edges over their adjusted capacity by 2 tracks, all
+with free tracks, against 56 edges and 62 tracks in run 04 (run 05).
+
+Top
+~~~
+
+- The partitions stand in a row along the south edge, element 0 at the west end, 40 um apart
+  (39.7 um once the origins are on the routing grid).
+- A 50 um strip of rows under them carries the ``lane_clk`` spine and the lane pins' stubs. The
+  spine runs from the ``lane_clk`` pin at the east end to the middle of the row, where it forks
+  west and east, so that ``fwd_clk0..3`` stay within 0.8 ns of one another (424 ps at the slow
+  corner, run 05). The top's own ``lane_clk`` registers hang from the fork.
+- Every pin is on the south edge, placed from the pin-order file
+  ``flow/aoa_emulator/pin_order.csv``. Each lane's pins stand under its partition's lane pins,
+  and the AXI4-Lite, clock, reset and test pins follow east of lane 3 in that order, in the
+  170 um east end and under element 3's east part.
+- The segment queue and the state table sit 180 um over the row with their pins facing south,
+  the state table centred over the partitions' north pins, which the broadcast reaches, and the
+  segment queue over element 3, toward the AXI pins. The tracker, the broadcast registers and
+  the AXI slave and bridge are placed between the two SRAMs and over the partitions' north
+  edges, and the tracker reaches about 900 um over the row. The north half is left for routing.
+- Run 04 put the SRAMs at the north edge, which pulled the tracker 1,000 um away from both the
+  partitions' pins and the AXI pins.
 
 Power
 -----

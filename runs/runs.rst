@@ -90,3 +90,30 @@ standard-cell and macro utilization of the core.
      - 0
      - 0
      - 47.5%
+   * - 05
+     - aoa_element
+     - global route, first arrangement
+     - n/a
+     - n/a
+     - n/a
+     - up to 1600% beside frame buffer 0
+     - n/a
+     - 51%
+   * - 05
+     - aoa_element
+     - sign-off (routed)
+     - +0.835 / 0
+     - lane window +0.030, shift +2.859
+     - +0.028 slow, +0.101 fast
+     - 2 edges by 2 tracks
+     - 0
+     - 51.4%
+   * - 05
+     - aoa_emulator
+     - sign-off (routed)
+     - +0.665 / 0
+     - lane window +0.021, shift +2.673
+     - +0.026 slow, +0.012 fast
+     - 57 edges by 58 tracks
+     - 0
+     - 49.3%
