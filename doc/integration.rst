@@ -92,7 +92,7 @@ FRAME marks tap 0 of a frame, and comes on the same ``lane_clk`` cycle in all fo
 
 The per-lane skew report ``doc/lane_skew_report.txt`` (``make lane-report``) gives every pin's
 arrival against both edges of its forwarded clock at the slow and fast corners, the margin to the
-window on each side, and the spread of the four forwarded clocks. The worst margins are 234 ps at
+window on each side, and the spread of the four forwarded clocks. The worst margins are 235 ps at
 the slow corner and 239 ps at the fast one, and the top's sign-off meets the window with
 0.021 ns of setup and 0.026 ns of hold to spare at the slow corner.
 
