@@ -184,6 +184,58 @@ presents (plan, DDR stage and forwarded clocks). Three attempts left ``M`` over 
 At the partition's own 60 fF ``A`` is 0.988 ns, ``M`` 113 ps and ``S`` 8 ps. The item stays in
 ``signoff/pending``, and the top's window passes at both corners and both edges.
 
+Hand-off read
+-------------
+
+``make handoff-read`` reads the hand-off set (netlist, SPEF and SDC per mode and corner, and the
+partition's LEF and Liberty) with the kit's libraries alone. Every object of the SDC and the SPEF
+matched in 2 modes x 3 corners. The worst slack it reports, over all clocks, beside sign-off's
+(ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, hand-off read
+     - Setup, sign-off
+     - Hold, hand-off read
+     - Hold, sign-off
+   * - func, slow
+     - +0.017
+     - +0.021
+     - +0.021
+     - +0.026
+   * - func, typ
+     - +0.080
+     - +0.084
+     - +0.075
+     - +0.083
+   * - func, fast
+     - +0.118
+     - +0.122
+     - +0.033
+     - +0.012
+   * - shift, slow
+     - +2.678
+     - +2.673
+     - +0.118
+     - +0.171
+   * - shift, typ
+     - +2.971
+     - +2.955
+     - +0.075
+     - +0.077
+   * - shift, fast
+     - +3.158
+     - +3.135
+     - +0.033
+     - +0.012
+
+The two differ in how they set the lane window (the hand-off SDC as written by the timer, sign-off
+against the pin with its own budget) and in extraction and derates. The read session is 4 to 5 ps
+tighter on the lane window and 21 ps looser on the fast hold of the state table's input, so a chip
+team that times the block with these views must keep the block's own sign-off margin in mind.
+
 Checks and runs
 ---------------
 
