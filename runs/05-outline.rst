@@ -233,7 +233,7 @@ matched in 2 modes x 3 corners. The worst slack it reports, over all clocks, bes
 
 The two differ in how they set the lane window (the hand-off SDC as written by the timer, sign-off
 against the pin with its own budget) and in extraction and derates. The read session is 4 to 5 ps
-tighter on the lane window and 21 ps looser on the fast hold of the state table's input, so a chip
+tighter on the lane window and 21 ps looser on the worst hold at the fast corner, so a chip
 team that times the block with these views must keep the block's own sign-off margin in mind.
 
 Checks and runs
