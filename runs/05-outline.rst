@@ -239,10 +239,12 @@ team that times the block with these views must keep the block's own sign-off ma
 Checks and runs
 ---------------
 
-- Sign-off: ``signoff run`` at each level, element first, gave ``SIGNOFF PASS`` for both after
-  ``runs/signoff.csv`` took the new figures (the record check failed until then).
-  ``make signoff`` from a fresh clone of the commit that carries the figures is recorded in the
-  README.
+- Sign-off: ``signoff run`` at each level, element first, passed every check but the record
+  until ``runs/signoff.csv`` took the new figures (commit ``5afed43``). ``make signoff`` from a
+  fresh clone of that commit then exited 0 in 20 min 20 s on eight threads: ``SIGNOFF PASS`` for
+  ``aoa_element`` (29 passed) and ``aoa_emulator`` (30 passed), the lock not applicable in a
+  clone, every check of ``make checks`` passing, and GDS and DEF files byte-identical to the
+  working build's. ``signoff lock`` in the working tree gives ``LOCK PASS``.
 - ``make checks`` on the same databases: flat timing passes in both modes at both corners (func
   slow +0.018 ns setup and +0.022 ns hold, shift fast hold +0.013 ns), lane skew and spread as in
   the table, utilization, scan (8 chains at the top, 256 bits through each), four-state reset and
