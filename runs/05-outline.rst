@@ -244,7 +244,10 @@ Checks and runs
   fresh clone of that commit then exited 0 in 20 min 20 s on eight threads: ``SIGNOFF PASS`` for
   ``aoa_element`` (29 passed) and ``aoa_emulator`` (30 passed), the lock not applicable in a
   clone, every check of ``make checks`` passing, and GDS and DEF files byte-identical to the
-  working build's. ``signoff lock`` in the working tree gives ``LOCK PASS``.
+  working build's. ``signoff lock`` in the working tree gives ``LOCK PASS``. After the release note, ``signoff run --release``
+  gave ``SIGNOFF PASS`` at both levels (30 and 31 checks passed), and ``make signoff`` from a fresh
+  clone of ``v1.0`` (``eaad41a``) exited 0 in 21 min 11 s with the same figures and byte-identical
+  GDS and DEF files.
 - ``make checks`` on the same databases: flat timing passes in both modes at both corners (func
   slow +0.018 ns setup and +0.022 ns hold, shift fast hold +0.013 ns), lane skew and spread as in
   the table, utilization, scan (8 chains at the top, 256 bits through each), four-state reset and
