@@ -86,10 +86,9 @@
       "+test=host_state",
       "+test=host_access",
       "+test=review",
-      "+test=reset_min_core +seed=3",
-      "+test=reset_min_cfg +seed=5",
-      "+test=reset_min_lane +seed=7",
-      "+test=reset_min_all +seed=9"
+      "+test=reset_min_list +masks=1,3 +stop_masks=1 +seed=3",
+      "+test=reset_min_list +masks=2,6 +stop_masks=2 +seed=5",
+      "+test=reset_min_list +masks=4,7 +stop_masks=4 +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,89 +4,159 @@ Test plan
 ``aoa_emulator`` is checked in simulation by a self-checking testbench, which drives the AXI4-Lite
 port and the three clocks and resets, and compares every frame received on the four lanes with the
 reference model. Each run is chosen with ``+test=NAME``, and a run that takes random values takes its
-seed from ``+seed=N``. The sign-off runs are the twelve listed in the design's bench settings. In the
-sign-off bench group each of them passes on the RTL, in at most 1.8 s of wall time a run. A
+seed from ``+seed=N``. The sign-off runs are the eleven listed in the design's bench settings. In
+the sign-off bench group all of them pass on the RTL, in 19.8 s of simulation together. A
 second bench, for FRAME alignment, is run by ``make frame-phase`` on the RTL and on the routed
 netlists.
 
 Resets
 ------
 
-Each reset input can be asserted at any time and held for 100 ns or more. We test each reset alone
-and the three together at exactly 100 ns, with the asserting edge stepped over every cycle of each
-transfer between clocks that the reset reaches, and with a host access in the first ``cfg_clk``
-cycle after the release. The transfers are:
+Each reset input can be asserted at any time and held for 100 ns or more. We test each reset alone,
+the pairs core and cfg and cfg and lane, and the three together at exactly 100 ns, with the
+asserting edge stepped over every cycle of each transfer between clocks that the reset reaches, and
+with a host access in the first ``cfg_clk`` cycle after the release. The transfers are:
 
 - the bridge's request, a toggle from ``cfg_clk`` to ``core_clk``, and its acknowledge back;
 - the run request from the sequencer into the lane controller (``lane_clk``), and the lane status
-  back into ``core_clk``;
+  back into ``core_clk``, both at a start and at a stop;
 - the write side (``core_clk``) and the read side (``lane_clk``) of each lane FIFO.
 
-The ``reset_min_*`` runs start from a random state drawn from the seed: the path count (4 to 12),
-the paths, the templates, the phase of ``lane_clk`` and the number of frames sent before the first
-reset. They then place resets of exactly 100 ns, with the asserting edge at a random point of the
-chosen ``core_clk`` cycle:
-
-- in each of 20 consecutive ``core_clk`` cycles of a state write's crossing of the bridge, so both
-  ``core_clk`` edges of every ``cfg_clk`` cycle of its request and acknowledge are hit;
-- in each of 40 consecutive ``core_clk`` cycles from 36 cycles before the first FRAME after ``run``
-  is set, which spans the run request's rise into ``lane_clk`` and the lane status coming back (in
-  the sign-off runs, 36 to 38 of the 40 resets fall before the first FRAME);
-- at 8 points 2.5 ns apart over one ``lane_clk`` cycle while frames stream, so the reset meets every
-  stage of the FIFO's word and pointer transfers.
-
-After each reset the run reads the state table back (after a core reset) or stops the sequencer,
-and the frames that follow are compared with the model.
-
-Coverage by reset and transfer. In the cfg row, the runs named show that the transfer carries on
-undisturbed while cfg logic is in reset.
+The minimum-length resets are placed by the ``reset_min_list`` runs. ``+masks`` lists the resets
+of each sweep as a sum (core 1, cfg 2, lane 4), and ``+stop_masks`` those of each stop sweep, which
+follow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 15 15 15 15 14 14
+   :widths: 46 30 24
+
+   * - Run
+     - Minimum-length sweeps
+     - Stop sweep
+   * - ``+test=reset_min_list +masks=1,3 +stop_masks=1 +seed=3``
+     - core, then core and cfg
+     - core
+   * - ``+test=reset_min_list +masks=2,6 +stop_masks=2 +seed=5``
+     - cfg, then cfg and lane
+     - cfg
+   * - ``+test=reset_min_list +masks=4,7 +stop_masks=4 +seed=7``
+     - lane, then all three
+     - lane
+
+Each minimum-length sweep starts from a random state drawn from the seed: the path count (4 to 12),
+the paths, the templates, the phase of ``lane_clk`` and the number of frames sent before the first
+reset. It then places resets of exactly 100 ns, with the asserting edge at a random point of the
+chosen ``core_clk`` cycle:
+
+- in each of 20 consecutive ``core_clk`` cycles of a state write's crossing of the bridge, so both
+  ``core_clk`` edges of every ``cfg_clk`` cycle of its request and acknowledge are hit (not for lane
+  alone);
+- in each of 40 consecutive ``core_clk`` cycles from 36 cycles before the first FRAME after ``run``
+  is set, which spans the run request's rise into ``lane_clk`` and the lane status coming back (in
+  the sign-off runs in Verilator, 35 to 38 of the 40 resets fall before the first FRAME);
+- at 8 points 2.5 ns apart over one ``lane_clk`` cycle while frames stream, so the reset meets every
+  stage of the FIFO's word and pointer transfers (not for cfg alone).
+
+After each reset the run reads the state table back (after a core reset) or stops the sequencer,
+and the frames that follow are compared with the model. The single sweeps keep their older names
+(``+test=reset_min_core`` and so on). With the same seed, the first sweep of a list run repeats
+the single run's random start and resets, as seen in Verilator at seeds 3, 5 and 7.
+
+The stop sweep follows in the same run. The host clears ``run`` just after a FRAME, so that the
+next frame is the last. A stop without a reset times that frame's last tap, and the sweep then
+asserts the reset for 100 ns in each of the 40 ``core_clk`` cycles from 36 before the last tap to
+3 after it. We read the design's own signals in a probe copy of the bench at the three sign-off
+seeds in Verilator. The first step falls 5 or 6 cycles before the run request falls, the request
+falls 30 or 31 cycles before the last tap and leaves the ``lane_clk`` synchronizer 2 to 4 cycles
+later, the lanes stop 4 or 5 cycles before the last tap, the status reaches the sequencer 2 cycles
+after that, and the sequencer is idle one cycle later. The last 4 or 5 steps fall after it is
+idle. After each reset the run checks the following:
+
+- a host access in the first ``cfg_clk`` cycle after the release, and STATUS showing the lanes
+  stopped right after a core or lane reset;
+- the sequencer idle and the lanes stopped within 40,000 ``cfg_clk`` cycles, and no underflow
+  flagged after a cfg or lane reset;
+- no FRAME after the last frame, and lane pins low once the reset has acted;
+- after a cfg reset, the last frame arrives whole and matches the model, and the state table
+  matches after the stop;
+- after a lane reset, the state table matches the model with or without the last frame, since
+  the frame being streamed is lost;
+- after a core reset, FRAME_COUNT is zero, the queue is empty and each state word holds a value
+  it held before;
+- a following run, whose frames are compared with the model.
+
+Coverage by reset and transfer. In the cfg row, the runs named show that the transfer carries on
+undisturbed while cfg logic is in reset. Here "min" stands for the ``reset_min_list`` runs and
+"stop" for their stop sweeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 13 13 13 13 13 12 12
 
    * - Reset
      - Bridge request (cfg to core)
      - Bridge acknowledge (core to cfg)
      - Run request into ``lane_clk``
      - Lane status into ``core_clk``
+     - Run request's and lane status's fall at a stop
      - FIFO write side
      - FIFO read side
    * - core
-     - ``reset_min_core``, ``reset_cfg``
-     - ``reset_min_core``, ``reset_cfg``
-     - ``reset_min_core``
-     - ``reset_min_core``
-     - ``reset_min_core``, ``reset_core``
-     - ``reset_min_core``, ``reset_core``
+     - min, ``reset_cfg``
+     - min, ``reset_cfg``
+     - min
+     - min
+     - stop
+     - min, ``reset_core``
+     - min, ``reset_core``
    * - cfg
-     - ``reset_min_cfg``, ``reset_cfg``
-     - ``reset_min_cfg``, ``reset_cfg``
-     - not reset (``reset_min_cfg``)
-     - not reset (``reset_min_cfg``)
+     - min, ``reset_cfg``
+     - min, ``reset_cfg``
+     - not reset (min)
+     - not reset (min)
+     - not reset (stop)
      - not reset (``reset_cfg``)
      - not reset (``reset_cfg``)
    * - lane
      - not reached
      - not reached
-     - ``reset_min_lane``, ``reset_lane``
-     - ``reset_min_lane``, ``reset_lane``
-     - ``reset_min_lane``, ``reset_lane``
-     - ``reset_min_lane``, ``reset_lane``
+     - min, ``reset_lane``
+     - min, ``reset_lane``
+     - stop
+     - min, ``reset_lane``
+     - min, ``reset_lane``
+   * - core and cfg
+     - min
+     - min
+     - min
+     - min
+     - not tested
+     - min
+     - min
+   * - cfg and lane
+     - min
+     - min
+     - min
+     - min
+     - not tested
+     - min
+     - min
    * - core and lane
      - ``reset_lane``, once
      - ``reset_lane``, once
      - ``reset_lane``, once
      - ``reset_lane``, once
+     - not tested
      - ``reset_lane``, once
      - ``reset_lane``, once
    * - all three
-     - ``reset_min_all``
-     - ``reset_min_all``
-     - ``reset_min_all``
-     - ``reset_min_all``
-     - ``reset_min_all``, ``reset_lane`` once
-     - ``reset_min_all``, ``reset_lane`` once
+     - min
+     - min
+     - min
+     - min
+     - not tested
+     - min, ``reset_lane`` once
+     - min, ``reset_lane`` once
 
 What the older reset runs do, and where they fall short of the rule above:
 
@@ -102,15 +172,36 @@ What the older reset runs do, and where they fall short of the rule above:
   while frames stream, with no host access after them. It ends with all three resets together once
   and with core and lane together once (released 30 ns apart), neither stepped over a transfer.
 
-Not covered by any run:
+Limits of the reset runs:
 
-- the run request's fall and the lane status's fall at a stop, with a reset stepped over them;
-- the pairs core and cfg, and cfg and lane;
-- a random start of the registers themselves. The random start here is a random state of the traffic
-  and the memories, reached through the pins.
+- The stop sweep is in the sign-off list for each reset alone only. For the pairs and all three it
+  passed once, in ``+test=reset_min_list +masks=7 +stop_masks=3,6,7 +seed=21
+  +watchdog_ns=20000000`` in Verilator, which is not a sign-off run.
+- The stop sweep covers the end of the last frame only. The ``CONTROL`` write's crossing into
+  ``core_clk`` and the sequencer's sampling of ``run`` lie hundreds of cycles earlier and are not
+  stepped.
+- The stop sweeps start from the state that the minimum-length sweeps of the same run leave, not
+  from a random start of their own, and run at 12 paths, because an earlier cfg reset in each run
+  returns ``PATH_COUNT`` to its reset value.
+- After a lane reset the bench accepts the last frame of a stop as lost or as shown, and after the
+  pair cfg and lane it lets up to three frames be skipped. It cannot tell which of them the design
+  should have shown.
+- The pair core and lane is not swept at minimum length.
+- The random start is a random state of the traffic and the memories, reached through the pins,
+  not a random start of the registers themselves.
 
-No reset run fails. The four ``reset_min_*`` runs pass with the seeds in the sign-off list and with
-seeds 3, 4 and 11 in the simulator.
+No reset run fails. The three ``reset_min_list`` runs pass with the seeds in the sign-off list and
+with seeds 4, 11 and 13 in Verilator and in the simulator. Each new sweep was seen to fail on a
+fault planted in a copy of the RTL, while the twelve runs of the former list still passed on each:
+
+- the sequencer left its drain state on a fall of the lane status rather than on its level. The
+  lane stop sweep (seed 7) hangs from its first step, because the lane reset drops the status
+  before the drain begins;
+- the lane controller and the lanes' reset took the core reset only while ``cfg_rst_n`` was high.
+  The sweep of core and cfg (seed 3) hangs at the first run after its bridge steps, because the
+  lanes are never reset and no frame is checked again;
+- the stream readers' reset took ``lane_rst_n`` only while ``cfg_rst_n`` was high. The sweep of cfg
+  and lane (seed 5) fails with lane data outside a frame.
 
 Other runs
 ----------

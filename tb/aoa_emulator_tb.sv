@@ -2077,6 +2077,14 @@ module aoa_emulator_tb;
       if (kinds & CORE_RESET) begin
         resynchronize(1);
         allow_lane_reset = 0;
+      end else if ((kinds & CFG_RESET) && (kinds & LANE_RESET)) begin
+        // The frame on the lanes is lost and run is cleared, so the lost frame may be the last one.
+        skip_allowance = 3;
+        wait_idle();
+        allow_lane_reset = 0;
+        skip_allowance = 0;
+        allow_lost_frame();
+        stop_run();
       end else if (kinds & CFG_RESET) begin
         wait_idle();
         allow_lane_reset = 0;
@@ -2211,6 +2219,131 @@ module aoa_emulator_tb;
       wait_checks(2);
       stop_run();
     endtask
+
+    // RESETS AT A STOP
+    // The host clears run just after a FRAME, so the frame after it is the last. Its last tap is
+    // timed once without a reset, and each step then asserts the resets for exactly 100 ns in one
+    // core_clk cycle of the window around it: the run request's fall, its synchronizer in lane_clk,
+    // the lanes' stop and the lane status back into core_clk.
+    localparam int STOP_BEFORE = 36;                  // core cycles of the window before the last tap
+    localparam int STOP_AFTER = 4;
+
+    int stop_lead = 0;                                // core cycles from the last FRAME to its last tap
+    int resets_before_end = 0;
+
+    // Returns at the last frame's FRAME, with the number of frames seen up to it.
+    task clear_run_at_frame(output longint frame_cycle, output int last_frame);
+      start_run();
+      wait_checks(1);
+      wait_frames(1);
+      arm_continuous = 0;
+      write_expect(CONTROL, 32'h0, OKAY);
+      wait_frames(1);
+      frame_cycle = core_cycle;
+      last_frame = frames_seen;
+    endtask
+
+    task measure_stop_lead();
+      longint frame_cycle;
+      int last_frame;
+
+      clear_run_at_frame(frame_cycle, last_frame);
+      wait_checks(1);
+      stop_lead = int'(core_cycle - frame_cycle);
+      stop_run();
+      if (frames_seen != last_frame)
+        fail($sformatf("%0d frames after the one that should end the run", frames_seen - last_frame));
+      note($sformatf("last tap %0d core cycles after the last FRAME", stop_lead));
+    endtask
+
+    // A lane reset can cut the last frame, which the design has built and the bench has not seen,
+    // so the worlds one frame on are kept too until the state table is read back.
+    function void allow_lost_frame();
+      bench_world candidates [$];
+
+      foreach (worlds[i]) begin
+        candidates.push_back(worlds[i]);
+        expand(worlds[i].copy(), candidates);
+      end
+      merge_worlds(candidates);
+    endfunction
+
+    task reset_in_stop(int kinds, int step);
+      longint frame_cycle;
+      int last_frame;
+      int seen;
+
+      clear_run_at_frame(frame_cycle, last_frame);
+      seen = checks_done;
+      land_in_cycle(frame_cycle + stop_lead - STOP_BEFORE + step);
+      resets_before_end += checks_done == seen;
+      pulse_resets(kinds);
+      access_after(kinds);
+      if (kinds & CORE_RESET) begin
+        resynchronize(1);
+      end else begin
+        wait_idle();
+        if (kinds & LANE_RESET)
+          allow_lost_frame();
+        stop_run();
+      end
+      allow_lane_reset = 0;
+      if (frames_seen != last_frame)
+        fail($sformatf("FRAME after the last frame of a stop, with a%s reset %0d cycles into the window",
+                       reset_names(kinds), step));
+    endtask
+
+    task test_reset_stop(int kinds);
+      note($sformatf("resets of 100 ns at a stop:%s", reset_names(kinds)));
+      measure_stop_lead();
+      resets_before_end = 0;
+      for (int step = 0; step < STOP_BEFORE + STOP_AFTER; step++)
+        reset_in_stop(kinds, step);
+      note($sformatf("stop: %0d of %0d resets before the last tap", resets_before_end, STOP_BEFORE + STOP_AFTER));
+      start_run();
+      wait_checks(2);
+      stop_run();
+    endtask
+
+    // Reset masks from a plusarg such as +masks=1,3 (core 1, cfg 2, lane 4).
+    function void parse_masks(string text, ref int masks [$]);
+      int value;
+
+      value = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text[i] == ",") begin
+          if (value < 1 || value > 7)
+            fail($sformatf("reset mask %0d in %s", value, text));
+          else
+            masks.push_back(value);
+          value = 0;
+        end else if (text[i] >= "0" && text[i] <= "9") begin
+          value = 10 * value + int'(text[i] - "0");
+        end else begin
+          value = -100;
+        end
+      end
+    endfunction
+
+    // Each mask of +masks from a random start of its own, then the stop sweep for each of +stop_masks.
+    task test_reset_minimum_list();
+      string text;
+      int masks [$];
+      int stop_masks [$];
+
+      if ($value$plusargs("masks=%s", text))
+        parse_masks(text, masks);
+      if ($value$plusargs("stop_masks=%s", text))
+        parse_masks(text, stop_masks);
+      if (masks.size() == 0)
+        fail("no reset masks given");
+      foreach (masks[i]) begin
+        resets_before_frame = 0;
+        test_reset_minimum(masks[i]);
+      end
+      foreach (stop_masks[i])
+        test_reset_stop(stop_masks[i]);
+    endtask
   endclass
 
   // MAIN
@@ -2243,6 +2376,7 @@ module aoa_emulator_tb;
       "reset_min_cfg":  tests.test_reset_minimum(CFG_RESET);
       "reset_min_lane": tests.test_reset_minimum(LANE_RESET);
       "reset_min_all":  tests.test_reset_minimum(CORE_RESET | CFG_RESET | LANE_RESET);
+      "reset_min_list": tests.test_reset_minimum_list();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
