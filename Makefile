@@ -4,6 +4,25 @@ BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEVELS := aoa_element aoa_emulator
 
+# RELEASE
+# The hand-off views, the project's checks and the pictures read one release's layouts and RTL: 1.1
+# (the partition after ECO 1, the top after ECO 2, the RTL with ECO 2's patch) unless RELEASE=1.0 is
+# given.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+LAYOUT_aoa_element := $(BUILD)/aoa_element/eco1
+LAYOUT_aoa_emulator := $(BUILD)/aoa_emulator/eco2
+RELEASE_DIR_SUFFIX :=
+RELEASE_SOURCE_PREFIX := $(BUILD)/aoa_emulator/eco2/src/
+else ifeq ($(RELEASE),1.0)
+LAYOUT_aoa_element := $(BUILD)/aoa_element
+LAYOUT_aoa_emulator := $(BUILD)/aoa_emulator
+RELEASE_DIR_SUFFIX := -1.0
+RELEASE_SOURCE_PREFIX :=
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 .PHONY: all synth floorplan place cts grt route final views equivalence FORCE $(LEVELS)
 
 all: place
@@ -156,20 +175,23 @@ $(ELEMENT_VIEW_DIR)/aoa_element.lef: $(ELEMENT_VIEW_DIR)/aoa_element_slow.lib ;
 # The top's views are written like the partition's, one corner a session, with the partition's
 # views of the same corner. The partition's LEF and Liberty go along, since the top's netlist
 # instantiates it.
-HANDOFF := $(BUILD)/handoff
-TOP_VIEW_DIR := $(BUILD)/aoa_emulator/views
+HANDOFF := $(BUILD)/handoff$(RELEASE_DIR_SUFFIX)
+TOP_VIEW_DIR := $(LAYOUT_aoa_emulator)/views
+RELEASE_VIEW_DIR := $(LAYOUT_aoa_element)/views
+RELEASE_VIEWS := $(RELEASE_VIEW_DIR)/aoa_element.lef $(foreach corner,slow typ fast,$(RELEASE_VIEW_DIR)/aoa_element_$(corner).lib)
+TOP_FINAL := $(LAYOUT_aoa_emulator)/final
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,aoa_emulator.gds aoa_emulator.lef aoa_emulator.v aoa_element.lef \
   $(foreach corner,$(HANDOFF_CORNERS),aoa_emulator_$(corner).lib aoa_emulator_$(corner).spef aoa_element_$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),aoa_emulator.$(mode).$(corner).sdc)))
-top_corner_env = BLOCK=aoa_emulator BUILD_DIR=$(BUILD)/aoa_emulator FLOW_CORNERS=$(1) FLOW_HOOKS=$(PNR_HOOKS) \
-  BLOCK_LEFS=$(ELEMENT_VIEW_DIR)/aoa_element.lef BLOCK_LIBS_$(shell echo $(1) | tr a-z A-Z)=$(ELEMENT_VIEW_DIR)/aoa_element_$(1).lib
+top_corner_env = BLOCK=aoa_emulator BUILD_DIR=$(LAYOUT_aoa_emulator) FLOW_CORNERS=$(1) FLOW_HOOKS=$(PNR_HOOKS) \
+  BLOCK_LEFS=$(RELEASE_VIEW_DIR)/aoa_element.lef BLOCK_LIBS_$(shell echo $(1) | tr a-z A-Z)=$(RELEASE_VIEW_DIR)/aoa_element_$(1).lib
 
 .PHONY: handoff handoff-read signoff
 handoff: $(HANDOFF_FILES)
 
-$(TOP_VIEW_DIR)/aoa_emulator_%.lib: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS)
+$(TOP_VIEW_DIR)/aoa_emulator_%.lib: $(TOP_FINAL)/final.odb $(RELEASE_VIEWS)
 	@mkdir -p $(TOP_VIEW_DIR)
 	$(call top_corner_env,$*) $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/$*.log flow/common/views.tcl > /dev/null
 
@@ -177,7 +199,7 @@ $(TOP_VIEW_DIR)/aoa_emulator.lef: $(TOP_VIEW_DIR)/aoa_emulator_slow.lib ;
 
 # The kit's extraction rules hold one process corner, so the three files differ only in the
 # session's corner; the delays of each corner come from its Liberty.
-$(TOP_VIEW_DIR)/aoa_emulator_%.spef: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS)
+$(TOP_VIEW_DIR)/aoa_emulator_%.spef: $(TOP_FINAL)/final.odb $(RELEASE_VIEWS)
 	@mkdir -p $(TOP_VIEW_DIR)
 	$(call top_corner_env,$*) SPEF_OUT=$@ $(PNR) $(PNR_LOG) $(TOP_VIEW_DIR)/spef_$*.log flow/common/parasitics.tcl > /dev/null
 
@@ -187,7 +209,7 @@ $(TOP_VIEW_DIR)/aoa_emulator_%.spef: $(BUILD)/aoa_emulator/final/final.odb $(ELE
 portable_sdc = test -s $(1) && { grep -n -E '(/opt|/work|/var|/tmp|/home|/usr)/|^[[:space:]]*source[[:space:]]|-reference_pin' $(1); test $$? -eq 1; } \
   && { grep -n -F '$(PDK_ROOT)' $(1); test $$? -eq 1; }
 
-$(HANDOFF)/aoa_emulator.%.sdc: $(BUILD)/aoa_emulator/final/final.odb $(ELEMENT_VIEWS) scripts/handoff_sdc.tcl \
+$(HANDOFF)/aoa_emulator.%.sdc: $(TOP_FINAL)/final.odb $(RELEASE_VIEWS) scripts/handoff_sdc.tcl \
   constraints/aoa_emulator.$$(basename $$*).sdc
 	@mkdir -p $(@D) $(TOP_VIEW_DIR)
 	$(call top_corner_env,$(subst .,,$(suffix $*))) HANDOFF_MODE=$(basename $*) SDC_OUT=$@.new \
@@ -199,15 +221,15 @@ $(HANDOFF)/aoa_emulator_%: $(TOP_VIEW_DIR)/aoa_emulator_%
 	@mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/aoa_emulator.lef: $(TOP_VIEW_DIR)/aoa_emulator.lef
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/aoa_emulator.%: $(BUILD)/aoa_emulator/final/final.odb
-	@mkdir -p $(@D) && cp $(BUILD)/aoa_emulator/final/aoa_emulator.$* $@
-$(HANDOFF)/aoa_element%: $(ELEMENT_VIEW_DIR)/aoa_element%
+$(HANDOFF)/aoa_emulator.%: $(TOP_FINAL)/final.odb
+	@mkdir -p $(@D) && cp $(TOP_FINAL)/aoa_emulator.$* $@
+$(HANDOFF)/aoa_element%: $(RELEASE_VIEW_DIR)/aoa_element%
 	@mkdir -p $(@D) && cp $< $@
 
 # HAND-OFF READ
 # A fresh session per mode and corner reads the kit and the hand-off files alone, as a chip team
 # would. Every object that the SDC or the SPEF names must match the netlist.
-HANDOFF_READ := $(BUILD)/handoff_read
+HANDOFF_READ := $(BUILD)/handoff_read$(RELEASE_DIR_SUFFIX)
 UNMATCHED_MESSAGES := not found|no such|unmatched|cannot find|can.t find|does not exist|names otherwise|unknown (cell|pin|port|net|instance|clock)
 
 handoff-read: $(HANDOFF_FILES) scripts/handoff_read.tcl
@@ -223,7 +245,7 @@ handoff-read: $(HANDOFF_FILES) scripts/handoff_read.tcl
 	  case "$$parasitics" in ''|*[!0-9]*) echo "$$run: no annotation count"; status=1; parasitics=0;; esac; \
 	  unmatched=$$((unmatched + messages + parasitics)); \
 	done; done; \
-	{ echo "Generated by make handoff-read from $(BUILD)/aoa_emulator/final/final.odb with the partition views of $(BUILD)/aoa_element/final/final.odb"; \
+	{ echo "Generated by make handoff-read from $(TOP_FINAL)/final.odb with the partition views of $(LAYOUT_aoa_element)/final/final.odb (release $(RELEASE))"; \
 	  printf '%-6s %-6s %-10s %10s %10s %10s %10s\n' mode corner clock setup_wns setup_tns hold_wns hold_tns; \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    grep -v '^unannotated' $(HANDOFF_READ)/$$mode.$$corner.txt 2> /dev/null; \
@@ -233,15 +255,32 @@ handoff-read: $(HANDOFF_FILES) scripts/handoff_read.tcl
 	cat $(HANDOFF_READ)/report.txt; \
 	test $$status -eq 0 && test $$unmatched -eq 0
 
+# The case renames one net of the slow SPEF, spare_c0_low_0, in a copy of the hand-off files; the
+# read must then count it unmatched.
+HANDOFF_CASE := $(BUILD)/handoff_case$(RELEASE_DIR_SUFFIX)
+
+.PHONY: handoff-read-case
+handoff-read-case: $(HANDOFF_FILES) scripts/handoff_read.tcl
+	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE) && cp $(HANDOFF_FILES) $(HANDOFF_CASE)/
+	@sed -i 's/^\(\*[0-9]* \)spare_c0_low_0$$/\1spare_c0_low_0_renamed/' $(HANDOFF_CASE)/aoa_emulator_slow.spef
+	@! cmp -s $(HANDOFF_CASE)/aoa_emulator_slow.spef $(HANDOFF)/aoa_emulator_slow.spef
+	@HANDOFF_DIR=$(HANDOFF_CASE) HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_RESULT=$(HANDOFF_CASE)/result.txt \
+	  $(PNR) $(PNR_LOG) $(HANDOFF_CASE)/read.log scripts/handoff_read.tcl > /dev/null
+	@parasitics=$$(sed -n 's/^unannotated //p' $(HANDOFF_CASE)/result.txt); \
+	messages=$$(grep -c -i -E '$(UNMATCHED_MESSAGES)' $(HANDOFF_CASE)/read.log); \
+	if [ -n "$$parasitics" ] && [ $$((parasitics + messages)) -ge 1 ]; then \
+	  echo "case handoff-read: $$messages message and $$parasitics driver unmatched with one SPEF net renamed"; \
+	else echo "case handoff-read: FAIL: the renamed net was not seen"; exit 1; fi
+
 # LAYOUT PICTURE
 # The routed top for the README with the partition's own final DEF drawn in each of its four
 # places, and the partition alone.
 .PHONY: picture partition-picture
-picture: $(BUILD)/aoa_emulator/final/aoa_emulator.def $(BUILD)/aoa_element/final/aoa_element.def
-	$(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png --lef $(ELEMENT_VIEW_DIR)/aoa_element.lef \
+picture: $(LAYOUT_aoa_emulator)/final/aoa_emulator.def $(LAYOUT_aoa_element)/final/aoa_element.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png --lef $(LAYOUT_aoa_element)/views/aoa_element.lef \
 	  --partition $(word 2,$^)
 
-partition-picture: $(BUILD)/aoa_element/final/aoa_element.def
+partition-picture: $(LAYOUT_aoa_element)/final/aoa_element.def
 	$(PYTHON_EXE) scripts/layout_picture.py $< doc/partition.png --width 600
 
 # LANE PIN CELL STUDY
@@ -260,13 +299,15 @@ $(LANE_STUDY)/report.txt: scripts/lane_cells.py scripts/lane_cells.tcl
 	python3 scripts/lane_cells.py report $(@D) > $@.new && mv $@.new $@
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level, then the project's own
-# checks; each part runs even when an earlier one fails, and the target fails if any did.
+# Every level from its sources to GDS, release 1.0 and then each ECO on it, the sign-off command on
+# each configuration, then the project's own checks on the release's layouts; each part runs even
+# when an earlier one fails, and the target fails if any did.
+SIGNOFF_CONFIGS := aoa_element aoa_emulator aoa_element.eco1 aoa_emulator.eco1 aoa_emulator.eco2
+
 signoff:
-	$(MAKE) final-aoa_emulator handoff
+	$(MAKE) final-aoa_emulator eco1 eco2 handoff
 	status=0; \
-	signoff run signoff/aoa_element.toml || status=1; \
-	signoff run signoff/aoa_emulator.toml || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
@@ -275,3 +316,4 @@ signoff:
 -include checks.mk
 -include ci.mk
 include tests.mk
+include eco.mk

@@ -23,13 +23,35 @@ link_design aoa_emulator
 read_spef $handoff/aoa_emulator_$corner.spef
 read_sdc $handoff/aoa_emulator.$mode.$corner.sdc
 
-# Drivers without parasitics count as unmatched, since the SPEF and the netlist then name nets differently.
-with_output_to_variable annotation {report_parasitic_annotation}
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+# Drivers without parasitics count as unmatched, since the SPEF and the netlist then name nets
+# differently. An output that drives no pin, such as an unused spare cell's, has no net in the
+# SPEF to match and is counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "no annotation summary"
 }
+set unannotated 0
+set open_outputs 0
+set section {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  set pin [string trim $line]
+  if {$section ne "unannotated" || $pin eq ""} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]]]] == 0} {
+    incr open_outputs
+  } else {
+    incr unannotated
+  }
+}
+if {$unannotated + $open_outputs != $listed} {
+  error "read $unannotated unannotated drivers and $open_outputs open outputs of $listed listed"
+}
+puts "unannotated drivers $unannotated, partially $partial, open outputs $open_outputs"
 
 # SLACK PER CLOCK
 set slacks {}
