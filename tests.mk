@@ -8,7 +8,7 @@ TESTS_TIMEOUT := 600
 # the routed netlists. The netlists are the ones the checks export from the routed databases; they
 # are read as they stand and never rebuilt here.
 FRAME_PHASE_BENCH := tb/frame_phase_bench.sv
-FRAME_PHASE_RTL := $(wildcard rtl/common/*.sv rtl/element/*.sv rtl/top/*.sv) $(wildcard tb/models/*.sv)
+FRAME_PHASE_RTL := $(addprefix $(RELEASE_SOURCE_PREFIX),$(wildcard rtl/common/*.sv rtl/element/*.sv rtl/top/*.sv)) $(wildcard tb/models/*.sv)
 FRAME_PHASE_NETLISTS := $(CHECK_NETLISTS)
 FRAME_PHASE_PLUSARGS := +phase_steps=17 +drift_frames=9
 FRAME_PHASE_LINES := ^(phase |drift|frame phase)
@@ -50,7 +50,7 @@ frame-phase-gate: $(FRAME_PHASE_BENCH) $(TESTS_DIR)/frame_phase.f
 # the misaligned phase; the target fails if either passes.
 FRAME_CASES := $(TESTS_DIR)/cases
 
-$(FRAME_CASES)/aoa_emulator.sv: rtl/top/aoa_emulator.sv
+$(FRAME_CASES)/aoa_emulator.sv: $(RELEASE_SOURCE_PREFIX)rtl/top/aoa_emulator.sv
 	@mkdir -p $(@D)
 	sed -e '/u_element2 (/,/);/s/\.lane_run\( *\)(lane_run)/.lane_run\1(lane_run_late)/' \
 	  -e 's/^endmodule/  logic lane_run_late;\n  always_ff @(posedge lane_clk) lane_run_late <= lane_run;\nendmodule/' $< > $@
@@ -70,7 +70,7 @@ $(FRAME_CASES)/aoa_emulator.v: $(filter %/aoa_emulator.v,$(FRAME_PHASE_NETLISTS)
 
 frame-phase-case: $(FRAME_CASES)/aoa_emulator.sv $(FRAME_CASES)/aoa_emulator.v $(FRAME_PHASE_BENCH) $(TESTS_DIR)/frame_phase.f
 	@$(call test_run,$(call check_sim_rtl,frame_phase_bench,$(FRAME_PHASE_BENCH) \
-	  $(filter-out rtl/top/aoa_emulator.sv,$(FRAME_PHASE_RTL)) $(FRAME_CASES)/aoa_emulator.sv $(FRAME_PHASE_PLUSARGS),\
+	  $(filter-out $(RELEASE_SOURCE_PREFIX)rtl/top/aoa_emulator.sv,$(FRAME_PHASE_RTL)) $(FRAME_CASES)/aoa_emulator.sv $(FRAME_PHASE_PLUSARGS),\
 	  $(CHECK_CELL_MODELS)),frame_case_rtl); echo $$? > $(TESTS_DIR)/frame_case_rtl.status
 	@$(call test_run,$(call check_sim_gate,frame_phase_bench,,$(FRAME_PHASE_BENCH) $(FRAME_CASES)/aoa_emulator.v \
 	  $(filter-out %/aoa_emulator.v,$(FRAME_PHASE_NETLISTS)),$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),\
@@ -79,3 +79,224 @@ frame-phase-case: $(FRAME_CASES)/aoa_emulator.sv $(FRAME_CASES)/aoa_emulator.v $
 	  if [ $$(cat $(TESTS_DIR)/$$run.status) -ne 0 ] && grep -q 'not on the same lane_clk cycle' $(TESTS_DIR)/$$run.txt; \
 	  then echo "case $$run: the check fails with 'tap 0 not on the same lane_clk cycle'"; \
 	  else echo "case $$run: FAIL: the check did not fail on a late lane 2"; exit 1; fi; done
+
+# FRAME ALIGNMENT WITH BACK-ANNOTATED DELAYS
+# The same bench on the routed netlists with each corner's delays and with timing checks. One
+# router session per level and corner reads the routed database, extracts it and writes the netlist
+# and the SDF. Each partition instance takes the partition's SDF. The top's SDF holds the top's own
+# cells and wires, and the wires that cross a partition pin come last, from the boundary file.
+SDF_DATABASE_aoa_element ?= $(LAYOUT_aoa_element)/final/final.odb
+SDF_DATABASE_aoa_emulator ?= $(LAYOUT_aoa_emulator)/final/final.odb
+SDF_VIEW_DIR ?= $(LAYOUT_aoa_element)/views
+SDF_VIEWS := $(SDF_VIEW_DIR)/aoa_element.lef $(SDF_VIEW_DIR)/aoa_element_slow.lib $(SDF_VIEW_DIR)/aoa_element_fast.lib
+SDF_DIR := $(TESTS_DIR)/sdf
+SDF_CORNERS := slow fast
+SDF_PLUSARGS := $(FRAME_PHASE_PLUSARGS)
+SDF_SCOPE := frame_phase_bench.dut
+SDF_PARTITIONS := u_element0 u_element1 u_element2 u_element3
+# The slow corner takes every delay's late value and the fast corner its early value.
+SDF_DELAY_slow := max
+SDF_DELAY_fast := min
+# sdf_annotations: folder of the top's SDF, partition SDF
+sdf_annotations = $(SDF_SCOPE)=$(1)/aoa_emulator.sdf $(foreach partition,$(SDF_PARTITIONS),$(SDF_SCOPE).$(partition)=$(2)) \
+  $(SDF_SCOPE)=$(1)/boundary.sdf
+
+# TIMING-CHECK EXCEPTIONS
+# The first stage of every two-flop synchronizer samples a signal from another clock domain, or a
+# reset released with no relation to its clock, so it misses setup, hold or recovery by design; the
+# second stage gets a whole cycle to settle. Names are taken below the design's instance.
+SDF_SYNCHRONIZERS := u_reset.u_core u_reset.u_cfg u_reset.u_cfg_exchange u_reset.u_bridge u_reset.u_stream u_reset.u_lane \
+  u_lanes.u_request u_sequencer.u_lane_error u_sequencer.u_lane_running \
+  $(foreach partition,$(SDF_PARTITIONS),$(addprefix $(partition).,u_lane_error_sync u_lane_fifo.u_read_pointer_sync \
+    u_lane_fifo.u_write_pointer_sync))
+# While the bench holds all three resets low, every register with a reset is held and those without
+# one keep values that the design must not use, as after power-up. The bench pulls the resets at
+# times unrelated to the clocks, and at time zero every net settles from X, so checks fire then.
+# A violation is excused only when its clock and data events both fall inside such a window.
+
+.PHONY: frame-phase-sdf frame-phase-sdf-case sdf-force $(addprefix frame-phase-sdf-,$(SDF_CORNERS))
+sdf-force:
+
+frame-phase-sdf: $(addprefix frame-phase-sdf-,$(SDF_CORNERS))
+
+# DATABASE STAMPS
+$(SDF_DIR)/aoa_element.stamp: sdf-force
+	@mkdir -p $(@D)
+	@sha256sum $(SDF_DATABASE_aoa_element) > $@.new || { rm -f $@.new; echo "frame phase sdf: FAIL: no database $(SDF_DATABASE_aoa_element)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SDF_DIR)/aoa_emulator.stamp: sdf-force
+	@mkdir -p $(@D)
+	@sha256sum $(SDF_DATABASE_aoa_emulator) $(SDF_VIEWS) > $@.new || \
+	  { rm -f $@.new; echo "frame phase sdf: FAIL: no database $(SDF_DATABASE_aoa_emulator) or partition views in $(SDF_VIEW_DIR)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# NETLISTS AND SDF
+$(SDF_DIR)/%/aoa_element.sdf: $(SDF_DIR)/aoa_element.stamp scripts/frame_phase_sdf.tcl
+	@mkdir -p $(@D)
+	BLOCK=aoa_element BUILD_DIR=$(@D) FLOW_CORNERS=$* BLOCK_LEFS= SDF_DATABASE=$(SDF_DATABASE_aoa_element) \
+	  SDF_NETLIST=$(@D)/aoa_element.v SDF_OUT=$@ \
+	  $(PNR) $(PNR_LOG) $(@D)/aoa_element.log scripts/frame_phase_sdf.tcl > /dev/null || { rm -f $@; false; }
+
+$(SDF_DIR)/%/aoa_emulator.sdf: $(SDF_DIR)/aoa_emulator.stamp $(SDF_DIR)/%/aoa_element.sdf scripts/frame_phase_sdf.tcl
+	BLOCK=aoa_emulator BUILD_DIR=$(@D) FLOW_CORNERS=$* BLOCK_LEFS=$(SDF_VIEW_DIR)/aoa_element.lef \
+	  BLOCK_LIBS_SLOW=$(SDF_VIEW_DIR)/aoa_element_slow.lib BLOCK_LIBS_FAST=$(SDF_VIEW_DIR)/aoa_element_fast.lib \
+	  SDF_DATABASE=$(SDF_DATABASE_aoa_emulator) SDF_NETLIST=$(@D)/aoa_emulator.v SDF_OUT=$@ \
+	  SDF_PARTITION="aoa_element $(@D)/aoa_element.sdf" SDF_BOUNDARY=$(@D)/boundary.sdf SDF_NOTE=$(@D)/boundary.txt \
+	  $(PNR) $(PNR_LOG) $(@D)/aoa_emulator.log scripts/frame_phase_sdf.tcl > /dev/null || { rm -f $@; false; }
+
+# RESET WINDOWS
+# A second top prints the bench's three reset ports whenever they change.
+define SDF_RESET_MONITOR
+// Written by tests.mk for the back-annotated FRAME phase runs.
+module frame_phase_resets;
+  timeunit 1ps;
+  timeprecision 1ps;
+  initial
+    forever begin
+      $$display("resets %b%b%b at %0d ps", frame_phase_bench.core_rst_n, frame_phase_bench.cfg_rst_n,
+                frame_phase_bench.lane_rst_n, $$time);
+      @(frame_phase_bench.core_rst_n or frame_phase_bench.cfg_rst_n or frame_phase_bench.lane_rst_n);
+    end
+endmodule
+endef
+
+$(SDF_DIR):
+	@mkdir -p $@
+
+$(SDF_DIR)/frame_phase_resets.sv: tests.mk | $(SDF_DIR)
+	$(file >$@,$(SDF_RESET_MONITOR))
+
+# ANNOTATION
+# sdf_annotation_check: simulation log, top SDF, number of files annotated. Every cell in every file
+# must match, and every path, wire and timing check must be applied. A wire may go unapplied only
+# when its delay is under half a picosecond, the bench's precision, which the simulator drops.
+# Every instance of the top must be annotated from the top's file or a partition's.
+sdf_annotation_check = $(call sim_sdf_annotation,$(1)) | awk -v top=$(2) -v files=$(3) -v scope=$(SDF_SCOPE) \
+  'function small(file,   line, count, values, n, i, big) { \
+     if (file in smalls) return smalls[file]; count = 0; \
+     while ((getline line < file) > 0) if (line ~ /^ *\(INTERCONNECT /) { \
+       n = split(line, values, /[():]+|[ ]+/); big = 0; \
+       for (i = 4; i <= n; i++) if (values[i] ~ /^-?[0-9.]+$$/ && (values[i] >= 0.0005 || values[i] <= -0.0005)) big = 1; \
+       if (!big) count++ } \
+     close(file); return smalls[file] = count } \
+   function fail(text) { print "annotation " $$3 " at " $$2 ": FAIL: " text; failed = 1 } \
+   $$1 == "timing" { next } \
+   $$1 != "annotation" { next } \
+   { seen++ } \
+   $$4 == "unreadable" { fail("the simulator'\''s summary could not be read"); next } \
+   { unapplied = $$11 - $$10 - $$12; \
+     printf "annotation %s at %s: cells %d of %d, paths %d of %d, wires %d of %d (%d unmatched, %d dropped under 0.5 ps), timing checks %d of %d", \
+       $$3, $$2, $$4, $$5, $$8, $$9, $$10, $$11, $$12, unapplied, $$13, $$14; \
+     if ($$19 != "-" && $$2 != scope) printf ", instances %d full, %d partial with %d paths at the models'\'' values", $$19, $$20, $$23; \
+     else if ($$19 != "-" && $$3 == top) printf ", instances %d full, %d partial, %d left to the partitions", $$19, $$20, $$21; \
+     printf ", %d negative delays taken as 0\n", $$17; unsolved = $$18; \
+     if ($$6 > 0 || $$7 > 0 || $$4 != $$5) fail($$6 " cells not found, " $$7 " of another type"); \
+     if ($$8 != $$9) fail(($$9 - $$8) " paths not applied"); \
+     if ($$12 > 0) fail($$12 " wires unmatched"); \
+     if (unapplied > small($$3)) fail(unapplied " wires not applied, " small($$3) " under 0.5 ps"); \
+     if ($$13 != $$14) fail(($$14 - $$13) " timing checks not applied"); \
+     if ($$15 > 0 || $$16 > 0) fail($$15 " parse errors, " $$16 " constructs skipped"); \
+     if ($$2 != scope) { partitions += $$22; if ($$21 != 0) fail($$21 " instances not annotated") } \
+     else if ($$3 == top) { top_left = $$21; top_seen++ } } \
+   END { print "annotation: " unsolved " pairs of negative setup and hold limits unsolved in the whole design"; \
+     if (seen != files) { print "annotation: FAIL: " seen " of " files " files read"; failed = 1 } \
+     if (top_seen != 1) { print "annotation: FAIL: no instance count for " top; failed = 1 } \
+     else if (top_left != partitions) { print "annotation: FAIL: " top_left - partitions " instances of the top not annotated"; failed = 1 } \
+     print "annotation: " (failed ? "FAIL" : "PASS"); exit failed }'
+
+# TIMING CHECKS
+# sdf_violation_check: simulation log, timing-check report. Violations are counted by exception and
+# every other one is listed; the count must agree with the simulator's own.
+sdf_violation_check = { $(call sim_sdf_annotation,$(1)) | grep '^timing checks '; grep '^resets [01]* at ' $(1); \
+  $(call sim_sdf_violations,$(2)); } | awk -v scope=$(SDF_SCOPE). -v synchronizers="$(SDF_SYNCHRONIZERS)" \
+  'BEGIN { count = split(synchronizers, names, " ") } \
+   $$1 == "timing" { expected = $$3; next } \
+   $$1 == "resets" { if ($$2 == "000" && !held) { held = 1; starts[++windows] = $$4 } \
+     else if ($$2 != "000" && held) { held = 0; ends[windows] = $$4 } next } \
+   $$1 == "violations" { print "timing checks: FAIL: the report could not be read"; unreadable = 1; next } \
+   { total++; name = $$4; if (index(name, scope) == 1) name = substr(name, length(scope) + 1); \
+     for (i = 1; i <= count; i++) { stage = names[i] ".stage1"; \
+       if (index(name, stage) == 1 && (length(name) == length(stage) || substr(name, length(stage) + 1, 1) ~ /[[$$]/) \
+         && $$1 ~ /^\$$(setup|hold|setuphold|recovery|removal|recrem)$$/) { synchronized++; next } } \
+     for (i = 1; i <= windows; i++) if ($$2 >= starts[i] && $$3 >= starts[i] && (!(i in ends) || ($$2 < ends[i] && $$3 < ends[i]))) \
+       { in_reset++; next } \
+     others++; if (others <= 20) printf "timing check %s at %s: clock at %d ps, data at %d ps\n", $$1, name, $$2, $$3 } \
+   END { printf "timing checks: %d violations, %d on synchronizer first stages, %d while the resets are held, %d others\n", \
+       total, synchronized, in_reset, others; \
+     if (others > 20) print "timing checks: " others - 20 " more in the report"; \
+     if (expected == "" || expected !~ /^[0-9]+$$/) { print "timing checks: FAIL: no count from the simulator"; unreadable = 1 } \
+     else if (expected != total) { print "timing checks: FAIL: the simulator counts " expected ", the report holds " total; unreadable = 1 } \
+     if (windows == 0) { print "timing checks: FAIL: no reset window seen"; unreadable = 1 } \
+     failed = unreadable || others > 0; print "timing checks: " (failed ? "FAIL" : "PASS"); exit failed }'
+
+# sdf_run: corner, run name, folder of netlists and SDF, annotations. It fails unless the bench
+# passes, the annotation is complete and no timing check fails outside the exceptions.
+sdf_run = ( mkdir -p $(TESTS_DIR) && rm -f $(TESTS_DIR)/$(2).txt $(TESTS_DIR)/$(2).violations; \
+  echo '$(SDF_PLUSARGS)' > $(TESTS_DIR)/$(2).f; \
+  timeout $(TESTS_TIMEOUT) $(call check_sim_sdf,frame_phase_bench frame_phase_resets,$(FRAME_PHASE_BENCH) \
+    $(SDF_DIR)/frame_phase_resets.sv $(3)/aoa_element.v $(3)/aoa_emulator.v,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),\
+    $(TESTS_DIR)/$(2).f,$(SDF_DELAY_$(1)),$(4),$(TESTS_DIR)/$(2).violations) > $(TESTS_DIR)/$(2).log 2>&1; status=$$?; \
+  { grep -E '$(FRAME_PHASE_LINES)' $(TESTS_DIR)/$(2).log; bench=$$?; \
+    [ $$bench -eq 0 ] && grep -E '$(FRAME_PHASE_LINES)' $(TESTS_DIR)/$(2).log | tail -n 1 | grep -q ': PASS'; bench=$$?; \
+    $(call sdf_annotation_check,$(TESTS_DIR)/$(2).log,$(3)/aoa_emulator.sdf,$(words $(4))); annotation=$$?; \
+    $(call sdf_violation_check,$(TESTS_DIR)/$(2).log,$(TESTS_DIR)/$(2).violations); checks=$$?; \
+    if [ $$status -eq 0 ] && [ $$bench -eq 0 ] && [ $$annotation -eq 0 ] && [ $$checks -eq 0 ]; then echo "$(2): PASS"; \
+    else echo "$(2): FAIL: exit $$status, bench $$bench, annotation $$annotation, timing checks $$checks, see $(TESTS_DIR)/$(2).log"; fi; \
+  } > $(TESTS_DIR)/$(2).txt; cat $(TESTS_DIR)/$(2).txt; tail -n 1 $(TESTS_DIR)/$(2).txt | grep -q ': PASS$$' )
+
+$(addprefix frame-phase-sdf-,$(SDF_CORNERS)): frame-phase-sdf-%: $(SDF_DIR)/%/aoa_emulator.sdf $(SDF_DIR)/frame_phase_resets.sv \
+  $(FRAME_PHASE_BENCH)
+	@$(call need_files,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(SDF_DIR)/$*/aoa_element.v $(SDF_DIR)/$*/aoa_emulator.v \
+	  $(SDF_DIR)/$*/aoa_element.sdf $(SDF_DIR)/$*/boundary.sdf)
+	@echo "frame phase sdf $*: routed netlists and $(SDF_DELAY_$*) delays of the $* corner from $(SDF_DATABASE_aoa_element) and $(SDF_DATABASE_aoa_emulator)"
+	@cat $(SDF_DIR)/$*/boundary.txt
+	@$(call sdf_run,$*,sdf_$*,$(SDF_DIR)/$*,$(call sdf_annotations,$(SDF_DIR)/$*,$(SDF_DIR)/$*/aoa_element.sdf))
+
+# BAD INPUTS WITH DELAYS
+# Element 2 takes a changed copy of the partition's slow SDF, and each run must fail:
+#   late_frame   the rising-edge FRAME register's clock-to-output delay is 20 ns, a whole lane_clk
+#                cycle, so the bench finds lane 2 late
+#   tight_setup  bit 1 of the lane FIFO's write pointer needs its D input 19.9 ns ahead of core_clk,
+#                more than a period, so the timing checks fail on it while the lanes stream
+#   renamed      the FRAME register's instance has another name, so the annotation finds it missing
+SDF_CASES := $(SDF_DIR)/cases
+SDF_CASE_RUNS := late_frame tight_setup renamed
+SDF_CASE_FRAME_REGISTER := (INSTANCE u_ddr_output\\.frame_rise
+SDF_CASE_REGISTER_late_frame := $(SDF_CASE_FRAME_REGISTER)
+SDF_CASE_ENTRY_late_frame := IOPATH CLK Q
+SDF_CASE_VALUE_late_frame := 20.0000
+SDF_CASE_REGISTER_tight_setup := (INSTANCE u_lane_fifo\\.write_pointer\\[1\\]
+SDF_CASE_ENTRY_tight_setup := SETUP [(](pos|neg)edge D[)]
+SDF_CASE_VALUE_tight_setup := 19.9000
+SDF_CASE_FAULT_late_frame := not on the same lane_clk cycle
+SDF_CASE_FAULT_tight_setup := timing check $$setup at u_element2.u_lane_fifo.write_pointer[1]
+SDF_CASE_FAULT_renamed := 1 cells not found
+
+$(SDF_CASES)/late_frame.sdf $(SDF_CASES)/tight_setup.sdf: $(SDF_CASES)/%.sdf: $(SDF_DIR)/slow/aoa_element.sdf
+	@mkdir -p $(@D)
+	awk -v register='$(SDF_CASE_REGISTER_$*)' -v entry='$(SDF_CASE_ENTRY_$*)' -v value=$(SDF_CASE_VALUE_$*) \
+	  'index($$0, register) { inside = 1 } \
+	  inside && $$0 ~ entry { gsub(/\([-0-9.:]*\)/, "(" value "::" value ")"); changed++ } \
+	  $$0 == " )" { inside = 0 } { print } END { exit !changed }' $< > $@ || { rm -f $@; false; }
+	@! cmp -s $@ $<
+
+$(SDF_CASES)/renamed.sdf: $(SDF_DIR)/slow/aoa_element.sdf
+	@mkdir -p $(@D)
+	awk -v register='$(SDF_CASE_FRAME_REGISTER)' 'index($$0, register) { sub(/frame_rise/, "frame_rose"); changed++ } \
+	  { print } END { exit changed != 1 }' $< > $@ || { rm -f $@; false; }
+	@! cmp -s $@ $<
+
+# sdf_case_annotations: SDF for element 2
+sdf_case_annotations = $(SDF_SCOPE)=$(SDF_DIR)/slow/aoa_emulator.sdf \
+  $(foreach partition,$(SDF_PARTITIONS),$(SDF_SCOPE).$(partition)=$(if $(filter u_element2,$(partition)),$(1),$(SDF_DIR)/slow/aoa_element.sdf)) \
+  $(SDF_SCOPE)=$(SDF_DIR)/slow/boundary.sdf
+
+frame-phase-sdf-case: $(foreach case,$(SDF_CASE_RUNS),$(SDF_CASES)/$(case).sdf) $(SDF_DIR)/slow/aoa_emulator.sdf \
+  $(SDF_DIR)/frame_phase_resets.sv $(FRAME_PHASE_BENCH)
+	@$(foreach case,$(SDF_CASE_RUNS),$(call sdf_run,slow,sdf_case_$(case),$(SDF_DIR)/slow,\
+	  $(call sdf_case_annotations,$(SDF_CASES)/$(case).sdf)); echo $$? > $(TESTS_DIR)/sdf_case_$(case).status;)
+	@$(foreach case,$(SDF_CASE_RUNS),\
+	  if [ $$(cat $(TESTS_DIR)/sdf_case_$(case).status) -ne 0 ] && grep -F -q '$(SDF_CASE_FAULT_$(case))' $(TESTS_DIR)/sdf_case_$(case).txt; \
+	  then printf "case %s: the check fails with '%s'\n" sdf_case_$(case) '$(SDF_CASE_FAULT_$(case))'; \
+	  else printf "case %s: FAIL: the check did not fail with '%s'\n" sdf_case_$(case) '$(SDF_CASE_FAULT_$(case))'; exit 1; fi;)
