@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for the chip team that places ``aoa_emulator`` in the instrument ASIC. The pins,
 registers and reset behaviour are in the interface note, and the budgets in the plan. Figures
-come from run 05 unless marked.
+come from release 1.1 (runs 06 and 07, with ECO 1's partition and ECO 2's top), which match run 05's
+for release 1.0 unless marked.
 
 Outline and pins
 ----------------
@@ -129,8 +130,10 @@ the reset synchronizers.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final databases, and ``make
-handoff-read`` reads them back in a fresh timing session with the kit's libraries alone.
+``make handoff`` writes the views of release 1.1 into ``build/handoff/`` from the final databases
+(the top after ECO 2 with the partition after ECO 1), and ``make handoff-read`` reads them back in a
+fresh timing session with the kit's libraries alone. ``make handoff RELEASE=1.0`` writes release
+1.0's views into ``build/handoff-1.0/``.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +166,54 @@ Known limits of the views:
 - The Liberty views model each lane path as one arc from ``lane_clk``. Their sense to the
   forwarded clocks is set in the SDC on the partitions' ``fwd_clk`` pins, which a flat netlist
   lacks.
+
+Metal-only changes
+------------------
+
+Release 1.1 holds spare cells at both levels, so a later change can be made on metal and via masks
+alone. The plan's spare-cell section gives the cluster and its rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Where
+   * - ``aoa_element``
+     - 12 of 21 cells and 6 ties (``spare_c0`` to ``spare_c11``)
+     - eight on a 3 x 3 grid, and one each by the host port, the projector, the stream reader and
+       the accumulator's control
+   * - ``aoa_emulator``
+     - 13 (``spare_c0`` to ``spare_c12``)
+     - nine on a 5 x 2 grid over the rows above the partitions, and one each by the AXI4-Lite
+       slave, the bridge, the sequencer and the tracker
+
+Every spare input is on a tie net ``spare_cN_low_K``, and the gates and ties carry ``dont_touch``.
+The spares of a level can be listed with ``[get_cells spare_c*]`` in a timing session, or from the
+final DEF. ECO 2 has used 27 of the top's gates (clusters 3, 9, 10, 11 and 12, listed in
+``build/aoa_emulator/eco2/patch.txt``).
+
+A change is made in four steps:
+
+1. The RTL change, and any model or bench change, is written as patches in ``eco/ECO/``, which
+   make applies to a copy of the sources. The copy is synthesized as the release was, and that
+   netlist is what the changed layout must equal.
+2. The gate-level patch is written by hand as ``eco/ECO/gates.txt`` (see ``eco/eco2/gates.txt``).
+   Each line names a gate and its cell with its pins' nets, or moves an existing pin to another
+   net. A net can be named by the pin that holds it in the start database
+   (``@INSTANCE/PIN``), and new nets start with the ECO's name.
+3. ``flow/eco/patch.tcl`` maps each gate onto the nearest unused spare of its cell, moves the pins,
+   deletes the wiring of every net that gained or lost a pin and routes those nets again, with the
+   rest of the routing kept. It stops on a patch that leaves a spare input open, a net with no
+   driver or no load, or an antenna fault.
+4. The ECO gets its own sign-off configuration with the same limits. Its ``[frozen]`` table
+   starts from the release's final DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and
+   ``outline``, so that no cell, fill included, is added, removed or moved; ``layers`` names the
+   wiring layers that must stay as they are. Its goals hold ``cells_added``, ``cells_removed``,
+   ``cells_moved`` and ``cells_resized`` at 0. ``files.synth`` is the patched copy's netlist, so
+   the ``equiv`` and ``rtl`` checks prove the layout against the changed RTL.
+
+ECO 2 changed Metal1 to Metal5 and Via1 to Via4, and kept TopMetal1, TopMetal2 and their vias,
+which carry the supply straps (run 07). The router keeps no other layer fixed: the patch's nets
+took Metal5 wherever the detailed router chose it.
+

@@ -124,7 +124,10 @@ Byte addresses; all registers are 32 bits.
    * - 0x000C
      - ``FRAME_COUNT``
      - RO
-     - [15:0] number of the frame the tracker works on. Cleared by core reset.
+     - [15:0] number of the frame the tracker works on. Cleared by core reset, and 0 again at the
+       first frame of each run that ``CONTROL.run`` starts from idle. It keeps the last frame's
+       number while the core is idle. Release 1.0 counted on across runs and cleared only at core
+       reset.
    * - 0x0010
      - ``QUEUE_HEAD``
      - RO
@@ -141,7 +144,7 @@ Byte addresses; all registers are 32 bits.
    * - 0x001C
      - ``INFO``
      - RO
-     - [7:0] P, [15:8] 0x01 (design revision).
+     - [7:0] P, [15:8] 0x02 (design revision; 0x01 in release 1.0).
    * - 0x1000 to 0x11FF
      - ``STATE[0..63]``
      - RW

@@ -35,8 +35,9 @@ sampled at the frame's start. For path ``p`` in frame ``f`` it:
    ``elevation += elevation_rate`` and ``phase += phase_rate`` (16 bits each).
 
 A frame therefore shows the geometry as loaded or as last advanced, and rates take effect from
-the following frame. The frame number starts at 0 after a core reset and goes up by one each
-time the tracker starts path 0 of a new frame.
+the following frame. The frame number goes up by one each time the tracker starts path 0 of a
+new frame. It is 0 for the first frame after a core reset and, from release 1.1, for the first
+frame of each run that ``CONTROL.run`` starts from idle (see Changes).
 
 Direction terms. With ``a1 = azimuth + elevation`` and ``a2 = azimuth - elevation`` (16 bits),
 two CORDIC rotations of the vector (9949, 0) give ``(x1, y1)`` and ``(x2, y2)``, and
@@ -552,6 +553,60 @@ Top
 - Run 04 put the SRAMs at the north edge, which pulled the tracker 1,000 um away from both the
   partitions' pins and the AXI pins.
 
+Spare cells
+~~~~~~~~~~~
+
+A change after the base layers are frozen is built from spare cells that the base already holds,
+so release 1.1 adds them to release 1.0's routed layouts at both levels (ECO 1). The cells stay
+where 1.0 put them: the spares take free sites, in place of fill.
+
+- A cluster holds 21 cells for small logic changes and their tie cells: three ``inv_1``, one
+  ``buf_1``, two each of ``nand2_1``, ``nor2_1``, ``and2_1``, ``nor2b_1`` and ``mux2_1``, one each
+  of ``or2_1``, ``nand2b_1``, ``a21oi_1``, ``o21ai_1`` and ``xor2_1``, and two ``dfrbpq_1``, the
+  register that the RTL maps to before scan. The two-input gates come first, because gating,
+  clearing and enabling a register bus are the commonest changes. A cluster covers 318 um2.
+- Every input is tied low through ``tielo`` cells, eight pins to a tie at most (the library's
+  fanout limit), so a cluster has six ties. Outputs are left open. A register tied so sits in
+  reset with its clock held low.
+- The gates and ties are held by ``dont_touch``. The registers are left free, because a
+  ``dont_touch`` register stops the clock tree builder in a later round. No spare joins a scan
+  chain.
+- Clusters stand on an even grid over the standard-cell area, and one more sits at the centre of
+  the registers of each unit that changes most often: in the partition the host port, the
+  projector, the stream reader and the accumulator's control, at the top the AXI4-Lite slave, the
+  bridge, the sequencer and the tracker's control. A grid point with no free row within 60 um,
+  over an SRAM or a partition, is left out.
+- Spares keep 20 um from the lane group and every fixed cell, and a site from each clock tree
+  cell.
+- Names run ``spare_cN_CELL_K`` for cluster ``N``, with tie cells ``spare_cN_tie_K`` and tie nets
+  ``spare_cN_low_K``, so that a query by name finds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Cells with ties
+     - Share of 1.0's cells
+     - Area (um2)
+   * - ``aoa_element``
+     - 3 x 3, 8 points kept
+     - 12
+     - 324
+     - 1.6% of 19,864
+     - 3,810
+   * - ``aoa_emulator``
+     - 5 x 2 over the rows above the partitions, 9 kept
+     - 13
+     - 351
+     - 1.6% of 22,419
+     - 4,128
+
+The partition had about 7,300 um2 left under its 52% limit and the top about 79,000 um2 under its
+50%, so both limits hold (run 06). A metal-only change maps each gate of a gate-level patch onto the
+nearest unused spare of its cell; the integration note gives the procedure.
+
 Power
 -----
 
@@ -586,3 +641,25 @@ corner, with registers kept as written, gave:
 (7%) above it at every allowed value, because the three 16-iteration CORDICs (one in each partition
 and two at the top) take about 5,300 cells each, against about 2,000 in the estimate. The size is
 not padded or cut to meet the figure.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.1
+     - ``FRAME_COUNT`` restarts from 0 at the first frame of each run, a run being one that
+       ``CONTROL.run`` starts while the sequencer is idle. Release 1.0 counted on across runs and
+       cleared the count only at a core reset. Segment due frames follow the same numbering.
+     - The host relates ``FRAME_COUNT`` to the frames on the lanes, which start again with each
+       run.
+   * - 1.1
+     - ``INFO[15:8]``, the design revision, reads 0x02 (0x01 in release 1.0).
+     - The host can tell the releases apart.
+
+Release 1.1 makes both changes without new base layers, from the spare cells (ECO 2 on ECO 1's
+layouts). Release 1.0's RTL stays as it is, and the change is kept as a patch to it.

@@ -252,7 +252,15 @@ covers less than a ``core_clk`` period. Results:
   a copy of the RTL and in a copy of the top's netlist, and both runs fail at every phase with lane 2
   one cycle late. The target passes only if both runs fail.
 
-The gate-level run is without delays. The cell and SRAM models run with their specify blocks off and
-no SDF is read, because the flow writes none. The run therefore carries the netlist's logic,
-including the clock tree's buffers, but no cell, wire or clock-tree delay. It cannot show skew between
-the lanes' ``lane_clk`` branches, or a setup or hold failure. Those are left to static timing.
+The zero-delay gate-level run has the cell and SRAM models' specify blocks off and reads no SDF. It
+carries the netlist's logic, including the clock tree's buffers, but no cell, wire or clock-tree delay.
+
+``make frame-phase-sdf`` runs the same bench on the same netlists with back-annotated delays: the slow
+corner's maximum and the fast corner's minimum, from SDF written per level and corner from the final
+databases, with the timing checks on. It fails if any SDF entry is not applied or any instance is not
+annotated, and on any timing-check violation other than those on synchronizer first stages and those
+while all three resets are held (the bench pulls its resets at times unrelated to the clocks). On
+release 1.1 both corners pass with tap 0 on the same cycle in all lanes at every phase (run 07).
+``make frame-phase-sdf-case`` gives the FRAME register a 20 ns clock-to-output, one lane FIFO register
+a 19.9 ns setup limit, and one SDF instance a wrong name, and each must fail. Not modelled: the SDC's
+5% derates and a second RC corner.
