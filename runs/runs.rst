@@ -117,3 +117,30 @@ standard-cell and macro utilization of the core.
      - 57 edges by 58 tracks
      - 0
      - 49.3%
+   * - 06
+     - aoa_element
+     - ECO 1 sign-off (spares)
+     - +0.835 / 0
+     - lane window +0.030, shift +2.859
+     - +0.028 slow, +0.101 fast
+     - n/a (incremental)
+     - 0
+     - 51.7%
+   * - 06
+     - aoa_emulator
+     - ECO 1 sign-off (spares)
+     - +0.665 / 0
+     - lane window +0.021, shift +2.673
+     - +0.026 slow, +0.012 fast
+     - n/a (incremental)
+     - 0
+     - 49.3%
+   * - 07
+     - aoa_emulator
+     - ECO 2 sign-off (metal-only)
+     - +0.666 / 0
+     - lane window +0.021, shift +2.673
+     - +0.026 slow, +0.016 fast
+     - n/a (incremental)
+     - 0
+     - 49.3%
