@@ -449,3 +449,107 @@ fails the Fix column gives the proposed change, which the plan does not yet carr
      - none
      - none needed
      - Run 05: both levels give ``SIGNOFF PASS`` with the area goals. Closed.
+
+Fourth review, release 1.1
+--------------------------
+
+This review was given the requirements and the plan's Tracking, Frame timing, Spare cells and
+Changes sections with the interface's register map, segment queue and reset rules, and worked the
+release 1.1 change and the spare-cell plan on paper, with the kit's cell areas and limits. It did
+not see the RTL, the bench or the ECO scripts. The fixes are in the plan and the interface; no
+design change follows, because ECO 2 had been signed off and the rows are about what the documents
+state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - FR-1
+     - ``CONTROL.run`` cleared and set again before the sequencer is idle. The documents read as
+       an edge ("a run that ``CONTROL.run`` starts") and as a level, so whether the count restarts
+       depends on the window, and a core reset leaves ``run`` at 1 with "idle until ``run`` is set
+       again".
+     - serious
+     - The interface states ``run`` as a level: a run starts whenever the sequencer is idle with
+       clear buffers and ``run`` is 1, a seen clear always ends in idle, and after a core reset a
+       ``run`` still at 1 starts a new run.
+     - ``frame_restart`` covers a clear and set within one frame (count goes on) and a stop
+       followed by a new run. The window between the sampled clear and idle is not stepped: open.
+   * - FR-2
+     - Segments pending across a restart: with ``due`` 1010 after a run ended at frame 1000 the
+       slot waits 1,000 frames and holds back every later entry; with ``due`` 40010 it applies at
+       once.
+     - serious
+     - The interface gives the serial rule across runs, limits the three-frame promise to reached
+       dues, and gives the host rule (no due beyond a run's last frame when ``run`` is cleared,
+       next run's dues from 0).
+     - ``frame_restart`` commits its second run's segments from 0 while idle. No test leaves a
+       segment pending across runs: open.
+   * - FR-3
+     - A 16-bit clear written in one cell, mapped to the nearest spare of that cell, takes eight of
+       the top's clusters and up to 2 mm of wire per bit.
+     - serious
+     - The plan says the patch is written in the cells of the nearest clusters. ECO 2 used four
+       forms over two clusters (``eco/eco2/gates.txt``).
+     - Run 07: farthest gate 233 um, sign-off passes.
+   * - FR-4
+     - A cluster clears at most about ten bits, so a 16-bit clear needs two full clusters, and a
+       single clear net would exceed the fanout limit of 8.
+     - minor
+     - The plan gives the capacity. ECO 2 split the bits in two groups with a clear net each (4 and
+       4 loads).
+     - Run 07, patch report.
+   * - FR-5
+     - No tie-high in a cluster: a constant 1 for a reset pin, a select or an inverting
+       ``xor2`` costs one of three inverters.
+     - minor
+     - Stated in the plan. Adding ``tiehi`` cells would be a new base-layer change, so none is
+       added in 1.1.
+     - none
+   * - FR-6
+     - A spare register has its clock tied low; using one needs a clock leaf and a hold check, and
+       it stays outside the scan chains.
+     - minor
+     - Stated in the plan; ECO 2 uses no register.
+     - none
+   * - FR-7
+     - "Without new base layers" is wrong for the release, since ECO 1 adds cells.
+     - minor
+     - The plan's change list names ECO 1 as the base-layer change and ECO 2 as metal-only against
+       it.
+     - ``make mask-report`` (run 07): base layers unchanged by ECO 2; the case shows them changed
+       by ECO 1.
+   * - FR-8
+     - ``FRAME_COUNT`` is not the lane frame's number; a lane reset drops a frame that still
+       counts; ``ELEMENT_STATUS[15:8]`` does not restart.
+     - minor
+     - The interface gives ``f + 1`` at the FRAME of lane frame ``f`` (``f`` in a run's last
+       frame), counts frames as built, and says the element count clears only at core reset.
+     - ``frame_restart`` checks ``f + 1`` and ``f`` at every FRAME of two runs.
+   * - FR-9
+     - From ``STATUS.running`` rising to the first path 0, ``FRAME_COUNT`` still reads the last
+       run's number.
+     - note
+     - Stated in the interface.
+     - none
+   * - FR-10
+     - The 16-bit wrap reads 0 like a restart.
+     - note
+     - Stated in the interface (``STATUS`` tells them apart).
+     - none
+   * - FR-11
+     - ``INFO[31:16]`` not stated, and 0x02 not tied to a release.
+     - note
+     - Stated in the interface.
+     - ``frame_restart`` and the other runs compare the whole word, 0x0000020C.
+   * - FR-12
+     - The INFO change may need a 14-bit address decode from spares.
+     - minor
+     - ECO 2 found the INFO select in the netlist as one net (``_26468_``) and used one ``or2``
+       and a tie.
+     - Run 07; the ``equiv`` check proves the read data registers.

@@ -109,7 +109,10 @@ Byte addresses; all registers are 32 bits.
    * - 0x0000
      - ``CONTROL``
      - RW
-     - [0] ``run``. Set to start the frame sequencer, clear to stop after the current frame.
+     - [0] ``run``. Set to start the frame sequencer, clear to stop after the current frame. The
+       bit is a level: a run starts in any cycle in which the sequencer is idle with its buffers
+       clear and ``run`` is 1. A clear that the sequencer has seen always ends in idle, and if
+       ``run`` is 1 again by then, a new run starts from there. Bits [31:1] read 0.
    * - 0x0004
      - ``STATUS``
      - RO
@@ -124,10 +127,13 @@ Byte addresses; all registers are 32 bits.
    * - 0x000C
      - ``FRAME_COUNT``
      - RO
-     - [15:0] number of the frame the tracker works on. Cleared by core reset, and 0 again at the
-       first frame of each run that ``CONTROL.run`` starts from idle. It keeps the last frame's
-       number while the core is idle. Release 1.0 counted on across runs and cleared only at core
-       reset.
+     - [15:0] number of the frame the tracker works on. Read at the FRAME of frame ``f`` on the
+       lanes it gives ``f + 1``, or ``f`` in a run's last frame. Cleared by core reset, and 0 again when the tracker takes path 0 of the first
+       frame of each run (a run starts from idle, see ``CONTROL``). It keeps the last frame's
+       number while the core is idle, and from ``STATUS.running`` rising until that first path 0.
+       Frames are counted as built: a frame that a lane reset drops still counts. The count wraps
+       at 65,536 frames, which ``STATUS`` tells apart from a restart. Release 1.0 counted on across
+       runs and cleared only at core reset.
    * - 0x0010
      - ``QUEUE_HEAD``
      - RO
@@ -144,7 +150,8 @@ Byte addresses; all registers are 32 bits.
    * - 0x001C
      - ``INFO``
      - RO
-     - [7:0] P, [15:8] 0x02 (design revision; 0x01 in release 1.0).
+     - [7:0] P, [15:8] 0x02, the design revision of release 1.1 (0x01 in release 1.0). Bits
+       [31:16] read 0.
    * - 0x1000 to 0x11FF
      - ``STATE[0..63]``
      - RW
@@ -161,7 +168,8 @@ Byte addresses; all registers are 32 bits.
      - ``ELEMENT_STATUS[e]``
      - RO
      - Element ``e`` at 0x6000 + 4 e: [0] accumulate done, [1] stream done, [2] ``lane_error`` as synchronized into ``core_clk``,
-       [5:4] ``element_id``, [15:8] frames accumulated, modulo 256.
+       [5:4] ``element_id``, [15:8] frames accumulated, modulo 256. This count clears only at core
+       reset, not at the start of a run.
 
 64-bit words
 ~~~~~~~~~~~~
@@ -239,7 +247,15 @@ The host writes entries at the tail, which it keeps itself, and then writes ``QU
   scanner has nothing left to move. A slot is applied when its path is tracked in a frame whose
   number is at or after ``due`` (16-bit serial comparison), and it is then emptied.
 - So each path takes at most one segment per frame. A commit of at most 64 entries with at most
-  one entry per path is applied in full within three frame periods of the commit write.
+  one entry per path is applied in full within three frame periods of the commit write, when
+  every ``due`` in it has been reached.
+- Frame numbers start again at 0 with each run, and ``due`` follows that numbering. A slot armed
+  in frame ``f`` is applied when ``(f - due) mod 65536`` is below 32,768. A segment left pending
+  from an earlier run, or committed while idle with a ``due`` from the old ``FRAME_COUNT``,
+  therefore applies at once if its ``due`` is 0 or above 32,768, and otherwise waits for frame
+  ``due`` of the new run, holding back every later entry of the queue behind it. The host must
+  leave no segment with a ``due`` beyond the last frame of a run when it clears ``run``, and must
+  write the next run's dues from 0.
 
 Host access to the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +299,8 @@ Each reset input is asserted asynchronously and may be held for any length of at
    * - ``core_rst_n``
      - Clears the tracker, sequencer, bridge core side and every element's core logic. Both
        frame buffers of each element are cleared afterwards (256 cycles), and the sequencer is
-       idle until ``run`` is set again. The lane side of every element and the lane controller
+       idle until it finds ``CONTROL.run`` set. Core reset does not clear ``CONTROL``, so with
+       ``run`` still 1 a new run starts once the buffers are clear. The lane side of every element and the lane controller
        are reset too, synchronously in ``lane_clk``, so the lane FIFOs start empty. The AXI port
        keeps running and answers core-bound transfers with SLVERR. Memory contents are kept.
    * - ``cfg_rst_n``

@@ -605,7 +605,12 @@ where 1.0 put them: the spares take free sites, in place of fill.
 
 The partition had about 7,300 um2 left under its 52% limit and the top about 79,000 um2 under its
 50%, so both limits hold (run 06). A metal-only change maps each gate of a gate-level patch onto the
-nearest unused spare of its cell; the integration note gives the procedure.
+nearest unused spare of its cell, so the patch is written in the cells that the nearest clusters
+hold. A cluster can clear at most about ten register bits (six with one gate each, the rest with a
+gate and an inverter), so ECO 2's 16-bit clear took two clusters with a clear net each. The clusters
+hold no tie-high: a constant 1 costs an inverter on a tie-low net. A spare register needs a clock
+leaf with fanout to spare and a hold check, and once used it is a register outside the scan
+chains.
 
 Power
 -----
@@ -661,5 +666,8 @@ Changes
      - ``INFO[15:8]``, the design revision, reads 0x02 (0x01 in release 1.0).
      - The host can tell the releases apart.
 
-Release 1.1 makes both changes without new base layers, from the spare cells (ECO 2 on ECO 1's
-layouts). Release 1.0's RTL stays as it is, and the change is kept as a patch to it.
+ECO 1 is release 1.1's base-layer change: it adds the spare cells to 1.0's layouts. ECO 2 makes
+both changes from those spares with metal and via masks alone, and the mask report shows every base
+layer of ECO 2 equal to ECO 1's. Release 1.0's RTL stays as it is, and the change is kept as a patch
+to it. The interface states how dues behave across runs, since a segment left pending from one run
+meets the next run's numbering.
