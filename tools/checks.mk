@@ -9,6 +9,8 @@ CHECK_PNR_LOG = -log
 check_sim_gate = poppy sim --threads $(CHECK_THREADS) -nospecify --top $(1) $(addprefix -D,$(2)) $(3) $(addprefix -v ,$(4)) -f $(5)
 # One build job for each simulation, where several simulations run side by side
 SIM_SERIAL_BUILD = --build-threads 1
+# check_sim_defines: NAME=VALUE macros for a simulation's command line
+check_sim_defines = $(addprefix -D,$(1))
 # check_sim_rtl: bench top, sources, cell models
 check_sim_rtl = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top $(1) $(2) $(addprefix -v ,$(3))
 
