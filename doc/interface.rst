@@ -4,7 +4,8 @@ Interface
 This note gives what is seen at the pins of ``aoa_emulator`` and ``aoa_element``, the host's
 register and memory map, and the outcome wherever two requests can meet on one address or
 resource. The arithmetic behind the values is in the plan (section "Function"). ``P`` below is
-the RTL parameter ``PATH_COUNT``, set to 12 (see the plan, section "Size").
+the RTL parameter ``PATH_COUNT``, set to 16 from release 3.0 (12 in releases 1.0 to 2.0; see the
+plan, section "Size").
 
 Top-level pins
 --------------
@@ -150,8 +151,8 @@ Byte addresses; all registers are 32 bits.
    * - 0x001C
      - ``INFO``
      - RO
-     - [7:0] P, [15:8] 0x03, the design revision of release 2.0 (0x02 in release 1.1, 0x01 in
-       release 1.0). Bits [31:16] read 0.
+     - [7:0] P (16 from release 3.0, 12 before), [15:8] 0x04, the design revision of release 3.0
+       (0x03 in release 2.0, 0x02 in release 1.1, 0x01 in release 1.0). Bits [31:16] read 0.
    * - 0x1000 to 0x11FF
      - ``STATE[0..63]``
      - RW

@@ -1,8 +1,13 @@
 // Bit-exact reference model of the emulator core, frame by frame.
 package aoa_model_pkg;
 
-  localparam int PATHS          = 12;
-  localparam bit [7:0] REVISION = 8'h03;
+  // Paths per frame: 16, or AOA_PATH_COUNT where the RTL is built with another count.
+`ifdef AOA_PATH_COUNT
+  localparam int PATHS          = `AOA_PATH_COUNT;
+`else
+  localparam int PATHS          = 16;
+`endif
+  localparam bit [7:0] REVISION = 8'h04;
   localparam int ELEMENTS       = 4;
   localparam int TAPS           = 256;
   localparam int TEMPLATE_WORDS = 512;

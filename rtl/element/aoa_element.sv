@@ -1,6 +1,11 @@
 // Antenna element partition: projection, tap accumulation, frame buffers and DDR lane.
+// The number of paths that each frame can hold: 16 by default. AOA_PATH_COUNT overrides it at
+// compile time (12 rebuilds release 2.0's count for the pin-trace comparison).
+`ifndef AOA_PATH_COUNT
+`define AOA_PATH_COUNT 16
+`endif
 module aoa_element #(
-  parameter int PATH_COUNT = 12
+  parameter int PATH_COUNT = `AOA_PATH_COUNT
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,6 +1,6 @@
 // Projected path parameters, one clock-gated register set per path.
 module path_cache #(
-  parameter int PATH_COUNT = 12
+  parameter int PATH_COUNT = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

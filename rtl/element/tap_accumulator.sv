@@ -1,6 +1,6 @@
 // Adds each cached path's 32 weighted template taps into the accumulating frame buffer.
 module tap_accumulator #(
-  parameter int PATH_COUNT = 12
+  parameter int PATH_COUNT = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,11 @@
 // Top level of the four-element channel emulator.
+// The number of paths that each frame can hold: 16 by default. AOA_PATH_COUNT overrides it at
+// compile time (12 rebuilds release 2.0's count for the pin-trace comparison).
+`ifndef AOA_PATH_COUNT
+`define AOA_PATH_COUNT 16
+`endif
 module aoa_emulator #(
-  parameter int PATH_COUNT = 12
+  parameter int PATH_COUNT = `AOA_PATH_COUNT
 ) (
   output logic [15:0] lane0_data,
   output logic        lane0_frame,

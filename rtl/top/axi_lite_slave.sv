@@ -1,6 +1,6 @@
 // AXI4-Lite slave with the cfg_clk registers and the address map.
 module axi_lite_slave #(
-  parameter int PATH_COUNT = 12
+  parameter int PATH_COUNT = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,7 +39,7 @@ module axi_lite_slave #(
 
   localparam logic [1:0]  OKAY   = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
-  localparam logic [7:0]  REVISION = 8'h03;
+  localparam logic [7:0]  REVISION = 8'h04;
   localparam logic [4:0]  MAXIMUM_COUNT = 5'(PATH_COUNT);
 
   localparam logic [13:0] CONTROL_WORD    = 14'h0000;

@@ -1,6 +1,6 @@
 // Path state advance, pending segments and the broadcast register.
 module path_tracker #(
-  parameter int PATH_COUNT = 12
+  parameter int PATH_COUNT = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Segment queue, its pointers and the scanner that fills the pending slots.
 module segment_scanner #(
-  parameter int PATH_COUNT   = 12,
+  parameter int PATH_COUNT   = 16,
   parameter int SEGMENT_BITS = 59
 ) (
   input  logic                    clk,
