@@ -51,7 +51,8 @@ CORDIC
 ~~~~~~
 
 ``rotate(x0, angle)`` is the same in the tracker and the projector. Internal ``x`` and ``y`` are
-20 bits, ``z`` is 18 bits.
+20 bits, ``z`` is 18 bits. (From release 3.0 the registers between iterations hold only the bits of
+``z`` that can differ from its sign; see Size.)
 
 1. If ``angle[15] ^ angle[14]`` is 1, start from ``x = -x0``, ``y = 0`` and
    ``z = angle - 32768``; otherwise from ``x = x0``, ``y = 0`` and ``z = angle``, with ``z``
@@ -114,17 +115,21 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
 
    * - Step
      - Cycles
-     - At 12 paths
+     - At 12 paths (to 2.0)
+     - At 16 paths (3.0)
      - At 18 paths
    * - Prologue (cache read, S0)
+     - 4
      - 4
      - 4
      - 4
    * - Paths, 32 cycles each
      - 32 count
      - 384
+     - 512
      - 576
    * - Pipeline drain and done flag
+     - 10
      - 10
      - 10
      - 10
@@ -132,13 +137,17 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
      - 10
      - 10
      - 10
+     - 10
    * - Total against 614.4
      - 
      - 408
+     - 536
      - 600
 
 The table is a bound. The design takes 32 count + 11 cycles from one ``frame_start`` to the next
-when the lanes do not hold it back (395 at 12 paths), and the bench checks the period in that case.
+when the lanes do not hold it back (395 at 12 paths, 523 at 16), and the bench checks the period in
+that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table (91 by the
+design's own count); a host access that waits for the template (Memories) takes from these.
 
 The stream reader and the FIFO hide the swap from the lanes: the reader finishes pushing a frame
 while the 16-word FIFO still holds 38 core cycles of taps, and the next frame's first word
@@ -184,11 +193,37 @@ that a lane reset cut off is still cleared behind the reader before its buffer i
 again.
 
 Commit latency. The tracker arms committed segments when it starts path 0 of the next frame, at
-the start of the current frame's last path: 0.58 of a frame into the accumulation at 12 paths
-(0.94 at 18). The frame built with them is accumulated during the next frame period and leaves the
-lanes in the one after, so from arming to its FRAME is about 1.4 frames, and a commit written just
-after an arming waits one more frame: about 2.4 frames (620 ``lane_clk`` cycles) in all at 12
-paths, against the limit of three frames (768 cycles). Fewer paths arm earlier and so wait longer.
+the start of the current frame's last path: ``4 + 32 (count - 1)`` cycles into the accumulation,
+0.58 of a frame at 12 paths, 0.79 at 16 and 0.89 at 18. (Releases to 2.0 gave 0.94 at 18, the end
+of the last path rather than its start.) The frame built with them is accumulated during the next
+frame period and leaves the lanes in the one after, so from arming to its FRAME is about 1.4 frames
+at 12 paths and 1.2 at 16, and a commit written just after an arming waits one more frame: about
+2.4 frames (620 ``lane_clk`` cycles) in all at 12 paths and 2.2 frames (566 cycles) at 16, against
+the limit of three frames (768 cycles). The bench's workload measures 635 cycles at 12 paths (run
+09) and 571 at 16 (run 10); the 5 to 15 cycles over the estimate are the swap and the FIFO's depth.
+Fewer paths arm earlier and so wait longer: by the same count one path waits about 2.99 frames
+(766 cycles), and with the cycles that the bench measures over the estimate that can reach the
+limit. No run measures the latency below the workload's path count; this stands open (Changes).
+
+Occupancy at 16 paths
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 sets ``PATH_COUNT`` to 16. The path index is four bits inside the design, and at 16
+paths every one of its values is a path:
+
+- Path cache: 16 entries, one for each path index, all in use. Entry ``p + 1`` is written while the
+  accumulator reads entry ``p``, and entry 0 of the next frame while it reads entry 15, by which
+  time entry 0 of this frame was read 15 paths before. The element writes an entry only for a
+  broadcast index below ``PATH_COUNT``, so the broadcast's fifth index bit selects no entry.
+- State table: three words a path, words 0 to 47. Words 48 to 63 are read and written only by the
+  host; the tracker never addresses them.
+- Pending segment slots: 16, one for each path index. A queue entry's path field has five bits: an
+  entry for paths 16 to 31 is dropped by the scanner (interface, "Segment queue"), as one for paths
+  12 to 31 was at 12 paths.
+- ``PATH_COUNT`` (register) holds five bits: 0 reads back and acts as 1, and 17 to 31 as 16. It is
+  sampled at each frame start, so a write in mid-run takes effect at the next frame.
+- Lane FIFO, frame buffers, template and segment queue: as in release 2.0, since the path count does
+  not size them.
 
 Units
 -----
@@ -289,7 +324,7 @@ Memories
    * - State table
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - top
-     - Three words per path, room for 18 paths
+     - Three words per path: 48 of the 64 words at 16 paths, room for 21
    * - Segment queue
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - top
@@ -634,71 +669,138 @@ The specification's goal for release 2.0 is a power on the workload 35% below re
 mode, the same workload window, typical corner). The figures are estimates, since the activity
 comes from a simulation without delays and the SRAMs' power from the kit's typical Liberty.
 
-Each unit's budget below starts from its 1.1 figure (run 08) and scales the gated banks' register
-and tree power by their enable duty on the workload: about 1% for the CORDICs, projector stages,
-element inputs and tracker fields, 1.4% for each FIFO entry, 34% for the accumulator's pipeline.
-Units with no new gate keep their 1.1 figure. The rest is held as reserve for the gates' own power,
-the subtrees below them and hold repair.
+Each unit's 2.0 budget below started from its 1.1 figure (run 08) and scaled the gated banks'
+register and tree power by their enable duty on the workload: about 1% for the CORDICs, projector
+stages, element inputs and tracker fields, 1.4% for each FIFO entry, 34% for the accumulator's
+pipeline. Units with no new gate kept their 1.1 figure. The rest was held as reserve for the gates'
+own power, the subtrees below them and hold repair.
+
+Release 3.0 keeps 2.0's goals, 12.5 mW and 60.0 mW, and its ``[power]`` settings. Its estimate
+starts from run 09's figures of 2.0 and scales each gated bank's register and SRAM power by its
+enable duty at 16 paths over its duty at 12, both from ``make enable-duty`` on the workload: 1.05%
+to 1.36% for the per-path banks (CORDIC and projector stages, element inputs, tracker fields),
+34.0% to 43.9% for the accumulator's pipeline, 27.1% to 37.4% for the template, 36% to 41% for the
+frame buffers' clocks and 6.4% to 8.3% for the state table. The projector's, the accumulator's and
+the template's logic scale by the same ratios, and the four new cache entries and pending slots add
+their banks at an entry's power. Free-running registers and the tree above the gates keep their
+figures. The narrower CORDIC registers are not counted, so the estimate leans high.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - 1.1 (mW)
-     - 2.0 budget (mW)
+   * - Unit (mW)
+     - 1.1
+     - 2.0 budget
+     - 2.0 (run 09)
+     - 3.0 estimate
+     - 3.0 budget
    * - Projector with its CORDIC
      - 4.45
      - 1.0
+     - 0.31
+     - 0.38
+     - 0.5
    * - Accumulator
      - 4.05
      - 2.6
+     - 2.54
+     - 3.11
+     - 3.3
    * - Lane FIFO
      - 3.46
      - 1.0
+     - 0.62
+     - 0.62
+     - 0.7
    * - Template port and SRAM
      - 1.79
      - 1.4
+     - 0.74
+     - 0.91
+     - 1.0
    * - Frame buffers
      - 1.43
      - 1.43
+     - 1.57
+     - 1.63
+     - 1.7
    * - Element inputs and host port
      - 1.12
      - 0.25
+     - 0.12
+     - 0.12
+     - 0.2
    * - DDR output, stream reader, cache, synchronizer
      - 0.45
      - 0.45
+     - 0.47
+     - 0.48
+     - 0.5
    * - Shared tree and logic
      - 2.64
      - 2.1
+     - 1.10
+     - 1.12
+     - 1.3
    * - Reserve
      -
      - 2.27
+     -
+     -
+     - 3.3
    * - Partition
      - 19.39
+     - 12.5
+     - 7.49
+     - 8.37
      - 12.5
    * - Tracker's two CORDICs
      - 5.67
      - 0.8
+     - 0.40
+     - 0.45
+     - 0.6
    * - Tracker, without CORDICs and scanner
      - 2.42
      - 1.4
+     - 0.94
+     - 1.05
+     - 1.2
    * - Scanner and queue
      - 1.41
      - 0.7
+     - 0.72
+     - 0.72
+     - 0.8
    * - Bridge, AXI4-Lite slave, sequencer, lanes, resets, ports
      - 1.86
      - 1.86
+     - 1.85
+     - 1.88
+     - 1.9
    * - Shared tree and logic, tree stubs at the partitions
      - 3.52
      - 2.97
+     - 2.31
+     - 2.31
+     - 2.5
    * - Reserve
      -
      - 2.27
+     -
+     -
+     - 3.0
    * - Top's own cells
      - 14.88
      - 10.0
+     - 6.23
+     - 6.41
+     - 10.0
    * - Top with four partitions
      - 92.45
+     - 60.0
+     - 36.17
+     - 39.9
      - 60.0
 
 Floorplan
@@ -769,6 +871,92 @@ overlap by 10 um in x, about 200 nets through 118 tracks. At global route the pr
 pipeline filled that band and the gap overflowed. With the template in the north-west corner and
 the rows under it, the router reported 2 gcell edges over their adjusted capacity by 2 tracks, all
 with free tracks, against 56 edges and 62 tracks in run 04 (run 05).
+
+Area at 16 paths
+~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps 2.0's outline, so the four more paths must fit under the 52% of the partition's
+core (1,224,379 um2, so 636,677 um2). Placed area of each unit on the routed database (``make
+area-report``; SRAMs counted with their unit, fill left out as the utilization check leaves it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (um2)
+     - 2.0 (run 09)
+     - 3.0, 2.0's CORDIC
+     - 3.0 as built
+     - 3.0 budget
+   * - Frame buffers with their two SRAMs
+     - 212,989
+     - 212,755
+     - 212,796
+     - 213,500
+   * - Template port with its SRAM
+     - 87,685
+     - 88,188
+     - 87,986
+     - 88,500
+   * - Projector with its CORDIC
+     - 109,775
+     - 109,552
+     - 93,962
+     - 95,500
+   * - Accumulator
+     - 87,975
+     - 89,336
+     - 89,521
+     - 90,500
+   * - Path cache
+     - 38,739
+     - 51,611
+     - 51,565
+     - 52,000
+   * - Lane FIFO
+     - 42,078
+     - 41,918
+     - 42,780
+     - 43,000
+   * - DDR output
+     - 9,888
+     - 9,852
+     - 9,896
+     - 10,000
+   * - Element inputs, host port, stream reader, synchronizer
+     - 19,594
+     - 19,676
+     - 19,526
+     - 20,000
+   * - Shared tree and logic, port buffers, antenna cells
+     - 13,004
+     - 12,539
+     - 12,592
+     - 13,000
+   * - Spare cells (12 clusters)
+     - 3,810
+     - 3,810
+     - 3,810
+     - 3,810
+   * - Reserve
+     -
+     -
+     -
+     - 6,867
+   * - Partition
+     - 625,537 (51.1%)
+     - 639,237 (52.2%)
+     - 624,434 (51.0%)
+     - 636,677 (52.0%)
+
+The middle column is the first route at 16 paths with nothing else changed: the four cache entries
+(180 scan registers, 11,400 um2) and their enables and tree took the partition 1.1 points over
+2.0 and 0.2 over the limit. Registers are 49 um2 before scan and 64 um2 after it, and a register
+costs about 71 um2 once its share of tree and enable buffers is counted, so the area had to come
+out of registers. The CORDIC's registers that its function never needs (Size) give back 15,600 um2
+at the projector. The tree, repair and hold buffers were left as they are: the hold buffers all
+drive SRAM inputs, which need about 1 ns of hold at the slow corner (Budgets), and the tree's
+settings are 2.0's (Power, "Clock tree"). The columns come from trial routes before run 10; run 10
+gives the figures of the signed-off layout.
 
 Top
 ~~~
@@ -862,29 +1050,80 @@ Size
 ----
 
 The estimates were about 16,000 cells per partition and 12,000 of the top's own, about 76,000 in
-all, with ``PATH_COUNT`` (12 to 18 accepted) as the main lever. The first synthesis at the slow
-corner, with registers kept as written, gave:
+all, with ``PATH_COUNT`` (12 to 18 accepted) as the main lever. Releases 1.0 to 2.0 hold 12 paths,
+the value whose first synthesis came nearest the estimate (run 02). Release 3.0 holds the 16 paths
+that the specification plans: it is the derivative built for that count, in release 2.0's outline
+and pins, and the count is set by that purpose, not by the size. The size follows from it and is
+neither padded nor cut to meet the estimate.
+
+First synthesis at the slow corner with registers kept as written (cells; the partition counted
+once, the top's own cells without its partitions; units by instance name, with unnamed cells given
+to the unit that their outputs reach, as ``make area-report`` gives them):
 
 .. list-table::
    :header-rows: 1
 
-   * - ``PATH_COUNT``
-     - Partition
-     - Top's own cells
-     - Total, four partitions and the top
-   * - 16
-     - 16,528
-     - 16,924
-     - 83,036
-   * - 12
-     - 16,168
-     - 16,400
-     - 81,072
+   * - Level and unit
+     - 2.0, 12 paths
+     - 3.0, 16 paths, first synthesis
+     - 3.0 as built (residual angle narrowed)
+   * - ``aoa_element``
+     - 15,031 (3,070 registers)
+     - 15,343 (3,250)
+     - 14,304 (3,157)
+   * - of it ``u_path_projector``
+     - 5,974
+     - 5,994
+     - 5,005
+   * - of it ``u_tap_accumulator``
+     - 5,681
+     - 5,781
+     - 5,751
+   * - of it ``u_path_cache``
+     - 617
+     - 807
+     - 805
+   * - of it ``u_lane_fifo``, ``u_frame_buffers``, ``u_ddr_output``
+     - 717, 369, 659
+     - 712, 363, 673
+     - 719, 361, 659
+   * - of it the rest
+     - 1,014
+     - 1,013
+     - 1,004
+   * - ``aoa_emulator``'s own cells
+     - 15,518 (2,738 registers)
+     - 15,996 (2,982)
+     - 14,055 (2,796)
+   * - of it ``u_tracker`` without CORDICs and scanner
+     - 2,855
+     - 3,344
+     - 3,345
+   * - of it the two CORDICs
+     - 5,107 and 5,093
+     - 5,085 and 5,086
+     - 4,124 and 4,109
+   * - of it the scanner, bridge, AXI slave, sequencer
+     - 440, 1,195, 433, 194
+     - 443, 1,214, 435, 190
+     - 448, 1,199, 438, 195
+   * - Total, four partitions and the top
+     - 75,642
+     - 77,368
+     - 71,271
 
-``PATH_COUNT`` is set to 12, the value nearest the estimate. The design stays about 5,000 cells
-(7%) above it at every allowed value, because the three 16-iteration CORDICs (one in each partition
-and two at the top) take about 5,300 cells each, against about 2,000 in the estimate. The size is
-not padded or cut to meet the figure.
+Four more paths add 180 registers to the partition (four cache entries of 45) and 244 to the top
+(four pending slots of 61). The partition's first layout at 16 paths came out at 52.2% of its core
+on the routed database, over the 52% limit (Floorplan, "Area at 16 paths"). The area was taken back
+where the design holds registers that its function never needs: the CORDIC stored ``y = 0`` in 20
+registers at its first stage, and carried the residual angle ``z`` in 18 bits through every stage,
+although after two iterations it lies within -4,836 to 4,835 and after fourteen within -2 to 1
+(CORDIC). Each stage now keeps only the bits of ``z`` that can differ from its sign (15, 14, 12,
+10, 8, 6, 4 and 2 after 0 to 14 iterations), and rebuilds the sign bits for the arithmetic, which
+stays at 18 bits. This takes 93 registers and 960 to 990 cells out of each of the three CORDICs. The
+rotation's result is the same for every input: ``make cordic-compare`` runs the rotator beside
+release 2.0's for all 65,536 angles, and ``make trace-compare`` shows the whole core's pins equal
+to 2.0's at 12 paths.
 
 Changes
 -------
@@ -910,6 +1149,13 @@ Changes
        show changes.
      - The host can tell the releases apart. 2.0 is a new base-layer release, built from its own
        sources, whose power on the workload is a third below 1.1's.
+   * - 3.0
+     - ``PATH_COUNT`` is 16, so ``INFO[7:0]`` reads 16 and a frame holds up to 16 paths;
+       ``INFO[15:8]`` reads 0x04. The CORDICs keep fewer bits of the residual angle (Size), which
+       changes no result. Outline, pins, SRAM placement, lane group and spare-cell plan are 2.0's.
+     - The specification plans 16 active paths a frame; 3.0 is the derivative at that count that
+       takes 2.0's place on the chip. The revision lets the host tell it from 2.0, whose
+       ``INFO[7:0]`` reads 12.
 
 In release 1.1, ECO 1 was the base-layer change: it added the spare cells to 1.0's layouts. ECO 2
 made both changes from those spares with metal and via masks alone, and the mask report showed every
@@ -917,3 +1163,10 @@ base layer of ECO 2 equal to ECO 1's, with 1.0's RTL kept as it was and the chan
 In release 2.0 the RTL holds the change directly, and the spare cells are a stage of the layout
 flow. The interface states how dues behave across runs, since a segment left pending from one run
 meets the next run's numbering.
+
+Open points of release 3.0's plan:
+
+- Commit latency below the workload's path count is computed, not measured: at one path the count
+  gives 2.99 frames (766 ``lane_clk`` cycles) before the swap and FIFO cycles that the bench
+  measures over the estimate (Frame timing). The held bench runs its workload at the model's path
+  count only, so a run at one path needs a bench change.
