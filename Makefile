@@ -307,3 +307,4 @@ include tests.mk
 include release.mk
 include trace.mk
 include power.mk
+include area.mk
