@@ -98,3 +98,41 @@ trace-compare-case: trace-reference-runs
 	  if [ $$status -ne 0 ] && [ $$seen -gt 0 ]; then echo "trace compare case: the comparison reports the fault in $$seen runs"; \
 	  else echo "trace compare case: FAIL: the comparison did not report the fault (exit $$status)"; exit 1; fi
 
+# CORDIC AGAINST THE REFERENCE
+# The working tree's CORDIC rotator and the reference's, side by side, for every input angle
+# (tests/cordic/cordic_compare.sv). The case keeps one bit too few of the residual angle after two
+# iterations, and the comparison must report differences.
+CORDIC_DIR = $(TRACE_DIR)/cordic
+CORDIC_BENCH := tests/cordic/cordic_compare.sv
+CORDIC_FILE := rtl/common/cordic_rotator.sv
+CORDIC_SOURCES := rtl/common/clock_gate.sv
+CORDIC_SEED ?= 1
+
+.PHONY: cordic-compare cordic-compare-case
+# cordic_run: candidate rotator, log
+cordic_run = for file in $(CORDIC_BENCH) $(CORDIC_SOURCES) $(1) $(CHECK_CELL_MODELS); do \
+  [ -s $$file ] || { echo "cordic compare: FAIL: $$file is missing"; exit 1; }; done; \
+  timeout $(TRACE_TIMEOUT) $(call check_sim_rtl,cordic_compare,$(CORDIC_BENCH) $(CORDIC_SOURCES) $(1) \
+  $(CORDIC_DIR)/reference.sv +seed=$(CORDIC_SEED),$(CHECK_CELL_MODELS)) > $(2) 2>&1; status=$$?; \
+  grep '^cordic compare: ' $(2); [ $$status -eq 0 ] && tail -n 1 $(2) | grep -q '^cordic compare: PASS$$'
+
+$(CORDIC_DIR)/reference.sv: FORCE
+	@mkdir -p $(@D)
+	@git cat-file -e $(TRACE_REFERENCE_COMMIT)^{commit} || { echo "cordic compare: FAIL: no commit $(TRACE_REFERENCE_COMMIT)"; exit 1; }
+	@git show $(TRACE_REFERENCE_COMMIT):$(CORDIC_FILE) | sed 's/^module cordic_rotator (/module cordic_rotator_reference (/' > $@.new
+	@[ $$(grep -c '^module cordic_rotator_reference (' $@.new) -eq 1 ] || { echo "cordic compare: FAIL: no rotator in $(TRACE_REFERENCE_COMMIT)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+cordic-compare: $(CORDIC_DIR)/reference.sv
+	@echo "cordic compare: $(CORDIC_FILE) of the working tree against $(TRACE_REFERENCE_COMMIT)'s"
+	@$(call cordic_run,$(CORDIC_FILE),$(CORDIC_DIR)/compare.log) || { echo "cordic compare: FAIL: see $(CORDIC_DIR)/compare.log"; exit 1; }
+
+cordic-compare-case: $(CORDIC_DIR)/reference.sv
+	@sed '/^  function automatic int z_width/,/endfunction/s/^      1:       return 14;$$/      1:       return 13;/' $(CORDIC_FILE) > $(CORDIC_DIR)/case.sv
+	@[ $$(grep -c '      1:       return 13;' $(CORDIC_DIR)/case.sv) -eq 1 ] || { echo "cordic compare case: FAIL: the fault was not planted"; exit 1; }
+	@echo "cordic compare case: the residual angle after two iterations kept in 13 bits"
+	@if $(call cordic_run,$(CORDIC_DIR)/case.sv,$(CORDIC_DIR)/case.log); then \
+	  echo "cordic compare case: FAIL: the comparison passed the planted fault"; exit 1; \
+	else grep -q '^cordic compare: FAIL$$' $(CORDIC_DIR)/case.log && grep -q ' differ$$' $(CORDIC_DIR)/case.log || \
+	  { echo "cordic compare case: FAIL: the comparison did not run to its verdict, see $(CORDIC_DIR)/case.log"; exit 1; }; \
+	  echo "cordic compare case: the comparison reports the fault"; fi

@@ -36,6 +36,26 @@ module cordic_rotator (
     endcase
   endfunction
 
+  // RESIDUAL ANGLE WIDTHS
+  // z is 18 bits in the arithmetic. The residue shrinks with each iteration: from a start within
+  // -16384 to 16383 it stays within -4836 to 4835 after two iterations, -1297 to 1296 after four,
+  // and so on, so the register after 2k iterations keeps only z_width(k) bits and the bits above
+  // them, copies of its sign, are rebuilt on the way out. The widths follow from the angle table and
+  // hold for every one of the 65536 input angles (make cordic-compare).
+  function automatic int z_width(input int stage);
+    case (stage)
+      0:       return 15;
+      1:       return 14;
+      2:       return 12;
+      3:       return 10;
+      4:       return 8;
+      5:       return 6;
+      6:       return 4;
+      7:       return 2;
+      default: return 1;
+    endcase
+  endfunction
+
   // Stage k of the pipeline is index k of each array. The arrays run from STAGES down to 0, and the
   // valid bits form a vector. Each stage's registers sit in its own block, since each stage has its
   // own gated clock.
@@ -75,24 +95,25 @@ module cordic_rotator (
     end
   end
 
-  logic signed [19:0] first_x;
-  logic signed [19:0] first_y;
-  logic signed [17:0] first_z;
+  // The rotation starts from y = 0, which needs no register. The folded angle's top two bits are
+  // equal, so its low 15 bits hold it.
+  logic signed [19:0]           first_x;
+  logic signed [z_width(0)-1:0] first_z;
 
   always_ff @(posedge stage_clk[0]) begin
     first_x <= flip ? -in_x : in_x;
-    first_y <= '0;
-    first_z <= {{2{folded_angle[15]}}, folded_angle};
+    first_z <= folded_angle[z_width(0)-1:0];
   end
 
   assign x[0] = first_x;
-  assign y[0] = first_y;
-  assign z[0] = first_z;
+  assign y[0] = '0;
+  assign z[0] = {{(18 - z_width(0)){first_z[z_width(0)-1]}}, first_z};
 
   // ITERATION STAGES
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int FIRST = 2 * stage;
     localparam int SECOND = 2 * stage + 1;
+    localparam int Z_BITS = z_width(stage + 1);
 
     logic signed [19:0] mid_x;
     logic signed [19:0] mid_y;
@@ -118,25 +139,27 @@ module cordic_rotator (
       end
     end
 
-    logic signed [19:0] stage_x;
-    logic signed [19:0] stage_y;
-    logic signed [17:0] stage_z;
+    logic signed [19:0]       stage_x;
+    logic signed [19:0]       stage_y;
+    logic signed [17:0]       next_z;
+    logic signed [Z_BITS-1:0] stage_z;
+
+    assign next_z = mid_z[17] ? mid_z + arctangent(SECOND) : mid_z - arctangent(SECOND);
 
     always_ff @(posedge stage_clk[stage+1]) begin
       if (!mid_z[17]) begin
         stage_x <= mid_x - (mid_y >>> SECOND);
         stage_y <= mid_y + (mid_x >>> SECOND);
-        stage_z <= mid_z - arctangent(SECOND);
       end else begin
         stage_x <= mid_x + (mid_y >>> SECOND);
         stage_y <= mid_y - (mid_x >>> SECOND);
-        stage_z <= mid_z + arctangent(SECOND);
       end
+      stage_z <= next_z[Z_BITS-1:0];
     end
 
     assign x[stage+1] = stage_x;
     assign y[stage+1] = stage_y;
-    assign z[stage+1] = stage_z;
+    assign z[stage+1] = {{(18 - Z_BITS){stage_z[Z_BITS-1]}}, stage_z};
   end
 
   assign out_valid = valid[STAGES];
