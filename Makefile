@@ -80,8 +80,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
 # FLOORPLAN
+# The partition's pins come from its pin table.
+FLOORPLAN_INPUTS_aoa_element := flow/aoa_element/pin_shapes.csv
+
 $(BUILD)/%/floorplan.inputs: $(BUILD)/$$*/synth/$$*.v $$(VIEWS_$$*) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON) $(wildcard flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl) constraints/$*.func.sdc,)
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON) $(wildcard flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl) \
+	  $(FLOORPLAN_INPUTS_$*) constraints/$*.func.sdc,)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$*/floorplan.log flow/$*/floorplan.tcl > /dev/null

@@ -172,10 +172,21 @@ check-xprop: scripts/xprop_bench.sv $(XPROP_SOURCES)
 PIN_ORDER := flow/aoa_emulator/pin_order.csv
 PIN_DEF := $(BUILD)/aoa_emulator/final/aoa_emulator.def
 
-check-pins: $(PIN_ORDER) scripts/check_pin_order.py
+check-pins: $(PIN_ORDER) scripts/check_pin_order.py check-pin-shapes
 	@mkdir -p $(REPORTS_DIR)
 	@python3 scripts/check_pin_order.py $(PIN_ORDER) $(PIN_DEF) > $(REPORTS_DIR)/pin_order.txt; status=$$?; \
 	  cat $(REPORTS_DIR)/pin_order.txt; [ $$status -eq 0 ] || { echo "pin_order: FAIL: exit $$status"; false; }
+
+# PIN SHAPES
+# Each level's final DEF against its table of pin rectangles (area.mk): the same outline, pins,
+# directions, layers and shapes as release 2.0.
+PIN_SHAPE_RUNS := $(foreach level,$(CHECK_LEVELS),check-pin-shapes-$(level))
+.PHONY: check-pin-shapes $(PIN_SHAPE_RUNS)
+check-pin-shapes: $(PIN_SHAPE_RUNS)
+$(PIN_SHAPE_RUNS): check-pin-shapes-%: flow/%/pin_shapes.csv scripts/pin_table.py
+	@mkdir -p $(REPORTS_DIR)
+	@python3 scripts/pin_table.py check $< $(BUILD)/$*/final/$*.def > $(REPORTS_DIR)/pin_shapes.$*.txt; status=$$?; \
+	  cat $(REPORTS_DIR)/pin_shapes.$*.txt; [ $$status -eq 0 ] || { echo "pin_shapes $*: FAIL: exit $$status"; false; }
 
 # BAD INPUTS
 # Each check is run on a bad input and must fail with the fault that input carries. A case passes
@@ -187,7 +198,7 @@ run_case = status=$$(cat $(REPORTS_DIR)/$(1).status); \
 # keep_status: command, report name
 keep_status = $(1); echo $$? > $(REPORTS_DIR)/$(2).status
 
-CASE_RUNS := case-flat case-flat-lane case-lanes case-utilization case-scan case-xprop case-pins
+CASE_RUNS := case-flat case-flat-lane case-lanes case-utilization case-scan case-xprop case-pins case-pin-shapes
 .PHONY: $(CASE_RUNS)
 check-cases: $(CASE_RUNS)
 
@@ -260,3 +271,17 @@ case-pins: $(CASES_DIR)/swapped_pins.csv scripts/check_pin_order.py
 	@mkdir -p $(REPORTS_DIR)
 	@$(call keep_status,python3 scripts/check_pin_order.py $< $(PIN_DEF) > $(REPORTS_DIR)/case_pins.txt,case_pins)
 	@$(call run_case,case_pins,the layout has lane0_data[0] where the file has lane0_data[1])
+
+# One pin of the partition, lane_data[3], moved one routing pitch (0.48 um) east in a copy of its
+# final DEF.
+# The checks never build the DEF: it is read as it stands.
+$(CASES_DIR)/moved_pin.def: check-force
+	@mkdir -p $(@D)
+	@[ -s $(BUILD)/aoa_element/final/aoa_element.def ] || { echo "case pin shapes: FAIL: no $(BUILD)/aoa_element/final/aoa_element.def"; exit 1; }
+	awk '/^    - lane_data\[3\] / { pin = 1 } pin && /\+ (PLACED|FIXED) \(/ { $$4 += 480; pin = 0 } { print }' $(BUILD)/aoa_element/final/aoa_element.def > $@
+	@! cmp -s $@ $(BUILD)/aoa_element/final/aoa_element.def
+
+case-pin-shapes: $(CASES_DIR)/moved_pin.def scripts/pin_table.py
+	@mkdir -p $(REPORTS_DIR)
+	@$(call keep_status,python3 scripts/pin_table.py check flow/aoa_element/pin_shapes.csv $< > $(REPORTS_DIR)/case_pin_shapes.txt,case_pin_shapes)
+	@$(call run_case,case_pin_shapes,lane_data[3] has Metal)

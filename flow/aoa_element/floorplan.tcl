@@ -65,13 +65,13 @@ for {set index 0} {$south + ($index + 1) * $row_height <= $band_high} {incr inde
 }
 
 # PINS
-set north_start [expr {$west + $template_width + $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$north_start-$east
+# The partition keeps release 2.0's pins, which the top and the chip are built against: each pin but
+# the lane pins (placed below) stands where the pin table, generated from 2.0's final DEF, has it.
+# The pin placer gave those pins from the north-edge and lane-control regions in 2.0 and would move
+# them with any change of the netlist.
 set lane_start [expr {$west + 0.35 * $core_width}]
 set lane_end [expr {$lane_start + ([llength $lane_pins] + 1) * $lane_pin_pitch}]
-set_io_pin_constraint -pin_names [get_ports $lane_pins] -region bottom:$lane_start-$lane_end -group -order
-set_io_pin_constraint -pin_names [get_ports $lane_control_pins] -region bottom:$lane_end-[expr {$lane_end + 40}]
-place_pins -hor_layers Metal3 -ver_layers Metal4
+puts "pins: [place_pins_from_table $pin_table $lane_pins] placed from $pin_table"
 
 # SCAN SWAP
 scan_swap

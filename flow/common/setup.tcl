@@ -110,3 +110,42 @@ proc core_edges {} {
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
+
+# PINS FROM A TABLE
+# Each signal pin of the block, but those named in skip, on the layer and in the rectangle that the
+# pin table gives it (pin, direction, use, layer, x0_um, y0_um, x1_um, y1_um; the table's first
+# row is the die area). Supply pins come from the grid and are left out. A port that the table
+# lacks, a pin of the table that is no port, or a row that can't be read stops the step.
+proc place_pins_from_table {table skip} {
+  set file [open $table]
+  set lines [split [read $file] \n]
+  close $file
+  set rows [lsearch -all -inline -not -regexp $lines {^(#|$)}]
+  if {[lindex $rows 0] ne "pin,direction,use,layer,x0_um,y0_um,x1_um,y1_um"} {
+    error "pin table $table: no header"
+  }
+  set placed {}
+  foreach row [lrange $rows 1 end] {
+    set fields [split $row ,]
+    if {[llength $fields] != 8} {
+      error "pin table $table: row not read: $row"
+    }
+    lassign $fields name direction use layer x0 y0 x1 y1
+    if {$name eq "DIEAREA" || $use ne "SIGNAL" || $name in $skip} {
+      continue
+    }
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "pin table $table: $name is not a port of the block"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    lappend placed $name
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] eq "SIGNAL" && $name ni $placed && $name ni $skip} {
+      error "pin table $table: no row for the port $name"
+    }
+  }
+  return [llength $placed]
+}
