@@ -635,3 +635,154 @@ the 6.9 mW needed, and about 5.8 mW at the top against 4.9 mW, before any saving
      - Each sentence corrected; the fill bank is 68 bits and its enable is the scanner's free
        stage-2 valid.
      - none
+
+Sixth review, release 3.0 at 16 paths
+-------------------------------------
+
+This review was given the requirements, the plan with its 16-path sections (size, schedule,
+commit latency, occupancy, area and power budgets) and the interface, before the 16-path layout
+was signed off. It worked the last of 16 paths with a waiting host access, a commit just after
+the arming at path 15, ``PATH_COUNT`` written as 0, 1, 15, 16, 17 and 31 and changed in mid-run,
+a segment for paths 16 to 31, and the tracker's path 0 across the frame boundary. It found three
+serious faults, ten moderate and two minor. At 16 paths the schedule holds with a template
+access waiting, and the worst commit reaches the pins about 579 ``lane_clk`` cycles after its
+write, against 768.
+
+Release 3.0 must keep 2.0's function at 12 paths (the trace comparison shows it), and its
+testbench is held, so no finding is fixed in the RTL or the bench. Where the design's behaviour
+was right but the documents were not, the documents were corrected; where a finding needs a test
+that the held bench cannot run, the test is listed in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R3-1
+     - At ``PATH_COUNT`` 1 (or 0, which acts as 1) the arming falls 4 cycles into the
+       accumulation, and a commit written just after it reaches the pins about 779 ``lane_clk``
+       cycles later (766 by the plan's count and 13 from ``frame_start`` to FRAME), over the 768
+       of three frame periods. At 2 paths no margin is left.
+     - serious
+     - Not changed: arming at the last path is 1.0's rule, and changing it would change 2.0's
+       function, which 3.0 keeps. The interface now states the guarantee from 3 paths up and the
+       excess at 1 and 2 paths, and the plan's open point says so.
+     - A bench run at ``PATH_COUNT`` 1, 2 and 16 with the commit one cycle after the arming,
+       counting ``lane_clk`` cycles to the FRAME of the first frame that shows it. It needs a
+       bench change and is listed in ``tb/pending`` (``commit_latency_low_count``).
+   * - R3-2
+     - Read as written, "armed if the scanner has nothing left to move" never arms again once the
+       scanner stops at a second entry for a path whose slot is full, and the queue stops for
+       good.
+     - serious
+     - No design change: the design treats a scanner stopped at a full slot as settled, so the
+       filled slots are armed and the stopped entry moves after its path is applied. The
+       interface's segment-queue rules now say so.
+     - The held bench's ``host_access`` run commits three segments of path 3 in a row and checks
+       that each is applied in turn and that the head reaches the tail (``queue_in_order``); it
+       passes at 16 paths.
+   * - R3-3
+     - ``PATH_COUNT`` lowered in mid-run while segments for the removed paths are queued or armed:
+       their slots are never applied, the scanner stops at the next entry for such a path, and the
+       active paths get no more segments until the count is raised. At 12 paths 2.0 dropped
+       entries for paths 12 to 15; 3.0 keeps them.
+     - serious
+     - Not changed in the design, for the reason in R3-1. The interface gives the host rule: lower
+       ``PATH_COUNT`` only with no segment pending for a path at or above the new count, and the
+       outcome when the rule is broken.
+     - A bench run that lowers the count from 16 to 8 with segments pending for paths 8 to 15 and
+       checks that the rule's outcome holds. It needs a bench change and is listed in
+       ``tb/pending`` (``path_count_lowered_pending``).
+   * - R3-4
+     - At ``PATH_COUNT`` 1 the frame number changes at ``T``, before FRAME, so ``FRAME_COUNT`` read
+       at FRAME gives ``f + 2``; at 2 the change races FRAME.
+     - moderate
+     - The interface's ``FRAME_COUNT`` row now states that its relation to FRAME holds from 3 paths
+       up.
+     - none at 1 or 2 paths; ``frame_restart`` reads it at every frame at 16 paths
+   * - R3-5
+     - The workload's 571 cycles are not the worst case at 16 paths (about 579), and the cycles over
+       the estimate are a fixed 13 from ``frame_start`` to FRAME.
+     - moderate
+     - The plan's commit-latency paragraph states the fixed term and the worst case.
+     - Listed with R3-1's run in ``tb/pending``.
+   * - R3-6
+     - The interface's guarantee counts application, not the pins; a commit holds at most 32
+       entries with one per path value; the scanner's rate and the arming window are not given.
+     - moderate
+     - The segment-queue rules now state the guarantee at the pins, for one entry per active path
+       and at most 16 entries, with the scanner's rate of one entry a cycle in free cycles.
+     - The held bench's ``review`` run commits sixteen segments due at once and checks them at
+       the pins.
+   * - R3-7
+     - The schedule table, the design's own period and the event table give three bounds for the
+       done flag and the swap (91, 78 or 70 cycles to spare), and 28 against 29 cycles of
+       tracking latency.
+     - moderate
+     - No change: the table and the event bounds are upper bounds and the period is the design's
+       own, so the smallest spare, 70 cycles, is the one to rely on. The plan now says so.
+     - The bench checks the 32 count + 11 period in the workload.
+   * - R3-8
+     - It is not clear whether ``PATH_COUNT`` is sampled at the tracker's path-0 turn or at
+       ``frame_start``.
+     - moderate
+     - The plan states that the sequencer samples it once, at ``frame_start``, for its own
+       requests and the elements, and that path 0 of a frame is requested before that frame's
+       count is taken, since every count has a path 0.
+     - The held bench's ``host_access`` run changes the count in mid-run to 12, 16 and 1.
+   * - R3-9
+     - At ``PATH_COUNT`` 1 cache entry 0 is rewritten for the next frame while path 0's last taps
+       are still in S0.
+     - moderate
+     - No change; the accumulator's path register captures the entry at the path's start, and the
+       plan now says so. At 1 path the case is reached only with a segment on path 0 in every
+       frame.
+     - ``host_access`` keeps a single path through a stop; no run changes path 0's gain at 1 path
+       (listed with R3-1's run).
+   * - R3-10
+     - No outcome is given for a template access that reaches the element in the cycle of
+       ``frame_start``, or during a stream-only frame.
+     - moderate
+     - Not changed in this release; the held bench's ``host_access`` run checks template accesses
+       while running against the model, and the interface keeps 2.0's rule.
+     - ``host_access``
+   * - R3-11
+     - The lane window budget adds 0.1 A + M + S = 197 ps at the partition and 20 ps for the top's
+       buffer, over the 200 ps share, yet the window is met.
+     - moderate
+     - The budget's split stays open in ``tb/pending`` (``lane_arc_mismatch``); the window itself is
+       judged by sign-off at the top on the routed partitions.
+     - Sign-off's lane window at both levels, run 10.
+   * - R3-12
+     - The Floorplan table's core of 1,110 x 1,110 um (1,232,100 um2) and Area at 16 paths'
+       1,224,379 um2 disagree.
+     - moderate
+     - The utilization check measures the box round the placed rows (1,109 x 1,104 um), which is
+       the figure the limit is held to; the plan now names it.
+     - ``check-utilization``
+   * - R3-13
+     - Changes seen by the host are not all listed: ``PATH_COUNT`` resets to 16, entries for paths
+       12 to 15 are no longer dropped, arming moves to 0.79 of the frame; and the trace comparison
+       cannot be equal for ``INFO`` and ``PATH_COUNT`` reads.
+     - moderate
+     - The Changes row lists them. The comparison runs both RTL trees at 12 paths, where
+       ``PATH_COUNT`` reads alike, and gives the reference 3.0's revision, which the plan and the
+       comparison's header state.
+     - ``make trace-compare``
+   * - R3-14
+     - Left-over figures: the state table layout's "p below 18" and "words 54 to 63", the
+       clock-gating table's 12 cache entries and slots, "11,400 um2".
+     - minor
+     - Corrected.
+     - none
+   * - R3-15
+     - The duty scaling (1.36% rather than 16/12 of 1.05%) cannot be reproduced, and no IR-drop
+       figure is given for 3.0's power.
+     - minor
+     - The duties are the workload's own counts at 16 paths, whose run differs in length from
+       2.0's; run 10 gives the IR drop.
+     - Run 10's ``ir`` check.

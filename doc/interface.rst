@@ -129,8 +129,10 @@ Byte addresses; all registers are 32 bits.
      - ``FRAME_COUNT``
      - RO
      - [15:0] number of the frame the tracker works on. Read at the FRAME of frame ``f`` on the
-       lanes it gives ``f + 1``, or ``f`` in a run's last frame. Cleared by core reset, and 0 again when the tracker takes path 0 of the first
-       frame of each run (a run starts from idle, see ``CONTROL``). It keeps the last frame's
+       lanes it gives ``f + 1``, or ``f`` in a run's last frame, with ``PATH_COUNT`` 3 or more. At
+       1 or 2 paths the number can change before FRAME leaves, and the read can give ``f + 2``.
+       Cleared by core reset, and 0 again when the tracker takes path 0 of the first frame of each
+       run (a run starts from idle, see ``CONTROL``). It keeps the last frame's
        number while the core is idle, and from ``STATUS.running`` rising until that first path 0.
        Frames are counted as built: a frame that a lane reset drops still counts. The count wraps
        at 65,536 frames, which ``STATUS`` tells apart from a restart. Release 1.0 counted on across
@@ -185,7 +187,7 @@ returns the register's reset value, zero.
 Word layouts
 ~~~~~~~~~~~~
 
-State table, path ``p`` in words ``3p`` to ``3p+2`` (``p`` below 18):
+State table, path ``p`` in words ``3p`` to ``3p+2`` (``p`` below P):
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +207,8 @@ State table, path ``p`` in words ``3p`` to ``3p+2`` (``p`` below 18):
      - ``gain`` (signed, 0 to 19,896 is the useful range), ``phase`` (1/65536 turn),
        ``phase_rate`` (signed), unused, ``enable``
 
-Unused bits are written back as read. Words 54 to 63 are not used by the tracker.
+Unused bits are written back as read. Words ``3P`` to 63 (48 to 63 at 16 paths) are not used by
+the tracker.
 
 Segment queue entry:
 
@@ -241,15 +244,26 @@ The host writes entries at the tail, which it keeps itself, and then writes ``QU
 - A write to a committed entry (from the head up to, not including, the commit pointer) is
   answered SLVERR and does not change it. Other entries can be written at any time.
 - Queue empty is ``head == commit``; the queue is full when ``commit - head`` is 512.
-- The tracker's scanner moves committed entries in order into one pending slot per path, in
-  free cycles. It stops at an entry whose path slot is still full, or whose ``path`` is P or
-  more (such an entry is dropped and the head moves on). ``QUEUE_HEAD`` follows the scanner.
+- The tracker's scanner moves committed entries in order into one pending slot per path, one
+  entry a cycle in the state table's free cycles. An entry whose ``path`` is P or more is dropped
+  and the head moves on. The scanner stops at an entry whose path's slot is still full, and
+  moves it once that slot has been applied. ``QUEUE_HEAD`` follows the scanner.
 - At the start of each frame (when the tracker takes path 0), the filled slots are armed if the
-  scanner has nothing left to move. A slot is applied when its path is tracked in a frame whose
-  number is at or after ``due`` (16-bit serial comparison), and it is then emptied.
-- So each path takes at most one segment per frame. A commit of at most 64 entries with at most
-  one entry per path is applied in full within three frame periods of the commit write, when
-  every ``due`` in it has been reached.
+  scanner is settled: it has reached the commit pointer, or it is stopped at an entry whose slot
+  is full. A slot is applied when its path is tracked in a frame whose number is at or after
+  ``due`` (16-bit serial comparison), and it is then emptied.
+- So each path takes at most one segment per frame, and a second entry for a path waits in the
+  queue, with every entry behind it, until the first has been applied. A commit of at most P
+  entries with at most one entry per active path reaches the pins within three frame periods of
+  the commit write (768 ``lane_clk`` cycles), when every ``due`` in it has been reached and
+  ``PATH_COUNT`` is 3 or more. Arming falls at the start of the frame's last path, so fewer paths
+  arm earlier in the frame: at 1 path such a commit takes up to about 779 cycles and at 2 paths
+  up to about 768.
+- ``PATH_COUNT`` may be lowered only while no segment is pending, in the queue or in a slot, for a
+  path at or above the new count, and no segment may be committed for such a path while the count
+  is below it. Otherwise that path's slot is filled and never applied, the scanner stops at the
+  next entry for the path, and no later entry moves until the count is raised again. Entries for
+  paths P and above are dropped at any count.
 - Frame numbers start again at 0 with each run, and ``due`` follows that numbering. A slot armed
   in frame ``f`` is applied when ``(f - due) mod 65536`` is below 32,768. A segment left pending
   from an earlier run, or committed while idle with a ``due`` from the old ``FRAME_COUNT``,

@@ -146,8 +146,10 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
 
 The table is a bound. The design takes 32 count + 11 cycles from one ``frame_start`` to the next
 when the lanes do not hold it back (395 at 12 paths, 523 at 16), and the bench checks the period in
-that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table (91 by the
-design's own count); a host access that waits for the template (Memories) takes from these.
+that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table and 91 by the
+design's own count. The event bounds below put the done flag at most at ``T + 534`` and the next
+``frame_start`` at ``T + 544``, so 70 cycles is the spare to rely on, and a host access that waits
+for the template (Memories) takes from it.
 
 The stream reader and the FIFO hide the swap from the lanes: the reader finishes pushing a frame
 while the 16-word FIFO still holds 38 core cycles of taps, and the next frame's first word
@@ -199,8 +201,11 @@ of the last path rather than its start.) The frame built with them is accumulate
 frame period and leaves the lanes in the one after, so from arming to its FRAME is about 1.4 frames
 at 12 paths and 1.2 at 16, and a commit written just after an arming waits one more frame: about
 2.4 frames (620 ``lane_clk`` cycles) in all at 12 paths and 2.2 frames (566 cycles) at 16, against
-the limit of three frames (768 cycles). The bench's workload measures 635 cycles at 12 paths (run
-09) and 571 at 16 (run 10); the 5 to 15 cycles over the estimate are the swap and the FIFO's depth.
+the limit of three frames (768 cycles). From ``frame_start`` to FRAME at the pins takes a further
+13 ``lane_clk`` cycles or so (the swap, the first word's way through the FIFO behind the older
+taps, the DDR register), so the worst case at 16 paths is about 579 cycles. The bench's workload
+measures 635 cycles at 12 paths (run 09) and 571 at 16 (run 10), whose commits do not fall just
+after an arming.
 Fewer paths arm earlier and so wait longer: by the same count one path waits about 2.99 frames
 (766 cycles), and with the cycles that the bench measures over the estimate that can reach the
 limit. No run measures the latency below the workload's path count; this stands open (Changes).
@@ -214,14 +219,21 @@ paths every one of its values is a path:
 - Path cache: 16 entries, one for each path index, all in use. Entry ``p + 1`` is written while the
   accumulator reads entry ``p``, and entry 0 of the next frame while it reads entry 15, by which
   time entry 0 of this frame was read 15 paths before. The element writes an entry only for a
-  broadcast index below ``PATH_COUNT``, so the broadcast's fifth index bit selects no entry.
+  broadcast index below P, so the broadcast's fifth index bit selects no entry.
 - State table: three words a path, words 0 to 47. Words 48 to 63 are read and written only by the
   host; the tracker never addresses them.
 - Pending segment slots: 16, one for each path index. A queue entry's path field has five bits: an
   entry for paths 16 to 31 is dropped by the scanner (interface, "Segment queue"), as one for paths
   12 to 31 was at 12 paths.
-- ``PATH_COUNT`` (register) holds five bits: 0 reads back and acts as 1, and 17 to 31 as 16. It is
-  sampled at each frame start, so a write in mid-run takes effect at the next frame.
+- ``PATH_COUNT`` (register) holds five bits: 0 reads back and acts as 1, and 17 to 31 as 16. The
+  sequencer samples it once, at ``frame_start``, and that count governs both its own tracker
+  requests and the elements, so a write in mid-run takes effect at the next frame. Path 0 of a
+  frame is requested before that frame's count is taken, which needs no count, since every count
+  has a path 0. Lowering the count while segments are pending for the paths it removes is
+  subject to the interface's host rule ("Segment queue").
+- The accumulator captures a path's cache entry into its path register at the path's start. At
+  one path, entry 0 is written for the next frame while the current path's last taps are issued,
+  and those taps use the captured entry.
 - Lane FIFO, frame buffers, template and segment queue: as in release 2.0, since the path count does
   not size them.
 
@@ -586,7 +598,7 @@ reset so, stay on the free clock.
        valid, a free register)
      - mux or every cycle
    * - Path cache entries, segment slots
-     - 12 of 45, 12 of 59
+     - P of 45, P of 59 (16 each from 3.0)
      - one-hot write
      - gated in 1.0
 
@@ -876,7 +888,9 @@ Area at 16 paths
 ~~~~~~~~~~~~~~~~
 
 Release 3.0 keeps 2.0's outline, so the four more paths must fit under the 52% of the partition's
-core (1,224,379 um2, so 636,677 um2). Placed area of each unit on the routed database (``make
+core. The utilization check takes the core as the box round the placed rows, 1,109 x 1,104 um or
+1,224,379 um2 (the 1,110 um core less the rows' snapping to the site grid), so the limit is
+636,677 um2. Placed area of each unit on the routed database (``make
 area-report``; SRAMs counted with their unit, fill left out as the utilization check leaves it):
 
 .. list-table::
@@ -949,7 +963,7 @@ area-report``; SRAMs counted with their unit, fill left out as the utilization c
      - 636,677 (52.0%)
 
 The middle column is the first route at 16 paths with nothing else changed: the four cache entries
-(180 scan registers, 11,400 um2) and their enables and tree took the partition 1.1 points over
+(180 scan registers, 11,520 um2) and their enables and tree took the partition 1.1 points over
 2.0 and 0.2 over the limit. Registers are 49 um2 before scan and 64 um2 after it, and a register
 costs about 71 um2 once its share of tree and enable buffers is counted, so the area had to come
 out of registers. The CORDIC's registers that its function never needs (Size) give back 15,600 um2
@@ -1113,7 +1127,7 @@ to the unit that their outputs reach, as ``make area-report`` gives them):
      - 71,271
 
 Four more paths add 180 registers to the partition (four cache entries of 45) and 244 to the top
-(four pending slots of 61). The partition's first layout at 16 paths came out at 52.2% of its core
+(four pending slots of 59 bits with their full and armed flags). The partition's first layout at 16 paths came out at 52.2% of its core
 on the routed database, over the 52% limit (Floorplan, "Area at 16 paths"). The area was taken back
 where the design holds registers that its function never needs: the CORDIC stored ``y = 0`` in 20
 registers at its first stage, and carried the residual angle ``z`` in 18 bits through every stage,
@@ -1123,7 +1137,8 @@ although after two iterations it lies within -4,836 to 4,835 and after fourteen 
 stays at 18 bits. This takes 93 registers and 960 to 990 cells out of each of the three CORDICs. The
 rotation's result is the same for every input: ``make cordic-compare`` runs the rotator beside
 release 2.0's for all 65,536 angles, and ``make trace-compare`` shows the whole core's pins equal
-to 2.0's at 12 paths.
+to 2.0's at 12 paths, once the reference is given 3.0's revision (the one value that ``INFO``
+reads differently at the same count).
 
 Changes
 -------
@@ -1151,8 +1166,12 @@ Changes
        sources, whose power on the workload is a third below 1.1's.
    * - 3.0
      - ``PATH_COUNT`` is 16, so ``INFO[7:0]`` reads 16 and a frame holds up to 16 paths;
-       ``INFO[15:8]`` reads 0x04. The CORDICs keep fewer bits of the residual angle (Size), which
-       changes no result. Outline, pins, SRAM placement, lane group and spare-cell plan are 2.0's.
+       ``INFO[15:8]`` reads 0x04. The host also sees: ``PATH_COUNT`` resets to 16, so state words
+       36 to 47 must be written before a run at the reset count; queue entries for paths 12 to 15
+       are kept, no longer dropped; at the reset count the arming falls at 0.79 of the frame (0.58
+       at 12), which shortens the commit latency. At any count up to 12 the pins are 2.0's (the
+       trace comparison). The CORDICs keep fewer bits of the residual angle (Size), which changes
+       no result. Outline, pins, SRAM placement, lane group and spare-cell plan are 2.0's.
      - The specification plans 16 active paths a frame; 3.0 is the derivative at that count that
        takes 2.0's place on the chip. The revision lets the host tell it from 2.0, whose
        ``INFO[7:0]`` reads 12.
@@ -1166,7 +1185,10 @@ meets the next run's numbering.
 
 Open points of release 3.0's plan:
 
-- Commit latency below the workload's path count is computed, not measured: at one path the count
-  gives 2.99 frames (766 ``lane_clk`` cycles) before the swap and FIFO cycles that the bench
-  measures over the estimate (Frame timing). The held bench runs its workload at the model's path
-  count only, so a run at one path needs a bench change.
+- Commit latency at 1 and 2 paths: the count gives about 779 and 766 ``lane_clk`` cycles with the
+  13 cycles to the pins (Frame timing), at or over the 768 of three frame periods. The interface
+  states the guarantee from 3 paths up. Arming at the frame's last path is 1.0's rule, which
+  3.0 keeps with 2.0's function. The held bench runs its workload at the model's path count
+  only, so a run that measures it at 1 and 2 paths needs a bench change (design review, R3-1).
+- Lowering ``PATH_COUNT`` with segments pending for the removed paths stops the queue until the
+  count is raised; the interface gives the host rule (design review, R3-3).
