@@ -30,7 +30,8 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 [power]
 mode = "func"
 
-# POWER GOAL OF RELEASE 2.0
+# POWER GOAL
+# Release 2.0's goal, which release 3.0 keeps at 16 paths:
 # 35% below release 1.1's 19.39 mW, on the same workload, mode and corner.
 [[goal]]
 figure = "power_mw"
