@@ -31,6 +31,22 @@ foreach element [instances_of $element_master] {
   set element_x [expr {$element_x + $element_pitch}]
 }
 
+# NORTH PIN EDGE
+# The top reaches each partition's north pins on Metal4 from outside the partition. A via inside a
+# pin lands a Metal4 enclosure 5 nm wider than the 0.2 um pin, onto the partition's obstruction
+# beside it, which the router reported as shorts at one pin of each partition in run 10's first
+# route. Via3 and Via4 are kept out of a band inside each partition's north edge, a pin deep and
+# more.
+set element_top [expr {$element_y + $element_height}]
+foreach layer_name {Via3 Via4} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach origin $element_origins {
+    odb::dbObstruction_create [ord::get_db_block] $layer [ord::microns_to_dbu $origin] \
+      [ord::microns_to_dbu [expr {$element_top - $north_pin_via_band}]] \
+      [ord::microns_to_dbu [expr {$origin + $element_width}]] [ord::microns_to_dbu $element_top]
+  }
+}
+
 # SRAMS
 # Both SRAMs face south over the tracker's band: the state table centred over the partitions' north
 # pins, which the broadcast reaches, and the segment queue over element 3, toward the AXI pins.

@@ -9,6 +9,9 @@ set element_master aoa_element
 set element_channel 40.0
 # Rows under the partitions for the lane_clk spine and the lane pin stubs.
 set lane_strip 50.0
+# Band inside each partition's north edge kept free of the top's Via3 and Via4 (the pins are
+# 0.72 um deep).
+set north_pin_via_band 1.0
 
 # MACROS
 set state_table_master RM_IHPSG13_1P_64x64_c2_bm_bist
