@@ -47,7 +47,9 @@ if {[llength $forwarded]} {
       dict set $table $clock [dict get $derived $clock]
     }
   }
-  say [format "forwarded clocks: worst setup %.3f ns and hold %.3f ns on both lane_clk edges" \
+  # The figures of the -divide_by 1 definition are printed for reference only: that definition pairs
+  # each data edge with both lane_clk edges, a pairing that the pins never see, so they are not judged.
+  say [format "forwarded clocks, not judged: as defined with -divide_by 1 (each edge from both lane_clk edges), worst setup %.3f ns and hold %.3f ns; redefined below on lane_clk's matching edges, which the table judges" \
     [tcl::mathfunc::min {*}[dict get $raw setup]] [tcl::mathfunc::min {*}[dict get $raw hold]]]
 }
 if {![dict size $setup] || ![dict size $hold]} {
