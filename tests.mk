@@ -109,6 +109,11 @@ SDF_SYNCHRONIZERS := u_reset.u_core u_reset.u_cfg u_reset.u_cfg_exchange u_reset
   u_lanes.u_request u_sequencer.u_lane_error u_sequencer.u_lane_running \
   $(foreach partition,$(SDF_PARTITIONS),$(addprefix $(partition).,u_lane_error_sync u_lane_fifo.u_read_pointer_sync \
     u_lane_fifo.u_write_pointer_sync))
+# A synchronizer whose own reset is a reset pin releases its second stage together with the first,
+# with no relation to its clock either, so that stage can miss recovery or removal too. Its data
+# input is then the first stage's output, still at the reset value, so the stage keeps that value
+# however the release falls. Only recovery and removal checks of those second stages are excused.
+SDF_RESET_SYNCHRONIZERS := u_reset.u_core u_reset.u_cfg u_reset.u_stream u_reset.u_lane
 # While the bench holds all three resets low, every register with a reset is held and those without
 # one keep values that the design must not use, as after power-up. The bench pulls the resets at
 # times unrelated to the clocks, and at time zero every net settles from X, so checks fire then.
@@ -210,7 +215,8 @@ sdf_annotation_check = $(call sim_sdf_annotation,$(1)) | awk -v top=$(2) -v file
 # every other one is listed; the count must agree with the simulator's own.
 sdf_violation_check = { $(call sim_sdf_annotation,$(1)) | grep '^timing checks '; grep '^resets [01]* at ' $(1); \
   $(call sim_sdf_violations,$(2)); } | awk -v scope=$(SDF_SCOPE). -v synchronizers="$(SDF_SYNCHRONIZERS)" \
-  'BEGIN { count = split(synchronizers, names, " ") } \
+  -v reset_synchronizers="$(SDF_RESET_SYNCHRONIZERS)" \
+  'BEGIN { count = split(synchronizers, names, " "); reset_count = split(reset_synchronizers, reset_names, " ") } \
    $$1 == "timing" { expected = $$3; next } \
    $$1 == "resets" { if ($$2 == "000" && !held) { held = 1; starts[++windows] = $$4 } \
      else if ($$2 != "000" && held) { held = 0; ends[windows] = $$4 } next } \
@@ -219,11 +225,14 @@ sdf_violation_check = { $(call sim_sdf_annotation,$(1)) | grep '^timing checks '
      for (i = 1; i <= count; i++) { stage = names[i] ".stage1"; \
        if (index(name, stage) == 1 && (length(name) == length(stage) || substr(name, length(stage) + 1, 1) ~ /[[$$]/) \
          && $$1 ~ /^\$$(setup|hold|setuphold|recovery|removal|recrem)$$/) { synchronized++; next } } \
+     for (i = 1; i <= reset_count; i++) { stage = reset_names[i] ".stage2"; \
+       if (index(name, stage) == 1 && (length(name) == length(stage) || substr(name, length(stage) + 1, 1) ~ /[[$$]/) \
+         && $$1 ~ /^\$$(recovery|removal|recrem)$$/) { released++; next } } \
      for (i = 1; i <= windows; i++) if ($$2 >= starts[i] && $$3 >= starts[i] && (!(i in ends) || ($$2 < ends[i] && $$3 < ends[i]))) \
        { in_reset++; next } \
      others++; if (others <= 20) printf "timing check %s at %s: clock at %d ps, data at %d ps\n", $$1, name, $$2, $$3 } \
-   END { printf "timing checks: %d violations, %d on synchronizer first stages, %d while the resets are held, %d others\n", \
-       total, synchronized, in_reset, others; \
+   END { printf "timing checks: %d violations, %d on synchronizer first stages, %d on the second stages of reset synchronizers at release, %d while the resets are held, %d others\n", \
+       total, synchronized, released, in_reset, others; \
      if (others > 20) print "timing checks: " others - 20 " more in the report"; \
      if (expected == "" || expected !~ /^[0-9]+$$/) { print "timing checks: FAIL: no count from the simulator"; unreadable = 1 } \
      else if (expected != total) { print "timing checks: FAIL: the simulator counts " expected ", the report holds " total; unreadable = 1 } \
