@@ -285,3 +285,25 @@ case-pin-shapes: $(CASES_DIR)/moved_pin.def scripts/pin_table.py
 	@mkdir -p $(REPORTS_DIR)
 	@$(call keep_status,python3 scripts/pin_table.py check flow/aoa_element/pin_shapes.csv $< > $(REPORTS_DIR)/case_pin_shapes.txt,case_pin_shapes)
 	@$(call run_case,case_pin_shapes,lane_data[3] has Metal)
+
+# ONE PATH
+# make report-path PATH_LEVEL=aoa_element PATH_FROM=PIN PATH_TO=PIN [PATH_DELAY=min] [PATH_BUILD=F]
+# reports one path of a level's final database at the slow corner, with its extracted parasitics
+# and functional constraints; PATH_BUILD points at another build folder, such as a release build's.
+PATH_LEVEL ?= aoa_element
+PATH_BUILD ?= $(BUILD)
+PATH_DELAY ?= max
+PATH_FROM ?=
+PATH_TO ?=
+# The cell library that sign-off reads at the slow corner
+PATH_CELL_LIBRARY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: report-path
+report-path:
+	@[ -n "$(PATH_FROM)" ] && [ -n "$(PATH_TO)" ] || { echo "report path: FAIL: give PATH_FROM and PATH_TO"; exit 1; }
+	@[ -s $(PATH_BUILD)/$(PATH_LEVEL)/final/final.odb ] && [ -s $(PATH_BUILD)/$(PATH_LEVEL)/final/final.slow.spef ] || \
+	  { echo "report path: FAIL: no final database or slow parasitics under $(PATH_BUILD)/$(PATH_LEVEL)"; exit 1; }
+	@PATH_LIBRARIES="$(PATH_CELL_LIBRARY) $(MACRO_LIBS_SLOW)" PATH_DATABASE=$(PATH_BUILD)/$(PATH_LEVEL)/final/final.odb \
+	  PATH_PARASITICS=$(PATH_BUILD)/$(PATH_LEVEL)/final/final.slow.spef PATH_SDC=constraints/$(PATH_LEVEL).func.sdc \
+	  PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' PATH_DELAY=$(PATH_DELAY) \
+	  $(CHECK_PNR) scripts/report_path.tcl
