@@ -682,7 +682,7 @@ that the held bench cannot run, the test is listed in ``tb/pending``.
      - No design change: the design treats a scanner stopped at a full slot as settled, so the
        filled slots are armed and the stopped entry moves after its path is applied. The
        interface's segment-queue rules now say so.
-     - The held bench's ``host_access`` run commits three segments of path 3 in a row and checks
+     - The held bench's ``host_access`` run commits four segments of path 3 in one commit and checks
        that each is applied in turn and that the head reaches the tail (``queue_in_order``); it
        passes at 16 paths.
    * - R3-3

@@ -19,6 +19,18 @@ million changes each (run 09). ``make trace-compare-case`` plants a gate that op
 not see a glitch inside a time step, and it covers only what the twelve runs exercise. Gate
 enables are not checked by scan capture (design review, PR-1).
 
+Release 3.0 sets the path count to 16, which the held bench follows through the model's
+``PATHS``; its twelve runs pass at 16 paths (run 10). To show that nothing else changed, ``make
+trace-compare`` now takes release 2.0's RTL as the reference, builds the RTL and the model of both
+runs at 12 paths (``AOA_PATH_COUNT``), and gives the reference 3.0's revision: all twelve runs
+give the same trace at every port. The CORDIC, whose registers now keep fewer bits of the residual
+angle, is compared with 2.0's for every one of the 65,536 input angles by ``make cordic-compare``,
+and ``cordic-compare-case`` keeps one bit too few and is caught. The review of the 16-path plan
+asks for two runs that the held bench cannot make, listed in ``tb/pending``: commit latency at 1
+and 2 paths with the commit just after the arming (R3-1), and ``PATH_COUNT`` lowered with segments
+pending for the removed paths (R3-3). The existing ``host_access`` run covers R3-2: it commits
+four segments of one path in one commit and checks that each is applied in turn.
+
 Resets
 ------
 

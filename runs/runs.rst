@@ -171,3 +171,39 @@ standard-cell and macro utilization of the core.
      - 35 edges by 35 tracks
      - 0
      - 49.3%
+   * - 10
+     - aoa_element
+     - first route at 16 paths, 2.0's CORDIC
+     - +0.689 / 0 (flow)
+     - n/a
+     - +0.071 (flow)
+     - not recorded
+     - 0
+     - 52.2% (over 52%)
+   * - 10
+     - aoa_element
+     - sign-off (routed, 16 paths)
+     - +0.682 / 0
+     - lane window +0.030, shift +2.841
+     - +0.029 slow, +0.089 fast
+     - 1 edge by 1 track
+     - 0
+     - 51.0%
+   * - 10
+     - aoa_emulator
+     - detailed route, before the via band
+     - n/a
+     - n/a
+     - n/a
+     - 15 edges by 15 tracks
+     - 8 shorts at the partitions' north pins
+     - 49.2%
+   * - 10
+     - aoa_emulator
+     - sign-off (routed, 16 paths)
+     - +0.707 / 0
+     - lane window +0.018, shift +2.387
+     - +0.025 slow, +0.051 fast (shift fast +0.015)
+     - 15 edges by 15 tracks
+     - 0
+     - 49.2%
