@@ -3,7 +3,23 @@ Integration notes
 
 These notes are for the chip team that places ``aoa_emulator`` in the instrument ASIC. The pins,
 registers and reset behaviour are in the interface note, and the budgets in the plan. Figures
-come from release 2.0 (run 09), built from its own sources at both levels.
+come from release 3.0 (run 10), built from its own sources at both levels.
+
+Release 3.0 against 2.0
+-----------------------
+
+Release 3.0 holds 16 paths a frame where 2.0 held 12, and drops into 2.0's place on the chip:
+
+- The LEF's outline and pins are 2.0's at both levels: every pin's layer and rectangle, checked
+  against tables generated from 2.0's final DEF (``make check-pins``), and the pin order. The SRAM
+  placement, the lane group and the spare-cell plan are 2.0's. The LEF's obstructions inside the
+  outline differ, as the cells do.
+- The Liberty views and the power change: 39.5 mW on the workload against 36.2 mW (below), and the
+  port timing of each view (Views).
+- ``INFO`` reads 0x0410 (``[15:8]`` 0x04, ``[7:0]`` 16) against 0x030C. ``PATH_COUNT`` resets to
+  16, so a host that runs at the reset count must write state words 36 to 47 too; queue entries for
+  paths 12 to 15 are taken rather than dropped; and the interface gives a host rule for lowering
+  ``PATH_COUNT`` with segments pending. At any count up to 12 the pins behave as 2.0's.
 
 Outline and pins
 ----------------
@@ -33,20 +49,22 @@ partition's own TopMetal1 straps are joined to the top's TopMetal2, and the SRAM
 pins to Metal5 straps over them. The chip's grid connects to the TopMetal2 straps from above.
 
 The block's share of the 3% static drop on each rail is 1.5%. Sign-off measures it with ideal
-supplies at the straps' pins: 0.049% at the top and 0.067% inside a partition, on the worse
+supplies at the straps' pins: 0.037% at the top and 0.054% inside a partition, on the worse
 rail. Power is in its own section below.
 
 Power
 -----
 
-Sign-off puts the block at 36.2 mW on the workload at the typical corner: 7.49 mW in each
-partition and 6.23 mW in the top's own cells, against 92.5 mW in release 1.1 (run 09). The figure
+Sign-off puts the block at 39.5 mW on the workload at the typical corner: 8.28 mW in each
+partition and 6.41 mW in the top's own cells, against 36.2 mW in release 2.0 at 12 paths and
+92.5 mW in release 1.1 (run 10). The four more paths raise the accumulator's and the template's
+duty, which takes most of the 3.4 mW. The figure
 comes from the bench's workload run simulated on the final netlists without delays, annotated on
 the extracted parasitics, with the SRAMs' power from the kit's typical Liberty, so it is an
 estimate. Glitch power is not counted. The chip's power budget should allow for that, and for
 other workloads: the power scales with the paths in use and with host traffic.
 
-Most of the saving comes from clock gates. 50 gates in each partition and 42 at the top, the kit's
+Most of the saving against 1.1 comes from clock gates. 54 gates in each partition and 46 at the top, the kit's
 latch-based gate with a test enable, stop the clocks of register banks and SRAMs that have nothing
 to load (plan, Power). In functional mode each gate opens only in the cycles in which its bank
 loads, so the block's clock load on the workload is about a third of 1.1's. A gate does not change
@@ -63,8 +81,8 @@ Clocks
    * - Pin
      - What the chip must provide
    * - ``core_clk``
-     - 120 MHz from the chip clock pad. Insertion in the block is about 2.9 ns at the slow corner
-       and 1.3 ns at the fast one, with 0.24 ns and 0.06 ns of skew over every register and SRAM
+     - 120 MHz from the chip clock pad. Insertion in the block is about 3.0 ns at the slow corner
+       and 1.3 ns at the fast one, with 0.25 ns and 0.09 ns of skew over every register and SRAM
        of all levels.
    * - ``cfg_clk``
      - The clock block's divide-by-two of ``core_clk``, rising edges aligned at the block's
@@ -77,7 +95,7 @@ Clocks
        registers is about 2.0 ns at the slow corner.
    * - ``fwd_clk0..3``
      - Outputs, made in the block from ``lane_clk``, edge aligned with their lane's data. They
-       lie within 418 ps of one another at the slow corner and 193 ps at the fast one, against
+       lie within 415 ps of one another at the slow corner and 192 ps at the fast one, against
        0.8 ns.
 
 In shift mode every clock pin runs at 25 MHz from the tester, with ``test_mode`` and ``scan_en``
@@ -108,9 +126,9 @@ FRAME marks tap 0 of a frame, and comes on the same ``lane_clk`` cycle in all fo
 
 The per-lane skew report ``doc/lane_skew_report.txt`` (``make lane-report``) gives every pin's
 arrival against both edges of its forwarded clock at the slow and fast corners, the margin to the
-window on each side, and the spread of the four forwarded clocks. The worst margins are 238 ps at
-the slow corner and 241 ps at the fast one, and the top's sign-off meets the window with
-0.025 ns of setup and 0.027 ns of hold to spare at the slow corner.
+window on each side, and the spread of the four forwarded clocks. The worst margins are 232 ps at
+the slow corner and 238 ps at the fast one, and the top's sign-off meets the window with
+0.018 ns of setup and 0.025 ns of hold to spare at the slow corner.
 
 Scan
 ----
@@ -131,7 +149,7 @@ PR-1). In functional mode ``test_mode`` must be low, and the constraints hold it
      - Length
    * - 0
      - the top's ``core_clk``
-     - 2,583
+     - 2,641
    * - 1
      - the top's ``cfg_clk``
      - 142
@@ -143,15 +161,16 @@ PR-1). In functional mode ``test_mode`` must be low, and the constraints hold it
      - 72
    * - 4 to 7
      - ``core_clk`` of element 0 to 3
-     - 2,994 each
+     - 3,081 each
 
 Views
 -----
 
-``make handoff`` writes the views of release 2.0 into ``build/handoff/`` from the final databases,
+``make handoff`` writes the views of release 3.0 into ``build/handoff/`` from the final databases,
 and ``make handoff-read`` reads them back in a fresh timing session with the kit's libraries alone.
-The views of release 1.1 are built from its own commit (``make release-build
-RELEASE_COMMIT=e7576db``, then ``build/release-e7576db/build/handoff/``).
+The views of an earlier release are built from its own commit, for release 2.0 with ``make
+release-build RELEASE_COMMIT=24eb112`` and then ``build/release-24eb112/build/handoff/``, and for
+release 1.1 with ``e7576db``.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +207,8 @@ Known limits of the views:
 Metal-only changes
 ------------------
 
-Release 2.0 holds spare cells at both levels, so a later change can be made on metal and via masks
-alone. The plan's spare-cell section gives the cluster and its rules. The layout flow places the
+Release 3.0, as 2.0, holds spare cells at both levels, so a later change can be made on metal and
+via masks alone. The plan's spare-cell section gives the cluster and its rules. The layout flow places the
 spares in a stage of its own, between detailed routing and the final database
 (``flow/common/spares.tcl`` with the level's ``flow/LEVEL/spares.tcl``, ``make spares-LEVEL``).
 They take free sites of the routed layout in place of fill, and no other cell moves.
@@ -212,8 +231,8 @@ Clusters are numbered from ``spare_c0``, grid points first, and every spare inpu
 (``build/LEVEL/spares.log``) gives each cluster's place and cells, and the spares of a level can be
 listed with ``[get_cells spare_c*]`` in a timing session, or from the final DEF.
 
-The scripts and files for a metal-only change are not part of the 2.0 flow. They stay at release
-1.1's commit, ``e7576db``, and a change on 2.0 takes them from there (for example
+The scripts and files for a metal-only change are not part of the flow since 2.0. They stay at
+release 1.1's commit, ``e7576db``, and a change on 3.0 takes them from there (for example
 ``git show e7576db:flow/eco/patch.tcl``):
 
 - the patch script ``flow/eco/patch.tcl``, which maps a gate-level patch onto spares and routes the
@@ -227,7 +246,7 @@ The scripts and files for a metal-only change are not part of the 2.0 flow. They
   the release's and must find the base layers unchanged.
 
 Their paths name 1.1's layouts (``build/LEVEL/eco1/`` and ``build/aoa_emulator/eco2/``), so they
-must be pointed at 2.0's final databases and DEF first. A change is then made in four steps:
+must be pointed at 3.0's final databases and DEF first. A change is then made in four steps:
 
 1. The RTL change, and any model or bench change, is written as patches to a copy of the sources.
    The copy is synthesized as the release was, and that netlist is what the changed layout must
