@@ -359,3 +359,25 @@ Other checks on 3.0
   gate would survive the same mutation; the draw happened to take entry 15's.
 - The seven faults of 1.1's change are caught; the one that keeps the old revision now keeps
   2.0's 0x03.
+
+Release runs
+------------
+
+- ``signoff run --release``: ``aoa_element`` ``SIGNOFF PASS`` (30 passed), ``aoa_emulator``
+  ``SIGNOFF PASS`` (32 passed), excerpts in ``runs/excerpts/*.3.0.release.txt``.
+- ``make release-build RELEASE_COMMIT=24eb112`` rebuilt release 2.0 with its own ``make
+  signoff``: exit 0 in 43 min 49 s on eight threads, ``SIGNOFF PASS`` at both levels (29 and 31
+  passed), every project check passing, power 7.49 and 36.17 mW, the top's DEF byte-identical to
+  run 09's. It is the source of this record's 2.0 paths.
+- ``make signoff`` from a fresh clone of ``7571a28`` on eight threads: exit 0 in 43 min 10 s, both
+  levels ``SIGNOFF PASS`` (29 and 31 passed), every check passing, GDS and DEF byte-identical to
+  the working build, and power, slack and cell figures equal to the runs above.
+
+Not done
+--------
+
+- The two bench runs that the review asks for (``tb/pending``).
+- No run checks a gate's enable in scan capture (design review, PR-1).
+- Power is at one corner and one workload; glitch power is not counted.
+- The three lost margins were explained and not repaired.
+
