@@ -17,11 +17,13 @@ set template_row_margin 2.0
 
 # PINS
 # Release 2.0's pins (area.mk: make pin-tables); the floorplan places them from it, and the pin check
-# holds the final DEF to it.
+# holds the final DEF to it. The edges below are what the floorplan check holds the placed pins to.
 set pin_table flow/aoa_element/pin_shapes.csv
+set north_pins {core_clk core_rst_n stream_rst_n bcast_* frame_* host_* element_id* scan_* test_mode}
 set lane_pins {lane_data[0] lane_data[1] lane_data[2] lane_data[3] lane_data[4] lane_data[5] lane_data[6] lane_data[7]
   lane_frame fwd_clk lane_data[8] lane_data[9] lane_clk
   lane_data[10] lane_data[11] lane_data[12] lane_data[13] lane_data[14] lane_data[15]}
+set lane_control_pins {lane_rst_n lane_run lane_ready lane_error}
 
 # SCAN
 set scan_chains {{0 core_clk rise} {1 core_clk rise} {2 lane_clk rise} {3 lane_clk fall}}
