@@ -373,6 +373,20 @@ Release runs
   levels ``SIGNOFF PASS`` (29 and 31 passed), every check passing, GDS and DEF byte-identical to
   the working build, and power, slack and cell figures equal to the runs above.
 
+- CI (``bash .ci/run`` with an empty HOME, four threads) on a fresh clone of ``0af33a9`` failed one
+  step of seven: the floorplan check found 186 partition pins with no edge in the settings, since
+  the two pin lists had been taken out of the partition's setup when the pin table took over
+  their placement. The lists came back as the edges the check holds the pins to (``e8300bf``);
+  the floorplan does not read them, and a rebuild of both levels from ``e8300bf`` gave DEF and GDS
+  byte-identical to the ones signed off. CI on a fresh clone of ``e8300bf``: 7 of 7 passed in
+  6 min 58 s.
+- DRC with the kit's extra rules on 3.0's top (``make drc-probe``, sign-off's ``--only drc`` on a
+  copy of the configuration with ``extra_rules = true``), started at 05:50 beside the release
+  runs: it had not finished when this record was written, 3 h 15 min later. Five of the six
+  extra-rule decks and the three others had ended, with no marker in their reports; the sixth was
+  still running. There is no verdict, so this stays open; release 1.1's top passed the same probe
+  in 2 h 8 min (run 07).
+
 Not done
 --------
 
@@ -380,4 +394,5 @@ Not done
 - No run checks a gate's enable in scan capture (design review, PR-1).
 - Power is at one corner and one workload; glitch power is not counted.
 - The three lost margins were explained and not repaired.
+- The DRC probe with the kit's extra rules has no verdict on 3.0's top (above).
 
