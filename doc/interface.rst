@@ -129,8 +129,7 @@ Byte addresses; all registers are 32 bits.
      - ``FRAME_COUNT``
      - RO
      - [15:0] number of the frame the tracker works on. Read at the FRAME of frame ``f`` on the
-       lanes it gives ``f + 1``, or ``f`` in a run's last frame, with ``PATH_COUNT`` 3 or more. At
-       1 or 2 paths the number can change before FRAME leaves, and the read can give ``f + 2``.
+       lanes it gives ``f + 1``, or ``f`` in a run's last frame, at every ``PATH_COUNT``.
        Cleared by core reset, and 0 again when the tracker takes path 0 of the first frame of each
        run (a run starts from idle, see ``CONTROL``). It keeps the last frame's
        number while the core is idle, and from ``STATUS.running`` rising until that first path 0.
@@ -245,25 +244,33 @@ The host writes entries at the tail, which it keeps itself, and then writes ``QU
   answered SLVERR and does not change it. Other entries can be written at any time.
 - Queue empty is ``head == commit``; the queue is full when ``commit - head`` is 512.
 - The tracker's scanner moves committed entries in order into one pending slot per path, one
-  entry a cycle in the state table's free cycles. An entry whose ``path`` is P or more is dropped
-  and the head moves on. The scanner stops at an entry whose path's slot is still full, and
-  moves it once that slot has been applied. ``QUEUE_HEAD`` follows the scanner.
-- At the start of each frame (when the tracker takes path 0), the filled slots are armed if the
-  scanner is settled: it has reached the commit pointer, or it is stopped at an entry whose slot
-  is full. A slot is applied when its path is tracked in a frame whose number is at or after
-  ``due`` (16-bit serial comparison), and it is then emptied.
+  entry a cycle in the state table's free cycles. An entry whose ``path`` is at or above
+  ``PATH_COUNT`` (the value it reads back) when the scanner reaches it is dropped, and the head
+  moves on. The scanner stops at an entry whose path's slot is still full, and moves it once that
+  slot has been applied, or drops it once ``PATH_COUNT`` is written to the entry's path or below.
+  ``QUEUE_HEAD`` follows the scanner.
+- A frame has ``max(count, 4)`` slots of 32 core cycles, where ``count`` is the ``PATH_COUNT``
+  sampled at its ``frame_start``. Path ``p`` is accumulated in slot ``p``, and at 1 to 3 paths the
+  last slots carry no path.
+- At the start of each frame's last slot the tracker takes path 0 of the next frame, and the
+  filled slots are armed if the scanner is settled: it has reached the commit pointer, or it is
+  stopped at an entry whose slot is full. A slot is applied when its path is tracked in a frame
+  whose number is at or after ``due`` (16-bit serial comparison), and it is then emptied.
+- At each ``frame_start``, the slots of the paths at or above that frame's count are emptied,
+  armed or not, and their segments are not applied.
 - So each path takes at most one segment per frame, and a second entry for a path waits in the
   queue, with every entry behind it, until the first has been applied. A commit of at most P
   entries with at most one entry per active path reaches the pins within three frame periods of
-  the commit write (768 ``lane_clk`` cycles), when every ``due`` in it has been reached and
-  ``PATH_COUNT`` is 3 or more. Arming falls at the start of the frame's last path, so fewer paths
-  arm earlier in the frame: at 1 path such a commit takes up to about 779 cycles and at 2 paths
-  up to about 768.
-- ``PATH_COUNT`` may be lowered only while no segment is pending, in the queue or in a slot, for a
-  path at or above the new count, and no segment may be committed for such a path while the count
-  is below it. Otherwise that path's slot is filled and never applied, the scanner stops at the
-  next entry for the path, and no later entry moves until the count is raised again. Entries for
-  paths P and above are dropped at any count.
+  the commit write (768 ``lane_clk`` cycles), when every ``due`` in it has been reached, at every
+  ``PATH_COUNT``. The worst case is about 739 cycles at 1 to 4 paths and falls by about 13 cycles
+  a path above 4, to about 579 at 16.
+- Lowering ``PATH_COUNT`` in mid-run drops every segment pending for the removed paths: the
+  entries that the scanner reaches while the count is below their path, and the slots at the first
+  ``frame_start`` with the lower count. The active paths keep taking their entries. A removed
+  path is not tracked, so its state-table words keep the values of its last pass. Once the count
+  is raised again, the path takes the next entries that the scanner reaches for it, and is tracked
+  from the first frame with the higher count. If the count is lowered and raised again before any
+  ``frame_start`` has sampled it, the removed paths' slots keep their segments.
 - Frame numbers start again at 0 with each run, and ``due`` follows that numbering. A slot armed
   in frame ``f`` is applied when ``(f - due) mod 65536`` is below 32,768. A segment left pending
   from an earlier run, or committed while idle with a ``due`` from the old ``FRAME_COUNT``,

@@ -144,9 +144,10 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
      - 536
      - 600
 
-The table is a bound. The design takes 32 count + 11 cycles from one ``frame_start`` to the next
-when the lanes do not hold it back (395 at 12 paths, 523 at 16), and the bench checks the period in
-that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table and 91 by the
+The table is a bound. The sequencer gives a frame ``max(count, 4)`` slots of 32 cycles, and path
+``p`` is accumulated in slot ``p``, so at 1 to 3 paths the last slots carry no path. The design
+takes 32 slots + 11 cycles from one ``frame_start`` to the next when the lanes do not hold it back
+(139 at 1 to 4 paths, 395 at 12, 523 at 16), and the bench checks the period in that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table and 91 by the
 design's own count. The event bounds below put the done flag at most at ``T + 534`` and the next
 ``frame_start`` at ``T + 544``, so 70 cycles is the spare to rely on, and a host access that waits
 for the template (Memories) takes from it.
@@ -156,8 +157,10 @@ while the 16-word FIFO still holds 38 core cycles of taps, and the next frame's 
 reaches the FIFO 14 cycles after the swap.
 
 Tracking runs one path ahead. The sequencer starts the tracker on path ``p + 1`` when the
-accumulator starts path ``p``, and on path 0 of the next frame when the accumulator starts the
-frame's last path, so tracking latency never falls between a swap and the first template read.
+accumulator starts path ``p``, and on path 0 of the next frame at the start of the frame's last
+slot, so tracking latency never falls between a swap and the first template read. The minimum of
+four slots holds path 0 of the next frame back to 96 cycles after ``frame_start`` at 1 to 3 paths,
+for the commit latency below, and leaves path 0's cache entry alone until its last tap has left S0.
 The tracker, the broadcast register, the element's input register, the projector and the cache
 write take 28 cycles, within the 32 of one path. Path 0 of the first frame after ``run`` is
 tracked before the first ``frame_start``.
@@ -170,7 +173,8 @@ Partition timing. Cycles below count from ``T``, the cycle in which the sequence
 
    * - Event
      - Cycle
-   * - Tracker request for path ``p + 1`` (path 0 of the next frame when ``p`` is the last)
+   * - Tracker request for path ``p + 1``, or for path 0 of the next frame in slot
+       ``max(count, 4) - 1``
      - ``T + 32 p``
    * - Broadcast register holds path ``p + 1``
      - at most 16 cycles after its request
@@ -186,7 +190,7 @@ Partition timing. Cycles below count from ``T``, the cycle in which the sequence
 Start and stop. After a core reset the sequencer is idle until ``run`` is set, and every memory is
 open to the host. On ``run`` it tracks path 0, then issues the first ``frame_start`` with
 accumulate only. Each later ``frame_start`` has both jobs. When ``run`` is found clear at the
-start of a frame's last path, path 0 of the next frame is not tracked, the next ``frame_start``
+start of a frame's last slot, path 0 of the next frame is not tracked, the next ``frame_start``
 has stream only, and after that frame has left the FIFOs the lanes stop and the sequencer is idle
 again. Since the streaming buffer is cleared behind the reader, both buffers are then clear, the
 FIFOs are empty, and every path has been advanced the same number of times. After a core reset both
@@ -195,20 +199,57 @@ that a lane reset cut off is still cleared behind the reader before its buffer i
 again.
 
 Commit latency. The tracker arms committed segments when it starts path 0 of the next frame, at
-the start of the current frame's last path: ``4 + 32 (count - 1)`` cycles into the accumulation,
-0.58 of a frame at 12 paths, 0.79 at 16 and 0.89 at 18. (Releases to 2.0 gave 0.94 at 18, the end
-of the last path rather than its start.) The frame built with them is accumulated during the next
-frame period and leaves the lanes in the one after, so from arming to its FRAME is about 1.4 frames
-at 12 paths and 1.2 at 16, and a commit written just after an arming waits one more frame: about
-2.4 frames (620 ``lane_clk`` cycles) in all at 12 paths and 2.2 frames (566 cycles) at 16, against
-the limit of three frames (768 cycles). From ``frame_start`` to FRAME at the pins takes a further
-13 ``lane_clk`` cycles or so (the swap, the first word's way through the FIFO behind the older
-taps, the DDR register), so the worst case at 16 paths is about 579 cycles. The bench's workload
-measures 635 cycles at 12 paths (run 09) and 571 at 16 (run 10), whose commits do not fall just
-after an arming.
-Fewer paths arm earlier and so wait longer: by the same count one path waits about 2.99 frames
-(766 cycles), and with the cycles that the bench measures over the estimate that can reach the
-limit. No run measures the latency below the workload's path count; this stands open (Changes).
+the start of the current frame's last slot: ``4 + 32 (max(count, 4) - 1)`` cycles into the
+accumulation, which is 100 cycles at 1 to 4 paths, 0.58 of a frame at 12 paths and 0.79 at 16. The
+frame built with them is accumulated during the next frame period and leaves the lanes in the one
+after, and a commit written just after an arming waits one more frame. From ``frame_start`` to
+FRAME at the pins takes a further 13 ``lane_clk`` cycles (the swap, the first word's way through
+the FIFO behind the older taps, the DDR register). With a frame of 614.4 core cycles, the worst
+case for a commit whose dues have been reached, with at most one entry per active path, is
+
+    ``(3 x 614.4 - 4 - 32 (max(count, 4) - 1)) / 2.4 + 13`` ``lane_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PATH_COUNT``
+     - Arming (cycles into the frame)
+     - Worst latency (``lane_clk``)
+     - Margin to 768
+   * - 0 (acts as 1) to 4
+     - 100
+     - 739
+     - 29
+   * - 8
+     - 228
+     - 686
+     - 82
+   * - 12
+     - 356
+     - 633
+     - 135
+   * - 16 to 31 (act as 16)
+     - 484
+     - 579
+     - 189
+
+Releases 1.0 to 3.0 armed at the start of the last path, so 1 and 2 paths armed 4 and 36 cycles
+into the frame and reached about 779 and 766 cycles. A commit that crosses into ``core_clk`` and
+through the scanner in the few cycles before an arming misses it, which adds at most about 3
+``lane_clk`` cycles to these figures. The bench's ``commit_latency_low_count`` run measures the
+latency at 1, 2, 3 and 16 paths with a commit one cycle after the arming, and its workload measured
+571 cycles at 16 paths (run 10), whose commits do not fall just after an arming.
+
+Frame number. The frame number changes when the tracker starts path 0, at least 100 cycles after
+``frame_start``, and FRAME reaches the pins about 31 core cycles (13 ``lane_clk`` cycles) after it,
+so ``FRAME_COUNT`` read at FRAME gives the streamed frame's number plus one at every count.
+
+Path count changes. ``PATH_COUNT`` takes effect for the tracker and the elements at the next
+``frame_start``, and for the scanner at once: an entry for a path at or above the count is dropped
+when the scanner reaches it, and a scanner stopped at such an entry drops it as soon as the count is
+written. Each ``frame_start`` empties the slots of the paths above its count. So no entry for a
+removed path can hold the queue, and the active paths keep taking their entries. A slot that was
+armed before a lowered count takes effect is emptied at that ``frame_start``, unapplied.
 
 Occupancy at 16 paths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1175,6 +1216,20 @@ Changes
      - The specification plans 16 active paths a frame; 3.0 is the derivative at that count that
        takes 2.0's place on the chip. The revision lets the host tell it from 2.0, whose
        ``INFO[7:0]`` reads 12.
+   * - 3.1
+     - ``INFO[15:8]`` reads 0x05. The host sees: a frame has at least four slots, so at 1 to 3
+       paths path 0 of the next frame is tracked, the committed segments are armed and ``run`` is
+       sampled 96 cycles after ``frame_start`` rather than at 0, 32 or 64, and the shortest frame
+       is 139 cycles; ``FRAME_COUNT`` keeps its relation to FRAME at 1 and 2 paths; queue entries
+       for paths at or above ``PATH_COUNT`` are dropped when the scanner reaches them, a scanner
+       stopped at such an entry drops it when the count is written, and each ``frame_start``
+       empties the slots of the paths above its count. The host rule on lowering ``PATH_COUNT``
+       is withdrawn. At 4 paths and more, with no entry for a path above the count, the pins are
+       3.0's (the trace comparison). Outline, pins, SRAM placement, lane group and the partition
+       are 3.0's; the top's spare clusters gain a tie-high.
+     - The specification's requirements ask every committed geometry at the pins within three
+       frame periods, which 3.0 missed at 1 and 2 paths (design review, R3-1), and a lowered count
+       stopped the queue for every path (R3-3).
 
 In release 1.1, ECO 1 was the base-layer change: it added the spare cells to 1.0's layouts. ECO 2
 made both changes from those spares with metal and via masks alone, and the mask report showed every
@@ -1183,12 +1238,5 @@ In release 2.0 the RTL holds the change directly, and the spare cells are a stag
 flow. The interface states how dues behave across runs, since a segment left pending from one run
 meets the next run's numbering.
 
-Open points of release 3.0's plan:
-
-- Commit latency at 1 and 2 paths: the count gives about 779 and 766 ``lane_clk`` cycles with the
-  13 cycles to the pins (Frame timing), at or over the 768 of three frame periods. The interface
-  states the guarantee from 3 paths up. Arming at the frame's last path is 1.0's rule, which
-  3.0 keeps with 2.0's function. The held bench runs its workload at the model's path count
-  only, so a run that measures it at 1 and 2 paths needs a bench change (design review, R3-1).
-- Lowering ``PATH_COUNT`` with segments pending for the removed paths stops the queue until the
-  count is raised; the interface gives the host rule (design review, R3-3).
+Release 3.1 closes the two open points of 3.0's plan: the commit latency at 1 and 2 paths
+(Frame timing) and the queue stopped by a lowered ``PATH_COUNT`` (design review, R3-1 and R3-3).
