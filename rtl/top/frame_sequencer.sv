@@ -72,15 +72,20 @@ module frame_sequencer (
 
   // FRAME SCHEDULE
   // Path p of a frame owns cycles 32p to 32p + 31 after frame_start; the request for the next
-  // path is registered on the edge that opens each slot.
+  // path is registered on the edge that opens each slot. A frame has at least MINIMUM_SLOTS
+  // slots, because path 0 of the next frame, and with it the arming of committed segments, must
+  // fall late enough in the frame for a commit to reach the pins within three frame periods.
+  localparam logic [4:0] MINIMUM_SLOTS = 5'd4;
+
   logic [4:0] cycle;
   logic [4:0] path_index;
+  logic [4:0] frame_slots;
   logic       continuing;
   logic       last_slot;
   logic       next_is_last;
 
   assign last_slot = cycle == 5'd31;
-  assign next_is_last = path_index + 5'd2 == frame_path_count;
+  assign next_is_last = path_index + 5'd2 == frame_slots;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,6 +97,7 @@ module frame_sequencer (
       frame_accumulate <= 1'b0;
       frame_stream <= 1'b0;
       frame_path_count <= 5'd1;
+      frame_slots <= MINIMUM_SLOTS;
       track_request <= 1'b0;
       track_path <= '0;
       lane_request <= 1'b0;
@@ -115,12 +121,14 @@ module frame_sequencer (
         SEQUENCE_PATHS: begin
           cycle <= cycle + 5'd1;
           if (last_slot) begin
-            if (path_index + 5'd1 == frame_path_count) begin
+            if (path_index + 5'd1 == frame_slots) begin
               state <= SEQUENCE_WAIT;
             end else begin
               path_index <= path_index + 5'd1;
               if (!next_is_last) begin
-                request(path_index + 5'd2);
+                if (path_index + 5'd2 < frame_path_count) begin
+                  request(path_index + 5'd2);
+                end
               end else begin
                 continuing <= run;
                 if (run) begin
@@ -160,13 +168,13 @@ module frame_sequencer (
     track_path <= path;
   endtask
 
-  // The first path's request is made here too: for a single path it is the frame's last, so run
-  // is sampled now.
+  // The first slot's request is made here too. Path 0 of the next frame never falls in it.
   task automatic start(input logic accumulate, input logic stream);
     frame_start <= 1'b1;
     frame_accumulate <= accumulate;
     frame_stream <= stream;
     frame_path_count <= path_count;
+    frame_slots <= path_count > MINIMUM_SLOTS ? path_count : MINIMUM_SLOTS;
     cycle <= '0;
     path_index <= '0;
     if (stream) begin
@@ -178,11 +186,6 @@ module frame_sequencer (
       state <= SEQUENCE_PATHS;
       if (path_count != 5'd1) begin
         request(5'd1);
-      end else begin
-        continuing <= run;
-        if (run) begin
-          request(5'd0);
-        end
       end
     end
   endtask

@@ -9,6 +9,9 @@ module path_tracker #(
   input  logic        track_request,
   input  logic [4:0]  track_path,
   input  logic        sequence_running,
+  input  logic [4:0]  path_count,
+  input  logic        frame_start,
+  input  logic [4:0]  frame_path_count,
 
   input  logic        state_host_request,
   input  logic        state_host_write,
@@ -120,6 +123,7 @@ module path_tracker #(
     .test_mode             (test_mode),
     .commit_write          (commit_write),
     .commit_value          (commit_value),
+    .path_count            (path_count),
     .queue_head            (queue_head),
     .queue_commit          (queue_commit),
     .queue_host_request    (queue_host_request),
@@ -146,14 +150,18 @@ module path_tracker #(
   assign due_distance = frame_number - selected_segment[57:42];
   assign apply_next = slot_armed[path[$clog2(PATH_COUNT)-1:0]] && due_distance >= 0;
 
+  // A frame that starts with fewer paths empties the slots of the paths it leaves out, so that
+  // the scanner never waits on a path that is no longer tracked.
   for (genvar p = 0; p < PATH_COUNT; p++) begin : g_slot
     logic                    slot_clk;
     logic                    slot_load;
     logic                    slot_apply;
+    logic                    slot_removed;
     logic [SEGMENT_BITS-1:0] segment;
 
     assign slot_load = fill_valid && fill_path == p;
     assign slot_apply = pass_stage[1] && path == p && apply_next;
+    assign slot_removed = frame_start && frame_path_count <= 5'(p);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -170,6 +178,9 @@ module path_tracker #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        slot_full[p] <= 1'b0;
+        slot_armed[p] <= 1'b0;
+      end else if (slot_removed) begin
         slot_full[p] <= 1'b0;
         slot_armed[p] <= 1'b0;
       end else if (slot_load) begin

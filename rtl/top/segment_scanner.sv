@@ -9,6 +9,7 @@ module segment_scanner #(
 
   input  logic                    commit_write,
   input  logic [9:0]              commit_value,
+  input  logic [4:0]              path_count,
   output logic [9:0]              queue_head,
   output logic [9:0]              queue_commit,
 
@@ -44,10 +45,13 @@ module segment_scanner #(
   logic                          scan_stall;
   logic [$clog2(PATH_COUNT)-1:0] stall_path;
 
+  logic                          stall_released;
+
   assign scan_issue = !scan_stall && scan_address != queue_commit;
   assign entry_valid = scan_stage[2];
   assign entry_path = queue_word[62:58];
-  assign entry_dropped = 32'(entry_path) >= PATH_COUNT;
+  assign entry_dropped = entry_path >= path_count;
+  assign stall_released = !slot_full[stall_path] || 5'(stall_path) >= path_count;
 
   // A fill still on its way to the slot blocks the next entry of the same path
   assign entry_blocked = slot_full[entry_path[$clog2(PATH_COUNT)-1:0]]
@@ -72,7 +76,7 @@ module segment_scanner #(
         if (scan_issue) begin
           scan_address <= scan_address + 10'd1;
         end
-        if (scan_stall && !slot_full[stall_path]) begin
+        if (scan_stall && stall_released) begin
           scan_stall <= 1'b0;
         end
       end
