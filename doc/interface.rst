@@ -112,8 +112,12 @@ Byte addresses; all registers are 32 bits.
      - RW
      - [0] ``run``. Set to start the frame sequencer, clear to stop after the current frame. The
        bit is a level: a run starts in any cycle in which the sequencer is idle with its buffers
-       clear and ``run`` is 1. A clear that the sequencer has seen always ends in idle, and if
-       ``run`` is 1 again by then, a new run starts from there. Bits [31:1] read 0.
+       clear and ``run`` is 1. The sequencer samples ``run`` on the edge on which it requests path
+       0 of the next frame, at the start of each frame's last slot (see "Segment queue"). A clear
+       seen there makes the current frame the run's last to be accumulated: path 0 of the next
+       frame is not tracked and nothing is armed. A clear that the sequencer has seen always ends
+       in idle, and if ``run`` is 1 again by then, a new run starts from there. Bits [31:1] read
+       0.
    * - 0x0004
      - ``STATUS``
      - RO
@@ -123,8 +127,10 @@ Byte addresses; all registers are 32 bits.
    * - 0x0008
      - ``PATH_COUNT``
      - RW
-     - [4:0] active paths per frame, 1 to P. Reset value P. A value of 0 reads back as 1 and a
-       value above P as P. Sampled by the sequencer at each frame start.
+     - [4:0] active paths per frame, 1 to P. Reset value P (cfg reset). A value
+       of 0 reads back as 1 and a value above P as P. Sampled by the sequencer at each frame
+       start, and used by the segment scanner from the cycle after the write (see "Segment
+       queue").
    * - 0x000C
      - ``FRAME_COUNT``
      - RO
@@ -252,25 +258,34 @@ The host writes entries at the tail, which it keeps itself, and then writes ``QU
 - A frame has ``max(count, 4)`` slots of 32 core cycles, where ``count`` is the ``PATH_COUNT``
   sampled at its ``frame_start``. Path ``p`` is accumulated in slot ``p``, and at 1 to 3 paths the
   last slots carry no path.
-- At the start of each frame's last slot the tracker takes path 0 of the next frame, and the
-  filled slots are armed if the scanner is settled: it has reached the commit pointer, or it is
-  stopped at an entry whose slot is full. A slot is applied when its path is tracked in a frame
-  whose number is at or after ``due`` (16-bit serial comparison), and it is then emptied.
+- At the start of each frame's last slot the tracker takes path 0 of the next frame and arms
+  every filled slot whose commit the scanner has finished moving. The scanner is settled when it
+  has reached the commit pointer, or is stopped at an entry whose slot is full, and a slot counts
+  as finished once the scanner has been settled since the slot was filled. So the entries of one
+  commit are armed in the same frame, and a commit, a count write or a run of dropped entries
+  that the scanner is still busy with at the arming holds back only its own entries. A slot is
+  applied when its path is tracked in a frame whose number is at or after ``due`` (16-bit serial
+  comparison), and it is then emptied.
 - At each ``frame_start``, the slots of the paths at or above that frame's count are emptied,
   armed or not, and their segments are not applied.
 - So each path takes at most one segment per frame, and a second entry for a path waits in the
-  queue, with every entry behind it, until the first has been applied. A commit of at most P
-  entries with at most one entry per active path reaches the pins within three frame periods of
-  the commit write (768 ``lane_clk`` cycles), when every ``due`` in it has been reached, at every
-  ``PATH_COUNT``. The worst case is about 739 cycles at 1 to 4 paths and falls by about 13 cycles
-  a path above 4, to about 579 at 16.
+  queue, with every entry behind it, until the first has been applied.
+- Commit latency is counted from the write response of ``QUEUE_COMMIT`` to the FRAME of the first
+  frame built with the commit's segments. A commit of at most P entries with at most one entry per
+  active path reaches the pins within three frame periods (768 ``lane_clk`` cycles) at every
+  ``PATH_COUNT``, when no earlier entry for the same paths is still pending and every ``due`` in
+  it is reached by the frame after the commit. Other commits and count writes do not delay it. The
+  worst case is about 741 cycles at 1 to 4 paths and falls by about 13 cycles a path above 4, to
+  about 581 at 16.
 - Lowering ``PATH_COUNT`` in mid-run drops every segment pending for the removed paths: the
   entries that the scanner reaches while the count is below their path, and the slots at the first
   ``frame_start`` with the lower count. The active paths keep taking their entries. A removed
   path is not tracked, so its state-table words keep the values of its last pass. Once the count
   is raised again, the path takes the next entries that the scanner reaches for it, and is tracked
   from the first frame with the higher count. If the count is lowered and raised again before any
-  ``frame_start`` has sampled it, the removed paths' slots keep their segments.
+  ``frame_start`` has sampled it, the removed paths' slots keep their segments. ``QUEUE_HEAD``
+  moves over dropped entries as over taken ones, so the host cannot tell which were dropped, and
+  commits a removed path's segments again after raising the count.
 - Frame numbers start again at 0 with each run, and ``due`` follows that numbering. A slot armed
   in frame ``f`` is applied when ``(f - due) mod 65536`` is below 32,768. A segment left pending
   from an earlier run, or committed while idle with a ``due`` from the old ``FRAME_COUNT``,
@@ -303,8 +318,9 @@ Host access to the memories
    * - Frame buffers
      - No host access.
    * - Registers
-     - ``CONTROL`` and ``PATH_COUNT`` are sampled by the core at frame boundaries, so a write
-       takes effect at the next frame start.
+     - ``CONTROL.run`` is sampled at the start of each frame's last slot and ``PATH_COUNT`` at
+       each frame start, so a write takes effect for the frames from there; the segment scanner
+       uses ``PATH_COUNT`` from the cycle after the write.
 
 Resets
 ------
@@ -327,7 +343,9 @@ Each reset input is asserted asynchronously and may be held for any length of at
        keeps running and answers core-bound transfers with SLVERR. Memory contents are kept.
    * - ``cfg_rst_n``
      - Clears the AXI slave and register file (``CONTROL.run`` is cleared, so the sequencer stops
-       after the current frame) and the bridge's core side, synchronously in ``core_clk``. A
+       after the current frame, and ``PATH_COUNT`` returns to P, which the scanner uses at once
+       and the next ``frame_start`` samples) and the bridge's core side, synchronously in
+       ``core_clk``. A
        request still outstanding in an element is let finish and its answer dropped before the
        bridge starts a new one. Queue pointers and memories are kept.
    * - ``lane_rst_n``

@@ -198,57 +198,63 @@ frame buffers are cleared through port A (256 cycles) before the first accumulat
 that a lane reset cut off is still cleared behind the reader before its buffer is accumulated
 again.
 
-Commit latency. The tracker arms committed segments when it starts path 0 of the next frame, at
-the start of the current frame's last slot: ``4 + 32 (max(count, 4) - 1)`` cycles into the
-accumulation, which is 100 cycles at 1 to 4 paths, 0.58 of a frame at 12 paths and 0.79 at 16. The
-frame built with them is accumulated during the next frame period and leaves the lanes in the one
-after, and a commit written just after an arming waits one more frame. From ``frame_start`` to
-FRAME at the pins takes a further 13 ``lane_clk`` cycles (the swap, the first word's way through
-the FIFO behind the older taps, the DDR register). With a frame of 614.4 core cycles, the worst
-case for a commit whose dues have been reached, with at most one entry per active path, is
+Commit latency. The tracker arms committed segments when it is requested for path 0 of the next
+frame, at the start of the current frame's last slot, ``32 (max(count, 4) - 1)`` cycles after
+``frame_start``: 96 cycles at 1 to 4 paths, 0.57 of a frame at 12 paths and 0.78 at 16. It arms
+each filled slot that the scanner has been settled with since the slot was filled, so a commit's
+entries are armed together, and a later commit, a count write or a run of dropped entries still
+being moved at the arming holds back only its own entries. The frame built with them is
+accumulated during the next frame period and leaves the lanes in the one after, and a commit
+written just after an arming waits one more frame. From ``frame_start`` to FRAME at the pins takes
+a further 13 ``lane_clk`` cycles (the swap, the first word's way through the FIFO behind the older
+taps, the DDR register). With a frame of 614.4 core cycles, the worst case for a commit whose dues
+have been reached, with at most one entry per active path and no earlier entry pending for them,
+is
 
-    ``(3 x 614.4 - 4 - 32 (max(count, 4) - 1)) / 2.4 + 13`` ``lane_clk`` cycles.
+    ``(3 x 614.4 - 32 (max(count, 4) - 1)) / 2.4 + 13`` ``lane_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - ``PATH_COUNT``
-     - Arming (cycles into the frame)
+     - Arming (cycles after ``frame_start``)
      - Worst latency (``lane_clk``)
      - Margin to 768
    * - 0 (acts as 1) to 4
-     - 100
-     - 739
-     - 29
+     - 96
+     - 741
+     - 27
    * - 8
-     - 228
-     - 686
-     - 82
+     - 224
+     - 688
+     - 80
    * - 12
-     - 356
-     - 633
-     - 135
+     - 352
+     - 634
+     - 134
    * - 16 to 31 (act as 16)
-     - 484
-     - 579
-     - 189
+     - 480
+     - 581
+     - 187
 
-Releases 1.0 to 3.0 armed at the start of the last path, so 1 and 2 paths armed 4 and 36 cycles
-into the frame and reached about 779 and 766 cycles. A commit that crosses into ``core_clk`` and
-through the scanner in the few cycles before an arming misses it, which adds at most about 3
-``lane_clk`` cycles to these figures. The bench's ``commit_latency_low_count`` run measures the
+Releases 1.0 to 3.0 armed at the start of the last path, so 1 and 2 paths armed 0 and 32 cycles
+after ``frame_start`` and reached about 781 and 768 cycles, and they armed nothing while the scanner
+was busy, so a second commit just before an arming held the first back a whole frame. A commit
+whose entries reach the core in the few cycles before an arming misses it, which adds at most about
+3 ``lane_clk`` cycles to these figures. The bench's ``commit_latency_low_count`` run measures the
 latency at 1, 2, 3 and 16 paths with a commit one cycle after the arming, and its workload measured
 571 cycles at 16 paths (run 10), whose commits do not fall just after an arming.
 
-Frame number. The frame number changes when the tracker starts path 0, at least 100 cycles after
+Frame number. The frame number changes when the tracker starts path 0, at least 96 cycles after
 ``frame_start``, and FRAME reaches the pins about 31 core cycles (13 ``lane_clk`` cycles) after it,
-so ``FRAME_COUNT`` read at FRAME gives the streamed frame's number plus one at every count.
+so ``FRAME_COUNT`` read at FRAME gives the streamed frame's number plus one at every count, as long
+as the read reaches the core within about 65 cycles of FRAME.
 
 Path count changes. ``PATH_COUNT`` takes effect for the tracker and the elements at the next
 ``frame_start``, and for the scanner at once: an entry for a path at or above the count is dropped
 when the scanner reaches it, and a scanner stopped at such an entry drops it as soon as the count is
-written. Each ``frame_start`` empties the slots of the paths above its count. So no entry for a
-removed path can hold the queue, and the active paths keep taking their entries. A slot that was
+written. Each ``frame_start`` empties the slots of the paths at or above its count. So no entry for
+a removed path can hold the queue, and the active paths keep taking their entries. A slot that was
 armed before a lowered count takes effect is emptied at that ``frame_start``, unapplied.
 
 Occupancy at 16 paths
@@ -1223,7 +1229,8 @@ Changes
        is 139 cycles; ``FRAME_COUNT`` keeps its relation to FRAME at 1 and 2 paths; queue entries
        for paths at or above ``PATH_COUNT`` are dropped when the scanner reaches them, a scanner
        stopped at such an entry drops it when the count is written, and each ``frame_start``
-       empties the slots of the paths above its count. The host rule on lowering ``PATH_COUNT``
+       empties the slots of the paths at or above its count; an arming takes every slot whose
+       commit has been moved whole, even while a later commit is being moved. The host rule on lowering ``PATH_COUNT``
        is withdrawn. At 4 paths and more, with no entry for a path above the count, the pins are
        3.0's (the trace comparison). Outline, pins, SRAM placement, lane group and the partition
        are 3.0's; the top's spare clusters gain a tie-high.

@@ -140,7 +140,11 @@ module path_tracker #(
   );
 
   // PENDING SLOTS
+  // A slot is complete once the scanner has settled after filling it, so that it holds an entry of
+  // a commit that has been moved whole. An arming takes the complete slots even while a later
+  // commit is still being moved, so that commit cannot hold back the earlier ones.
   logic [PATH_COUNT-1:0]   slot_armed;
+  logic [PATH_COUNT-1:0]   slot_complete;
   logic [SEGMENT_BITS-1:0] slot_data [PATH_COUNT];
   logic [SEGMENT_BITS-1:0] selected_segment;
   logic signed [15:0]      due_distance;
@@ -180,17 +184,26 @@ module path_tracker #(
       if (!rst_n) begin
         slot_full[p] <= 1'b0;
         slot_armed[p] <= 1'b0;
+        slot_complete[p] <= 1'b0;
       end else if (slot_removed) begin
         slot_full[p] <= 1'b0;
         slot_armed[p] <= 1'b0;
+        slot_complete[p] <= 1'b0;
       end else if (slot_load) begin
         slot_full[p] <= 1'b1;
         slot_armed[p] <= 1'b0;
+        slot_complete[p] <= 1'b0;
       end else if (slot_apply) begin
         slot_full[p] <= 1'b0;
         slot_armed[p] <= 1'b0;
-      end else if (new_frame && scanner_settled) begin
-        slot_armed[p] <= slot_full[p];
+        slot_complete[p] <= 1'b0;
+      end else begin
+        if (new_frame) begin
+          slot_armed[p] <= slot_full[p] && (slot_complete[p] || scanner_settled);
+        end
+        if (scanner_settled) begin
+          slot_complete[p] <= slot_full[p];
+        end
       end
     end
   end
