@@ -144,19 +144,35 @@ def log_path(folder, number):
     return None
 
 
+def expected_differences(path):
+    """Runs that may differ, each with the changed rule that makes it differ."""
+    expected = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, separator, reason = line.partition("\t")
+        if not separator or not reason.strip():
+            raise SystemExit(f"{path}:{number}: expected a run name, a tab and a reason")
+        expected[name.strip()] = reason.strip()
+    return expected
+
+
 def compare_run(job):
     """One report line for one run, and whether it failed."""
-    number, name, folders, ports = job
+    number, name, folders, ports, reason = job
     notes = []
     logs = []
+    exits = ""
     for side, folder in zip(("reference", "candidate"), folders):
         status_path = Path(folder) / f"run{number:02d}.status"
         status = status_path.read_text().strip() if status_path.is_file() else "missing"
         logs.append(log_path(folder, number))
         if logs[-1] is None:
             notes.append(f"{side}: no log")
-        elif status != "0":
+        elif status != "0" and not (side == "candidate" and reason):
             notes.append(f"{side}: simulator exit {status}")
+        elif status != "0":
+            exits = f"candidate's bench exit {status}, "
 
     difference = None
     if None in logs:
@@ -172,13 +188,22 @@ def compare_run(job):
                        f"candidate {right} ({reference.count} and {candidate.count} events in all)")
         notes += [f"{side}: {problem}" for side, trace in (("reference", reference), ("candidate", candidate))
                   for problem in trace.problems]
+    failed = bool(notes)
+    if reason and difference is None and None not in logs:
+        notes.append("listed as differing, but the same")
+        failed = True
+    elif reason and difference is not None:
+        verdict += f"  differs as listed: {exits}{reason}"
+    elif difference is not None:
+        failed = True
     if notes:
         verdict += "  FAIL: " + ", ".join(notes)
-    return f"{name}  {verdict}", difference is not None or bool(notes)
+    return f"{name}  {verdict}", failed
 
 
 def compare(arguments):
     runs = bench_runs(arguments.design)
+    expected = expected_differences(arguments.expected)
     design_top = json.loads(Path(arguments.design).read_text())["top"]
     reference_ports = top_ports(arguments.reference_top, design_top)
     candidate_ports = top_ports(arguments.candidate_top, design_top)
@@ -201,7 +226,13 @@ def compare(arguments):
             lines.append(f"{side}: FAIL: {len(logs)} runs in {folder}, the design description lists {len(runs)}")
             failed = True
 
-    jobs = [(number, name, folders, reference_ports) for number, (name, _) in enumerate(runs, 1)]
+    unknown = sorted(set(expected) - {name for name, _ in runs})
+    if unknown:
+        lines.append(f"expected differences: FAIL: no such run: {', '.join(unknown)}")
+        failed = True
+
+    jobs = [(number, name, folders, reference_ports, expected.get(name, ""))
+            for number, (name, _) in enumerate(runs, 1)]
     with multiprocessing.Pool(arguments.jobs) as pool:
         for line, run_failed in pool.map(compare_run, jobs, chunksize=1):
             lines.append(line)
@@ -225,6 +256,7 @@ def main():
     compare_command.add_argument("--reference-top", required=True)
     compare_command.add_argument("--candidate-top", required=True)
     compare_command.add_argument("--jobs", type=int, default=1)
+    compare_command.add_argument("--expected", required=True)
     arguments = parser.parse_args()
 
     if arguments.command == "runs":
