@@ -15,3 +15,7 @@ set spare_units {
 # Keep-outs: the fixed lane pin buffers with a margin, and sites beside each clock tree cell.
 set spare_fixed_margin 20.0
 set spare_clock_margin 1.92
+
+# A tie-high in each cluster gives a constant 1 without spending an inverter; its output stays open
+# until a change uses it.
+set spare_tie_high_cell sg13g2_tiehi

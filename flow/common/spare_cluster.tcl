@@ -16,4 +16,5 @@ set spare_cluster {
   sg13g2_dfrbpq_1 2
 }
 set spare_tie_cell sg13g2_tielo
+set spare_tie_high_cell ""
 set spare_tie_fanout 8

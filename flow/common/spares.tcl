@@ -272,6 +272,11 @@ foreach centre $centres {
     incr tie_index
     incr tie_count
   }
+  if {$spare_tie_high_cell ne ""} {
+    set tie_high [place_spare $spare_tie_high_cell ${cluster}_tie_high $x $y]
+    $tie_high setDoNotTouch 1
+    incr tie_count
+  }
   foreach inst $members {
     if {![[$inst getMaster] isSequential]} {
       $inst setDoNotTouch 1
