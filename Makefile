@@ -310,5 +310,6 @@ signoff:
 include tests.mk
 include release.mk
 include trace.mk
+include probes.mk
 include power.mk
 include area.mk

@@ -5,10 +5,11 @@ Test plan
 port and the three clocks and resets, and compares every frame received on the four lanes with the
 reference model. Each run is chosen with ``+test=NAME``, and a run that takes random values takes its
 seed from ``+seed=N``. The sign-off runs are the twelve listed in the design's bench settings, the
-partition's the first eight. From release 2.0 on the bench is held as the specification gives it
-(release 1.1's), so a test that a change would need is listed in ``tb/pending`` instead of added. A
-second bench, for FRAME alignment, is run by ``make frame-phase`` on the RTL and on the routed
-netlists.
+partition's the first eight. Release 3.1's four new runs form a second sign-off bench of the same
+top. From release 2.0 to 3.0 the bench was held as the specification gave it
+(release 1.1's), and a test that a change would need was listed in ``tb/pending`` instead. Release
+3.1 changes the bench and the model for the first time since (below). A second bench, for FRAME
+alignment, is run by ``make frame-phase`` on the RTL and on the routed netlists.
 
 Release 2.0 changes no function, only clocks: every register bank that holds its value for most of
 a frame gets a clock gate. ``make trace-compare`` therefore runs all twelve bench runs on 2.0's RTL
@@ -26,10 +27,239 @@ runs at 12 paths (``AOA_PATH_COUNT``), and gives the reference 3.0's revision: a
 give the same trace at every port. The CORDIC, whose registers now keep fewer bits of the residual
 angle, is compared with 2.0's for every one of the 65,536 input angles by ``make cordic-compare``,
 and ``cordic-compare-case`` keeps one bit too few and is caught. The review of the 16-path plan
-asks for two runs that the held bench cannot make, listed in ``tb/pending``: commit latency at 1
-and 2 paths with the commit just after the arming (R3-1), and ``PATH_COUNT`` lowered with segments
-pending for the removed paths (R3-3). The existing ``host_access`` run covers R3-2: it commits
-four segments of one path in one commit and checks that each is applied in turn.
+asked for two runs that the held bench could not make (R3-1 and R3-3), which release 3.1 adds. The
+existing ``host_access`` run covers R3-2: it commits four segments of one path in one commit and
+checks that each is applied in turn.
+
+Release 3.1
+-----------
+
+Release 3.1 gives a frame ``max(count, 4)`` slots, so the tracker takes path 0 of the next frame
+and arms the slots at the start of the last slot, which at 1 to 3 paths is later in the frame than
+before. An arming takes every slot that the scanner has been settled with since it was filled. The
+scanner drops an entry for a path at or above the current ``PATH_COUNT`` and leaves a stop at such
+an entry once the count is written, and each ``frame_start`` empties the slots of the paths at or
+above its count. ``INFO`` gives revision 0x05.
+
+The model follows the queue rules as the interface states them:
+
+- the scanner drops an entry by the count that it reads back, even when the entry's slot is full;
+- a count write first lets the scanner finish the entries it had reached by the old count;
+- each frame empties the slots of the paths at or above its count before it tracks;
+- an arming that falls while the scanner is still moving entries arms the slots filled before and
+  leaves the moving entries for the next arming.
+
+The sequencing rules are frame-level and need nothing in the model. The bench places a count write
+in one of three ways inside its window of frames: before the arming, after the arming but before
+the ``frame_start`` (the frame takes the count but the arming does not), or, for a lower count,
+before an arming that the released scanner leaves unsettled. The last item of the list above is
+the one change of an existing expectation: a commit placed at the arming used to arm nothing in
+that frame, and now arms the slots of the earlier commits. It follows from R31-1 and applies to
+every run that commits while running. All twelve earlier runs pass with it on the 3.1 RTL.
+
+Three of the new runs time host writes against the tracker's arming (``new_frame``), the write of
+``QUEUE_COMMIT`` into the scanner, the ``PATH_COUNT`` register, ``frame_start`` and the
+sequencer's sampling of ``run``. No pin shows these, so they are read inside the design.
+
+Where the runs live
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off's design check allows the main bench (``designs/aoa_emulator.json``) twelve runs at
+most, and no reference from the bench into ``dut``, and its mutant runs build the design flattened,
+where internal names do not exist. With the new runs and the internal assertions in
+``tb/aoa_emulator_tb.sv`` the design check failed with 16 runs and 65 such references. We therefore
+split the bench in two:
+
+- ``tb/aoa_emulator_tb.sv`` keeps to the pins. It holds every run, but the main bench lists only
+  the twelve earlier ones, and the partition's bench the first eight.
+- ``tb/aoa_emulator_probes.sv`` is bound into ``aoa_emulator_tb`` as ``u_probes``. It reads the
+  design's internal signals by absolute names (``aoa_emulator_tb.dut...``), writes the arming,
+  commit, count and run cycles into the bench's own variables, and holds the internal assertions.
+- ``make bench-probes`` (``probes.mk``) builds the bench with the probes file and runs the four new
+  runs and ``reset_core`` in the simulator. Each must end in ``BENCH PASS``.
+  ``make bench-probes-case`` runs them on release 3.0's RTL, given this release's revision, and
+  fails unless ``commit_latency_low_count`` and ``path_count_lowered_pending`` both fail there.
+
+A declaration as sign-off's extra bench was tried first. The design and coverage checks took it,
+but the mutant check could not build it (``Can't find definition of 'frame_start'`` in the
+flattened design), so the runs stand as a project target and do not count for sign-off's mutant
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Run
+     - Bench
+     - Internal signals
+   * - the twelve earlier runs
+     - main
+     - none
+   * - ``commit_latency_low_count``
+     - ``make bench-probes``
+     - arming, commit write, ``frame_start``
+   * - ``path_count_lowered_pending``
+     - ``make bench-probes``
+     - arming, armed slots, ``PATH_COUNT``, ``frame_start``
+   * - ``run_restart_window``
+     - ``make bench-probes``
+     - ``run``, the sequencer's sampled clear and idle
+   * - ``segment_across_runs``
+     - ``make bench-probes``
+     - none
+
+A run that needs the probes fails at its start when they are not bound (``BENCH FAIL ... this
+build has no probes module``). ``segment_across_runs`` needs none and passes in either build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``commit_latency_low_count``
+     - At ``PATH_COUNT`` 1, 2, 3 and 16: a short run with ``FRAME_COUNT`` read at every FRAME
+       (``f + 1``, and ``f`` in the last frame), then commits of gain segments, due now, for the
+       active paths, each timed so that the commit reaches the scanner one cycle after an arming.
+       The start of the next write is corrected after each commit until three land one cycle after
+       the arming. The latency is counted in ``lane_clk`` cycles from the commit write, and from its response, to
+       the FRAME of the first frame that shows it, and must be 768 or less. Every frame matches the
+       model.
+   * - ``path_count_lowered_pending``
+     - At 16 paths the slots of paths 8 to 15 hold segments due 300 frames ahead, and a second
+       entry for path 9 stops the scanner with entries for paths 2, 5, 12, 0 and 7 behind it.
+       ``PATH_COUNT`` is lowered to 8: the entries of paths 0 to 7 are applied, path 12's is
+       dropped and ``QUEUE_HEAD`` reaches the commit pointer. At 8 paths, entries for removed
+       paths are dropped and a removed path's state word does not change. Raised to 16, paths 8 to
+       15 take new segments. Then path 12's slot is armed, due now, and the count falls between
+       that arming and the next ``frame_start``, so the segment is never applied. Last, with the
+       scanner stopped at a second entry for path 12, the count write is stepped over the arming
+       cycle and the entry for path 3 behind it must be applied.
+   * - ``run_restart_window``
+     - A plain stop times the window from the cycle in which the sequencer samples a clear of
+       ``run`` to idle (778 core cycles). The host then clears ``run`` and sets it again at 8
+       points spread over the window and at 8 points 2 cycles apart around idle, from 8 before it
+       to 6 after. Each time the sequencer must reach idle, a new run must start, and
+       ``FRAME_COUNT`` must read 1, 2 and 3 at the FRAMEs of its frames 0, 1 and 2. The frames
+       match the model, which numbers the new run from 0 after the old run's last frame.
+   * - ``segment_across_runs``
+     - A segment for path 5 due 12 frames ahead is armed in a short run, with a second entry for
+       path 5 and one for path 9 behind it, and the run is stopped before that frame. While idle,
+       segments due 0xFFF0, due 0 and due 3 frames after the first are committed. In the next run
+       ``QUEUE_HEAD`` still stands at the second entry for path 5 two frames before the due frame,
+       and every entry is applied by 5 frames after it, in the frames that the serial rule gives.
+       The model predicts each frame.
+
+We ran each new run on the 3.1 RTL and on release 3.0's RTL (``f40cf05``) with the new bench and
+a copy of the model whose ``REVISION`` is 0x04, so that 3.0's ``INFO`` passes. The two runs for the
+fixes fail on 3.0, with these first messages. ``run_restart_window`` and ``segment_across_runs``
+pass on both, since the rules they check did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run on 3.0's RTL
+     - First failures
+   * - ``commit_latency_low_count``
+     - ``FRAME_COUNT 2 at FRAME of frame 0, expected 1 (last frame 4)`` at 1 path, then
+       ``commit 2097 reached the lanes 778 lane cycles after it was taken``
+   * - ``path_count_lowered_pending``
+     - ``frame 20 (frame number 20) differs from the model in all 1 placements``, then
+       ``QUEUE_HEAD 8 after PATH_COUNT was lowered, expected 14``
+
+Commit latency with the commit one cycle after the arming, worst of three commits, in
+``lane_clk`` cycles from the commit write and from its response:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PATH_COUNT``
+     - 3.1, from the write
+     - 3.1, from the response
+     - 3.0, from the write
+     - 3.0, from the response
+   * - 1
+     - 741
+     - 739
+     - 781
+     - 779
+   * - 2
+     - 741
+     - 739
+     - 768
+     - 766
+   * - 3
+     - 741
+     - 739
+     - 754
+     - 752
+   * - 16
+     - 581
+     - 579
+     - 581
+     - 579
+
+In ``path_count_lowered_pending`` on the 3.1 RTL the count fell 6 core cycles after path 12's
+slot was armed and 128 before the ``frame_start``. Built with Verilator the stepped writes landed
+5, 3, 2, 1, 1 cycles before the arming, in its cycle, and 2 after; in ``make bench-probes`` they
+landed 3, 3, 2 and 1 before and 1, 2 and 2 after, since a write reaches the core on a ``cfg_clk``
+edge, and the run tries again at other frame phases until one lands in the arming cycle (the
+second added try did). The case of a second commit just before the
+next arming (R31-1) has no run yet.
+
+Internal assertions
+~~~~~~~~~~~~~~~~~~~
+
+Some mutants of the RTL survived release 3.0's bench at sign-off because they change nothing at
+the pins. The probes module checks these rules between ``core_clk`` edges, once the first reset
+has acted, in every run of ``make bench-probes``. The main bench and the partition's bench do not
+check them, because both must keep out of ``dut``, so these mutants can still survive sign-off's
+mutant check, which runs only those benches.
+
+- The path cache of each element opens the clock gate of entry ``i`` (``GATE`` or ``SCE`` at the
+  gating cell) only in a cycle that writes entry ``i``.
+- In each element's projector, the offset and delay valid bits and the CORDIC's nine valid bits
+  follow the broadcast strobe one stage a cycle, and are all zero in reset. The tracker's two
+  CORDICs are held to the same rule.
+- No SRAM of the state table, the queue or an element's templates has its read enable high in a
+  write cycle.
+
+Each mutant was planted by hand in a copy of the RTL and the bench with the probes was built on it
+with the simulator. The CORDIC mutants were planted in the projector's instance only. The two path-cache
+mutants were planted in entry 15 of every element, since the copy has no way to name element 2
+alone. Six of the seven fail every run with the probes, with these first messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - First message
+   * - ``cordic_rotator.sv:134``, projector's ``valid[3]`` stuck at 1
+     - ``element 0 projection valid bits 00000100000, expected 00000000000 in reset``
+   * - ``cordic_rotator.sv:134``, projector's ``valid[2]`` stuck at 1
+     - ``element 0 projection valid bits 00000010000, expected 00000000000 in reset``
+   * - ``path_projector.sv:82``, ``delay_valid`` stuck at 1
+     - ``element 0 projection valid bits 00000000010, expected 00000000000 in reset``
+   * - ``path_cache.sv:42``, entry 15's gate enable stuck at 1
+     - ``element 0 path cache gates open 8000 in a cycle that writes 0000``
+   * - ``clock_gate.sv:9``, ``test_enable`` inverted at entry 15's ``SCE``
+     - ``element 0 path cache gates open 8000 in a cycle that writes 0000``
+   * - ``sram_1p_64x64.sv:12``, the state table's ``A_REN`` stuck at 1
+     - ``state table SRAM read enable high in a write cycle``
+
+The seventh, the projector's CORDIC ``valid`` never reset (``cordic_rotator.sv:134``), is caught
+only when a core reset falls while a rotation is in flight, because the pipeline flushes itself
+within nine cycles of a quiet clock. None of the four new runs has such a reset, so all four pass
+on it. ``reset_core`` built with the probes fails on it with ``element 0 projection valid bits
+01000000000, expected 00000000000 in reset``, which is why ``make bench-probes`` runs
+``reset_core`` too.
+
+The sequencer's clear of ``path_index`` in the first frame of a run has no observable and no
+test. The index is already 0 whenever a run starts: the reset clears it, and so does the
+``frame_start`` of every run's last, stream-only frame, after which the stream, drain, idle and
+prime states leave it alone. Clearing it again changes nothing, so the mutant is equivalent.
 
 Resets
 ------
@@ -258,6 +488,8 @@ Other runs
      - ``INFO`` and ``FRAME_COUNT`` at every FRAME of a first run, through a clear and set of
        ``CONTROL.run`` within a frame, a stop, two idle frame times and a second run, with segments
        due at frames 2 and 3: the count restarts from 0 with each run.
+   * - Release 3.1's four
+     - See "Release 3.1" above.
    * - ``frame-phase``
      - A make target with its own bench, outside the sign-off list (below).
 

@@ -187,7 +187,8 @@ package aoa_model_pkg;
     bit        slot_armed [PATHS];
     bit [63:0] slot_entry [PATHS];
     bit [15:0] frame_number;
-    int        path_count;
+    int        path_count;                              // PATH_COUNT as read back, which the scanner sees
+    int        late_count;                              // -1, or a count written after the next arming
     int        built;                                   // frames built since the core reset
     bit [31:0] taps [ELEMENTS][TAPS];
     bit        applied [PATHS];                         // segment applied in the last frame
@@ -198,6 +199,7 @@ package aoa_model_pkg;
       commit = '0;
       frame_number = '0;
       path_count = PATHS;
+      late_count = -1;
       built = 0;
       foreach (slot_full[p]) begin
         slot_full[p] = 0;
@@ -216,7 +218,7 @@ package aoa_model_pkg;
     // Loops rather than whole-array compares, which the simulator's C++ build expands element by element
     function bit same_as(aoa_model other);
       if (head != other.head || commit != other.commit || frame_number != other.frame_number
-          || path_count != other.path_count || built != other.built)
+          || path_count != other.path_count || late_count != other.late_count || built != other.built)
         return 0;
       foreach (slot_full[p])
         if (slot_full[p] != other.slot_full[p] || slot_armed[p] != other.slot_armed[p]
@@ -240,7 +242,8 @@ package aoa_model_pkg;
     endfunction
 
     // Moves committed entries into free slots, in order, as the scanner does, and counts the
-    // entries it moved or dropped.
+    // entries it moved or dropped. An entry for a path at or above the count is dropped even when
+    // its slot is full.
     function int scan();
       bit [63:0] entry;
       int path;
@@ -250,7 +253,7 @@ package aoa_model_pkg;
       while (head != commit) begin
         entry = queue[head[8:0]];
         path = int'(entry[62:58]);
-        if (path >= PATHS) begin
+        if (path >= path_count) begin
           head++;
         end else if (slot_full[path]) begin
           break;
@@ -263,6 +266,24 @@ package aoa_model_pkg;
         count++;
       end
       return count;
+    endfunction
+
+    // A PATH_COUNT write. The scanner has judged the entries it reached before the write by the
+    // old count. A write that falls between the arming and the frame_start of the next frame is
+    // taken by that frame but not by its arming.
+    function void write_count(int count, bit after_arming);
+      void'(scan());
+      if (after_arming)
+        late_count = count;
+      else
+        path_count = count;
+    endfunction
+
+    function void remove_paths();
+      for (int p = path_count; p < PATHS; p++) begin
+        slot_full[p] = 0;
+        slot_armed[p] = 0;
+      end
     endfunction
 
     function void arm();
@@ -321,17 +342,24 @@ package aoa_model_pkg;
       return out;
     endfunction
 
-    // One whole frame: arming, tracking, projection and accumulation in path order.
-    function void build_frame(bit arm_slots);
+    // One whole frame: arming, the count sampled at frame_start with the removed paths' slots
+    // emptied, then tracking, projection and accumulation in path order. Without scan_first the
+    // arming takes only the slots filled before, as when the scanner is still moving entries.
+    function void build_frame(bit scan_first);
       broadcast_t path;
       cache_entry_t entry;
       bit [31:0] template_word;
       int n;
 
-      if (arm_slots) begin
+      if (scan_first)
         void'(scan());
-        arm();
+      arm();
+      if (late_count >= 0) begin
+        void'(scan());
+        path_count = late_count;
+        late_count = -1;
       end
+      remove_paths();
 
       foreach (taps[e, t])
         taps[e][t] = '0;

@@ -252,13 +252,13 @@ module aoa_emulator_tb;
   class bench_world;
     aoa_model model;
     int       next_change;
-    bit       skip_arm;
+    bit       hold_scan;                              // the next arming comes before the scanner settles
     int       commit_frame [int];
 
     function new();
       model = new();
       next_change = 0;
-      skip_arm = 0;
+      hold_scan = 0;
     endfunction
 
     function bench_world copy();
@@ -267,7 +267,7 @@ module aoa_emulator_tb;
       twin = new();
       twin.model = model.copy();
       twin.next_change = next_change;
-      twin.skip_arm = skip_arm;
+      twin.hold_scan = hold_scan;
       twin.commit_frame = commit_frame;
       return twin;
     endfunction
@@ -278,6 +278,7 @@ module aoa_emulator_tb;
   int         commit_latency [int];
   int         skip_allowance = 0;
   bit         sequencer_running = 0;
+  int         restart_frame = -1;                    // last frame of a run that restarts unseen by stop_run
   int         frames_checked = 0;
 
   bit [31:0] template_image [ELEMENTS][TEMPLATE_WORDS];
@@ -331,13 +332,15 @@ module aoa_emulator_tb;
       CHANGE_TEMPLATE:
         world.model.templates[change.index / TEMPLATE_WORDS][change.index % TEMPLATE_WORDS] = change.data[31:0];
       CHANGE_COMMIT: begin
+        if (busy) begin
+          void'(world.model.scan());
+          world.hold_scan = 1;
+        end
         world.model.commit = change.data[9:0];
-        if (busy)
-          world.skip_arm = 1;
         world.commit_frame[id] = busy ? frame + 1 : frame;
       end
       CHANGE_COUNT:
-        world.model.path_count = int'(change.data);
+        world.model.write_count(int'(change.data), busy);
     endcase
     world.next_change = id + 1;
   endfunction
@@ -364,8 +367,8 @@ module aoa_emulator_tb;
         end
 
         other = current.copy();
-        other.model.build_frame(!other.skip_arm);
-        other.skip_arm = 0;
+        other.model.build_frame(!other.hold_scan);
+        other.hold_scan = 0;
         out.push_back(other);
 
         if (changes[id].kind == CHANGE_COMMIT) begin
@@ -373,19 +376,31 @@ module aoa_emulator_tb;
           apply_change(other, id, 1);
           work.push_back(other);
         end
+
+        // A count written after the arming reaches only the frame_start. A lower count can also
+        // release a stopped scanner, whose entries then move after the arming.
+        if (changes[id].kind == CHANGE_COUNT) begin
+          other = current.copy();
+          apply_change(other, id, 1);
+          work.push_back(other);
+          if (int'(changes[id].data) < current.model.path_count) begin
+            other = current.copy();
+            apply_change(other, id, 0);
+            other.hold_scan = 1;
+            work.push_back(other);
+          end
+        end
         apply_change(current, id, 0);
       end
 
       // The scanner's speed is not specified, so a long backlog may still be moving when the frame arms.
-      if (!current.skip_arm && current.model.scan() > SCAN_BACKLOG) begin
-        other = current.copy();
-        other.skip_arm = 1;
+      other = current.copy();
+      if (!current.hold_scan && current.model.scan() > SCAN_BACKLOG) begin
         other.model.build_frame(0);
-        other.skip_arm = 0;
         out.push_back(other);
       end
-      current.model.build_frame(!current.skip_arm);
-      current.skip_arm = 0;
+      current.model.build_frame(!current.hold_scan);
+      current.hold_scan = 0;
       out.push_back(current);
     end
   endfunction
@@ -486,8 +501,14 @@ module aoa_emulator_tb;
         if (latency > worst_commit_lane_cycles)
           worst_commit_lane_cycles = latency;
         if (latency > COMMIT_LIMIT_LANE_CYCLES)
-          fail($sformatf("commit %0d reached the lanes %0d lane cycles after its response", id, latency));
+          fail($sformatf("commit %0d reached the lanes %0d lane cycles after it was taken", id, latency));
       end
+    end
+
+    if (restart_frame >= 0 && worlds[0].model.frame_number == 16'(restart_frame + 1)) begin
+      foreach (worlds[i])
+        worlds[i].model.start_run();
+      restart_frame = -1;
     end
     frames_checked++;
   endfunction
@@ -669,6 +690,24 @@ module aoa_emulator_tb;
     if (nonzero && !reset_window)
       fail("lane data outside a frame");
   endtask
+
+  // DESIGN PROBES
+  // The commit latency, PATH_COUNT and restart runs time their writes against the tracker's arming
+  // and the sequencer's sampling of run, which no pin shows. The probes module of the extra bench
+  // (tb/aoa_emulator_probes.sv) is bound in here and fills these from inside the design, so this
+  // file keeps to the pins. Without it the runs that need them fail at their start.
+  bit     probes_bound = 0;
+  longint arming_cycle = -1;
+  longint frame_start_cycle = -1;
+  longint arming_offset = -1;                         // core cycles from frame_start to the next arming
+  longint commit_cycle = -1;
+  int     commit_lane_cycle = 0;
+  longint count_cycle = -1;
+  longint run_cycle = -1;
+  longint clear_sampled_cycle = -1;
+  longint idle_cycle = -1;
+  bit [15:0] clear_sampled_frame = '0;
+  bit [PATHS-1:0] probed_armed = '0;
 
   // AXI PORT IN RESET
   always @(posedge cfg_clk)
@@ -2004,8 +2043,8 @@ module aoa_emulator_tb;
 
     // FRAME NUMBER ACROSS RUNS
     // FRAME_COUNT is read once at every FRAME. The tracker starts frame f + 1 before frame f reaches the
-    // lanes, and frame f + 2 at the start of frame f + 1's last path, about half a frame after FRAME at
-    // 12 paths, so a read just after FRAME sees f + 1. The run's last frame is the exception: no frame
+    // lanes, and frame f + 2 at the start of frame f + 1's last slot, so a read just after FRAME sees
+    // f + 1. The run's last frame is the exception: no frame
     // follows it, so the read sees f. The reads are judged after the stop, once the model shows which
     // frame was last.
     bit [15:0] frames_read [$];
@@ -2452,6 +2491,384 @@ module aoa_emulator_tb;
       foreach (stop_masks[i])
         test_reset_stop(stop_masks[i]);
     endtask
+
+    // PROBES CHECK
+    function bit probes_missing();
+      if (!probes_bound)
+        fail($sformatf("test %s reads the design's arming and run sampling, and this build has no probes module",
+                       test_name));
+      return !probes_bound;
+    endfunction
+
+    // WRITES TIMED AGAINST THE ARMING
+    // Waits for the next frame_start, then until advance core cycles before that frame's arming.
+    task wait_before_arming(int advance, output longint frame_start);
+      longint previous;
+
+      previous = frame_start_cycle;
+      wait (frame_start_cycle != previous);
+      frame_start = frame_start_cycle;
+      wait (core_cycle >= frame_start + arming_offset - advance);
+    endtask
+
+    task expect_head(bit [9:0] expected, string when);
+      bit [31:0] head;
+
+      read_register(QUEUE_HEAD, head);
+      if (head[9:0] != expected)
+        fail($sformatf("QUEUE_HEAD %0d %s, expected %0d", head[9:0], when, expected));
+    endtask
+
+    function bit [15:0] random_gain();
+      return 16'($urandom_range(19896, 3000));
+    endfunction
+
+    // COMMIT LATENCY AT EVERY COUNT
+    // One commit of gain segments, due now, for some of the active paths. The advance is moved after
+    // each try so that the next commit lands one cycle after the arming.
+    task commit_after_arming(int count, ref int advance, output int offset, output int latency, output int response_delay);
+      bit [63:0] entries [$];
+      int paths [$];
+      longint frame_start;
+      int id;
+
+      for (int p = 0; p < count; p++)
+        if (count < 4 || $urandom_range(2) != 0)
+          paths.push_back(p);
+      paths.shuffle();
+      foreach (paths[i])
+        entries.push_back(gain_segment(paths[i], next_frame_number() - 16'($urandom_range(2)), 1, random_gain(),
+                                       16'($urandom)));
+      foreach (entries[i]) begin
+        write_queue_entry(queue_tail, entries[i]);
+        queue_tail++;
+      end
+
+      wait_before_arming(advance, frame_start);
+      commit_queue(queue_tail, 1);
+      id = changes.size() - 1;
+      response_delay = changes[id].response_lane_cycle - commit_lane_cycle;
+      changes[id].response_lane_cycle = commit_lane_cycle;
+      wait (arming_cycle > frame_start);
+      offset = int'(commit_cycle - arming_cycle);
+      advance += offset - 1;
+
+      wait_placed();
+      wait_checks(3);
+      latency = commit_latency.exists(id) ? commit_latency[id] : -1;
+    endtask
+
+    task test_commit_latency_low_count();
+      int counts [4] = '{1, 2, 3, PATHS};
+      int advance;
+      int offset;
+      int latency;
+      int response_delay;
+      int worst;
+      int worst_response;
+      int hits;
+      bit [15:0] last;
+
+      power_up();
+      if (probes_missing())
+        return;
+      load_setup();
+      advance = 12;
+      foreach (counts[c]) begin
+        write_path_count(counts[c], counts[c]);
+
+        // FRAME_COUNT at every FRAME of a short run
+        start_run();
+        follow_frames(3);
+        stop_following(last);
+
+        start_run();
+        wait_checks(2);
+        worst = -1;
+        worst_response = -1;
+        hits = 0;
+        for (int attempt = 0; attempt < 10 && hits < 3; attempt++) begin
+          commit_after_arming(counts[c], advance, offset, latency, response_delay);
+          if (offset != 1)
+            continue;
+          hits++;
+          if (latency < 0)
+            fail($sformatf("commit one cycle after the arming at %0d paths not seen on the lanes", counts[c]));
+          if (latency > worst)
+            worst = latency;
+          if (latency - response_delay > worst_response)
+            worst_response = latency - response_delay;
+        end
+        if (hits == 0)
+          fail($sformatf("no commit landed one cycle after an arming at %0d paths", counts[c]));
+        else
+          $display("commit latency at PATH_COUNT %0d: %0d lane_clk cycles from the commit write, %0d from its response, to FRAME (worst of %0d commits one cycle after the arming)",
+                   counts[c], worst, worst_response, hits);
+        if (worst > COMMIT_LIMIT_LANE_CYCLES)
+          fail($sformatf("commit latency %0d lane cycles at %0d paths", worst, counts[c]));
+        stop_run();
+      end
+    endtask
+
+    // PATH_COUNT LOWERED WITH SEGMENTS PENDING
+    int count_latency = 0;                            // core cycles from a PATH_COUNT write's start to the register
+    int count_offsets [int];
+
+    // Path 12's segment is armed, due now, and the count falls before the frame that armed it starts.
+    task lower_after_arming(int removed, int half);
+      bit [63:0] word;
+      bit [15:0] gain;
+      longint armed;
+      longint frame_start;
+
+      // committed early in a frame, so that its arming falls later in the same frame
+      gain = random_gain();
+      wait_before_arming(400, frame_start);
+      commit_segments({gain_segment(removed, next_frame_number(), 1, gain, 16'h1234),
+                       gain_segment(2, next_frame_number(), 1, random_gain(), 16'h4321)}, 0);
+      wait (probed_armed[removed]);
+      armed = arming_cycle;
+      frame_start = frame_start_cycle;
+      write_path_count(half, half);
+      wait (frame_start_cycle != frame_start);
+      if (count_cycle < armed || count_cycle >= frame_start_cycle)
+        fail($sformatf("PATH_COUNT write at core cycle %0d, not between the arming at %0d and frame_start at %0d",
+                       count_cycle, armed, frame_start_cycle));
+      else
+        note($sformatf("PATH_COUNT lowered %0d core cycles after path %0d's slot was armed, %0d before frame_start",
+                       count_cycle - armed, removed, frame_start_cycle - count_cycle));
+      wait_placed();
+      wait_checks(3);
+      write_path_count(PATHS, PATHS);
+      wait_placed();
+      wait_checks(3);
+      read_state(3 * removed + 2, word);
+      if (word[63:48] == gain)
+        fail($sformatf("path %0d took a segment armed in the frame whose count removed it", removed));
+    endtask
+
+    // A PATH_COUNT write landing step core cycles from the arming, with the scanner stopped at a
+    // second entry for a removed path and an entry for an active path behind it.
+    task lower_at_arming(int removed, int half, int step);
+      longint frame_start;
+      int offset;
+
+      commit_segments({gain_segment(removed, next_frame_number() + 16'd300, 1, random_gain(), 16'($urandom))}, 0);
+      wait_placed();
+      wait_checks(1);
+      commit_segments({gain_segment(removed, next_frame_number(), 1, random_gain(), 16'($urandom)),
+                       gain_segment(3, next_frame_number(), 1, random_gain(), 16'($urandom))}, 0);
+      wait_placed();
+      wait_checks(2);
+      expect_head(queue_tail - 10'd2, "with the scanner stopped at a second entry of a path");
+
+      wait_before_arming(count_latency - step, frame_start);
+      write_path_count(half, half);
+      wait (arming_cycle > frame_start);
+      offset = int'(count_cycle - arming_cycle);
+      count_offsets[offset] = 1;
+      note($sformatf("PATH_COUNT changed %0d core cycles from the arming", offset));
+      wait_placed();
+      wait_checks(3);
+      expect_head(queue_tail, "after PATH_COUNT was lowered at the arming");
+      write_path_count(PATHS, PATHS);
+      wait_placed();
+      wait_checks(2);
+    endtask
+
+    task test_path_count_lowered_pending();
+      bit [63:0] entries [$];
+      bit [63:0] earlier;
+      bit [63:0] later;
+      bit [15:0] now;
+      longint start;
+      int half;
+      int stopper;
+
+      half = PATHS / 2;
+      stopper = half + 1;
+      power_up();
+      if (probes_missing())
+        return;
+      load_setup();
+      start_run();
+      wait_checks(2);
+
+      // slots of the upper half held by dues far ahead, the scanner stopped at a second entry
+      now = next_frame_number();
+      for (int p = half; p < PATHS; p++)
+        entries.push_back(gain_segment(p, now + 16'd300, 1, random_gain(), 16'($urandom)));
+      commit_segments(entries, 0);
+      wait_placed();
+      wait_checks(2);
+      now = next_frame_number();
+      entries = {gain_segment(stopper, now, 1, random_gain(), 16'($urandom)),
+                 gain_segment(2, now, 1, random_gain(), 16'($urandom)),
+                 motion_segment(5, now, 18'h0_0800, 12'h0A0, 12'hF60),
+                 gain_segment(PATHS - 4, now, 1, random_gain(), 16'($urandom)),
+                 gain_segment(0, now, 1, random_gain(), 16'($urandom)),
+                 gain_segment(half - 1, now, 0, random_gain(), 16'($urandom))};
+      commit_segments(entries, 0);
+      wait_placed();
+      wait_checks(3);
+      expect_head(queue_tail - 10'd6, "with the scanner stopped at a second entry of a path");
+
+      // lowered: the active paths take their entries, the removed paths' are dropped
+      @(posedge cfg_clk);
+      start = core_cycle;
+      write_path_count(half, half);
+      count_latency = int'(count_cycle - start);
+      wait_placed();
+      wait_checks(3);
+      expect_head(queue_tail, "after PATH_COUNT was lowered");
+
+      // a removed path's words keep their last pass, and its entries are dropped
+      read_state(3 * (PATHS - 2), earlier);
+      now = next_frame_number();
+      commit_segments({gain_segment(PATHS - 6, now, 1, random_gain(), 16'($urandom)),
+                       gain_segment(3, now, 1, random_gain(), 16'($urandom)),
+                       gain_segment(PATHS - 2, now, 1, random_gain(), 16'($urandom)),
+                       motion_segment(6, now, 18'h3_F800, 12'hF10, 12'h0E0)}, 0);
+      wait_placed();
+      wait_checks(3);
+      expect_head(queue_tail, "after entries for removed paths");
+      read_state(3 * (PATHS - 2), later);
+      if (later != earlier)
+        fail($sformatf("state word %0d of a removed path moved from %016h to %016h", 3 * (PATHS - 2), earlier, later));
+
+      // raised again: tracked from the first frame with the higher count, taking new entries
+      write_path_count(PATHS, PATHS);
+      wait_placed();
+      wait_checks(2);
+      now = next_frame_number();
+      entries = {};
+      for (int p = PATHS - 1; p >= half; p--)
+        entries.push_back(gain_segment(p, now, 1, random_gain(), 16'($urandom)));
+      commit_segments(entries, 0);
+      wait_placed();
+      wait_checks(3);
+      expect_head(queue_tail, "after the count was raised");
+
+      lower_after_arming(PATHS - 4, half);
+      for (int step = -3; step <= 3; step++)
+        lower_at_arming(PATHS - 4, half, step);
+      // A write reaches the core on a cfg_clk edge, two core cycles apart, so the arming cycle itself
+      // may take a few more tries at other frame phases.
+      for (int attempt = 0; attempt < 12 && !count_offsets.exists(0); attempt++)
+        lower_at_arming(PATHS - 4, half, attempt % 3 - 1);
+      if (!count_offsets.exists(0))
+        fail("no PATH_COUNT write landed in the arming cycle");
+      stop_run();
+    endtask
+
+    // RUN SET AGAIN BEFORE IDLE
+    int run_latency = 0;                              // core cycles from a CONTROL write's start to run
+
+    // Clears run, sets it again position core cycles after the sequencer has sampled the clear, and
+    // reads FRAME_COUNT at the first frames of the run that must follow.
+    task restart_at(int position);
+      longint previous_clear;
+      longint previous_idle;
+      bit seen;
+      bit [31:0] data;
+
+      arm_continuous = 0;
+      expect_continuous = 0;
+      previous_clear = clear_sampled_cycle;
+      write_expect(CONTROL, 32'h0, OKAY);
+      wait (clear_sampled_cycle != previous_clear);
+      restart_frame = int'(clear_sampled_frame);
+      previous_idle = idle_cycle;
+      wait (core_cycle >= clear_sampled_cycle + position - run_latency);
+      write_expect(CONTROL, 32'h1, OKAY);
+      for (int c = 0; c < 8 * FRAME_LANE_CYCLES && idle_cycle == previous_idle; c++)
+        @(posedge lane_clk);
+      if (idle_cycle == previous_idle) begin
+        fail($sformatf("run cleared and set %0d core cycles after the sampled clear: no idle", run_cycle - clear_sampled_cycle));
+        return;
+      end
+      note($sformatf("run set %0d core cycles after the sampled clear, %0d from idle", run_cycle - clear_sampled_cycle,
+                     run_cycle - idle_cycle));
+      arm_continuous = 1;
+      for (int f = 0; f < 3; f++) begin
+        wait_next_frame(4 * FRAME_LANE_CYCLES, seen);
+        if (!seen) begin
+          fail($sformatf("no new run after run was set %0d core cycles after the sampled clear", position));
+          return;
+        end
+        if (next_frame_number() != 16'(f))
+          fail($sformatf("frame %0d of the run after a restart is numbered %0d", f, next_frame_number()));
+        read_register(FRAME_COUNT, data);
+        if (data[15:0] != 16'(f + 1))
+          fail($sformatf("FRAME_COUNT %0d at FRAME of frame %0d after a restart", data[15:0], f));
+      end
+    endtask
+
+    task test_run_restart_window();
+      bit [15:0] last;
+      longint start;
+      int window;
+
+      power_up();
+      if (probes_missing())
+        return;
+      load_setup();
+
+      // window from the sampled clear to idle, in a plain stop
+      @(posedge cfg_clk);
+      start = core_cycle;
+      start_run();
+      run_latency = int'(run_cycle - start);
+      follow_frames(3);
+      stop_following(last);
+      window = int'(idle_cycle - clear_sampled_cycle);
+      note($sformatf("idle %0d core cycles after the sampled clear, run set %0d cycles after its write starts", window,
+                     run_latency));
+
+      start_run();
+      wait_checks(2);
+      for (int step = 0; step < 8; step++)
+        restart_at(step * window / 8);
+      for (int step = -8; step <= 6; step += 2)
+        restart_at(window + step);
+      stop_run();
+    endtask
+
+    // SEGMENT PENDING ACROSS RUNS
+    task test_segment_across_runs();
+      bit [15:0] due;
+      bit [15:0] last;
+
+      power_up();
+      load_setup();
+
+      // armed in the first run, due after its last frame, with a second entry of its path behind
+      start_run();
+      wait_checks(1);
+      due = next_frame_number() + 16'd12;
+      commit_segments({gain_segment(5, due, 1, random_gain(), 16'h3000),
+                       gain_segment(5, 16'd0, 1, random_gain(), 16'h9000),
+                       gain_segment(9, 16'd0, 1, random_gain(), 16'h1000)}, 0);
+      stop_run();
+      last = next_frame_number() - 16'd1;
+      if (last >= due)
+        fail($sformatf("first run reached frame %0d, the due %0d", last, due));
+      expect_head(queue_tail - 10'd2, "after the first run");
+
+      // committed while idle: due above 32,768 ahead and due 0 apply at once, a small due waits
+      commit_segments({gain_segment(11, 16'hFFF0, 1, random_gain(), 16'h5000),
+                       gain_segment(13, 16'd0, 0, random_gain(), 16'h7000),
+                       gain_segment(14, due + 16'd3, 1, random_gain(), 16'hB000)}, 0);
+      start_run();
+      while (next_frame_number() + 16'd2 < due)
+        wait_checks(1);
+      expect_head(queue_tail - 10'd5, "before frame due of the second run");
+      while (next_frame_number() < due + 16'd5)
+        wait_checks(1);
+      wait_placed();
+      expect_head(queue_tail, "after the held entries were applied");
+      stop_run();
+    endtask
   endclass
 
   // MAIN
@@ -2486,6 +2903,10 @@ module aoa_emulator_tb;
       "reset_min_lane": tests.test_reset_minimum(LANE_RESET);
       "reset_min_all":  tests.test_reset_minimum(CORE_RESET | CFG_RESET | LANE_RESET);
       "reset_min_list": tests.test_reset_minimum_list();
+      "commit_latency_low_count":   tests.test_commit_latency_low_count();
+      "path_count_lowered_pending": tests.test_path_count_lowered_pending();
+      "run_restart_window":         tests.test_run_restart_window();
+      "segment_across_runs":        tests.test_segment_across_runs();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
