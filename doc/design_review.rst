@@ -786,3 +786,95 @@ that the held bench cannot run, the test is listed in ``tb/pending``.
      - The duties are the workload's own counts at 16 paths, whose run differs in length from
        2.0's; run 10 gives the IR drop.
      - Run 10's ``ir`` check.
+
+Seventh review, release 3.1
+---------------------------
+
+This review was given the requirements, the plan and the interface as changed for release 3.1,
+and nothing else. It worked a commit one cycle after the arming at 1, 2, 3 and 16 paths,
+``PATH_COUNT`` lowered with segments pending and raised again, lowered in the frame where its
+slot is armed, a count written in the cycle of the arming, and ``CONTROL.run`` cleared in the
+arming frame. The main case passes at every count: about 741 ``lane_clk`` cycles at 1 to 4 paths
+and 581 at 16. It found one serious fault, five moderate and three minor, and worked every case
+without reaching five serious.
+
+R31-1 was fixed in the RTL before layout. The other rows are answered in the plan and the
+interface. R31-1 and R3-1 to R3-5 and R3-9 of the previous review are the rows that release 3.1
+changes the design for; rows R3-1, R3-3, R3-4, R3-5 and R3-9 above keep their text as written for
+3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R31-1
+     - The arming waited for a settled scanner, so a second commit, a count write or a run of
+       dropped entries still being moved at the arming held back a first commit that was already
+       in its slots: at 4 paths, about 995 ``lane_clk`` cycles for the first commit, and 835 at 16.
+     - serious
+     - Fixed in the RTL: an arming takes every filled slot that the scanner has been settled with
+       since the slot was filled, so a commit still being moved holds back only its own entries,
+       and a commit's entries are still armed together. The interface and the plan state it.
+     - ``commit_latency_low_count`` (a commit one cycle after the arming at 1, 2, 3 and 16 paths,
+       each within 768); the case with a second commit just before the next arming is listed in
+       ``tb/pending`` until a run covers it.
+   * - R31-2
+     - The plan emptied the slots of the paths "above" the count and the interface "at or above"
+       it, so slot 4 could survive a count of 4 under the plan's words.
+     - moderate
+     - The plan now says "at or above", as the RTL does (a slot is emptied when the count is at or
+       below its path).
+     - ``path_count_lowered_pending``
+   * - R31-3
+     - The arming was given as 96 cycles after ``frame_start`` in the schedule and 100 in the
+       latency table, which made the latency 739 or 741.
+     - minor
+     - The plan counts the arming from the tracker's request, ``32 (max(count, 4) - 1)`` cycles
+       after ``frame_start``, and gives 741 and 581.
+     - ``commit_latency_low_count``
+   * - R31-4
+     - When ``CONTROL.run`` is sampled was stated three ways: at frame boundaries, at the arming,
+       and for a clear in the arming cycle not at all.
+     - moderate
+     - The interface states that ``run`` is sampled on the edge of the path-0 request, that a
+       clear seen there makes the current frame the last accumulated and arms nothing, and the
+       register table says when each register takes effect.
+     - ``frame_restart`` and ``run_restart_window``
+   * - R31-5
+     - A ``PATH_COUNT`` write in the cycle of the arming had no stated outcome, and under the
+       settled rule could block the arming.
+     - moderate
+     - With R31-1's fix a count write blocks no finished slot. The interface states that the
+       scanner uses the count from the cycle after the write, and the sequencer at each
+       ``frame_start``.
+     - ``path_count_lowered_pending`` (a count write in the arming cycle)
+   * - R31-6
+     - The three-frame guarantee had no stated measuring points and left out its preconditions:
+       no earlier entry pending for the same paths, and the dues reached.
+     - moderate
+     - The interface counts from the ``QUEUE_COMMIT`` write response to the FRAME of the first
+       frame built with the commit, and lists the preconditions. FRAME is where the
+       specification's requirements measure it.
+     - The workload's commit latency check, and ``commit_latency_low_count``
+   * - R31-7
+     - A cfg reset returns ``PATH_COUNT`` to P, which the scanner sees at once, and the interface
+       did not say so.
+     - moderate
+     - Stated in the interface's reset table and the register's row. The count is the host's
+       register, so it follows the cfg reset like ``CONTROL``.
+     - ``reset_cfg`` resets the cfg side in mid-run; no run does it at a lowered count.
+   * - R31-8
+     - After a count is lowered and raised, the host cannot tell which entries were dropped.
+     - minor
+     - The interface says so and asks the host to commit a removed path's segments again.
+     - none
+   * - R31-9
+     - The window in which a ``FRAME_COUNT`` read keeps its relation to FRAME is not stated.
+     - minor
+     - The plan states the margin (the read must reach the core within about 65 cycles of FRAME).
+     - ``frame_restart`` reads it at every FRAME.

@@ -158,8 +158,9 @@ Byte addresses; all registers are 32 bits.
    * - 0x001C
      - ``INFO``
      - RO
-     - [7:0] P (16 from release 3.0, 12 before), [15:8] 0x04, the design revision of release 3.0
-       (0x03 in release 2.0, 0x02 in release 1.1, 0x01 in release 1.0). Bits [31:16] read 0.
+     - [7:0] P (16 from release 3.0, 12 before), [15:8] 0x05, the design revision of release 3.1
+       (0x04 in release 3.0, 0x03 in release 2.0, 0x02 in release 1.1, 0x01 in release 1.0). Bits
+       [31:16] read 0.
    * - 0x1000 to 0x11FF
      - ``STATE[0..63]``
      - RW
