@@ -5,6 +5,24 @@ These notes are for the chip team that places ``aoa_emulator`` in the instrument
 registers and reset behaviour are in the interface note, and the budgets in the plan. Figures
 come from release 3.0 (run 10), built from its own sources at both levels.
 
+Release 3.1, in progress
+------------------------
+
+Release 3.1 is not yet handed off; every view below is release 3.0's. What 3.1 will change for
+the chip, from its RTL and its partition rebuild (run 11):
+
+- The same LEF outline and pins at both levels. The partition's GDS, DEF, LEF and Liberty views
+  are byte-identical to 3.0's, since its RTL does not change.
+- The top's netlist, Liberty and power change once it is laid out; the top's spare clusters each
+  gain a ``tiehi``.
+- ``INFO`` reads 0x0510. A frame has at least four slots, so at 1 to 3 paths the arming and the
+  sampling of ``CONTROL.run`` move to 96 cycles after ``frame_start`` and the shortest frame is
+  139 cycles; a commit reaches the pins within three frame periods at every count, and
+  ``FRAME_COUNT`` keeps its relation to FRAME at 1 and 2 paths. Entries and slots of paths at or
+  above ``PATH_COUNT`` are dropped, so the host rule on lowering the count is withdrawn; the host
+  commits a removed path's segments again after raising it. An arming takes every slot whose
+  commit has been moved whole.
+
 Release 3.0 against 2.0
 -----------------------
 

@@ -207,3 +207,21 @@ standard-cell and macro utilization of the core.
      - 15 edges by 15 tracks
      - 0
      - 49.2%
+   * - 11
+     - aoa_emulator
+     - global route (3.1 RTL)
+     - +0.720 / 0 (flow)
+     - fwd_clk +0.013, lane_clk +5.594 (flow)
+     - +0.101 (flow)
+     - 58 left after its passes
+     - n/a
+     - 49.4%
+   * - 11
+     - aoa_emulator
+     - detailed route (3.1 RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped: no access point for 12 partition pins
+     - n/a
