@@ -56,7 +56,10 @@ set hold_margin 0.1
 
 # ROUTING
 set signal_top_layer TopMetal1
-set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+# Metal3 keeps more of its tracks than in the partition: with 0.5, release 3.1's placement left
+# horizontal overflow of 1 to 3 tracks in about 40 gcells of the rows above the partitions, and the
+# router then chose its tight-track mode, in which three partition pins per partition had no access.
+set routing_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4-TopMetal1 0.15}
 
 # PLACEMENT
 # Limit for the routed database; the placed one must stay under it.
