@@ -42,6 +42,7 @@ set hold_margin 0.1
 # ROUTING
 set signal_top_layer Metal5
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set cap_margin 20
 
 # PLACEMENT
 # Limit for the routed database; the placed one must stay under it.

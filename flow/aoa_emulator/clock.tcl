@@ -100,6 +100,19 @@ clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -buf_list $clock_b
   -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# LANE LOGIC TREE
+# In shift mode the lane outputs' hold takes its reference from this tree's leaves, which must not
+# come later than the partitions' lane data. Release 3.1's first tree had buf_4 on its inner levels
+# and reached the leaves 28 ps after 3.0's, so the inner buffers take 3.0's size.
+set inner_master [[ord::get_db] findMaster $lane_logic_inner]
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_*_lane_clk_logic $name] && ![string match clkbuf_leaf_* $name]} {
+    $inst swapMaster $inner_master
+  }
+}
+detailed_placement
+
 # CONFIGURATION CLOCK BALANCE
 # core_clk's tree reaches into the partitions and arrives about 1.4 ns later than cfg_clk's at the
 # top's registers, so every timed 2:1 path would need that much hold delay, which then eats its

@@ -40,6 +40,7 @@ set lane_pin_buffer sg13g2_buf_8
 set lane_spine_buffer sg13g2_buf_16
 set lane_spine_step 400.0
 set lane_logic_root sg13g2_buf_4
+set lane_logic_inner sg13g2_buf_16
 
 # CLOCK TREE AND REPAIR
 # The cells' fanout limit of 8 binds the tree's leaves too.
@@ -60,6 +61,9 @@ set signal_top_layer TopMetal1
 # horizontal overflow of 1 to 3 tracks in about 40 gcells of the rows above the partitions, and the
 # router then chose its tight-track mode, in which three partition pins per partition had no access.
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4-TopMetal1 0.15}
+# A partition's host_rdata outputs, with their 300 fF limit, came to 307 fF once extracted in
+# release 3.1's top with a fifth in hand, so the top keeps 30%.
+set cap_margin 30
 
 # PLACEMENT
 # Limit for the routed database; the placed one must stay under it.

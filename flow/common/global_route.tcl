@@ -53,10 +53,11 @@ global_route -congestion_report_file $build_dir/grt.congestion.rpt -allow_conges
 
 # REPAIR ON GLOBAL ROUTES
 # Extracted wires load a pin more than the global-route estimate: a state table output came to
-# 75.5 fF against its 64 fF limit at the top (run 04), so a fifth of each limit is kept in hand.
+# 75.5 fF against its 64 fF limit at the top (run 04), so part of each limit is kept in hand
+# (cap_margin, in percent, by level).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -cap_margin 20
+repair_design -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
