@@ -8,13 +8,13 @@ come from release 3.0 (run 10), built from its own sources at both levels.
 Release 3.1, in progress
 ------------------------
 
-Release 3.1 is not yet handed off; every view below is release 3.0's. What 3.1 will change for
-the chip, from its RTL and its partition rebuild (run 11):
+Release 3.1 is signed off at both levels (run 11) but its hand-off views have not been written
+and read back yet, so every view below is release 3.0's. What 3.1 changes for the chip:
 
 - The same LEF outline and pins at both levels. The partition's GDS, DEF, LEF and Liberty views
   are byte-identical to 3.0's, since its RTL does not change.
-- The top's netlist, Liberty and power change once it is laid out; the top's spare clusters each
-  gain a ``tiehi``.
+- The top's netlist, Liberty and power change: 39.87 mW on the workload for the top with its
+  partitions (3.0: 39.53), and the top's spare clusters each gain a ``tiehi``.
 - ``INFO`` reads 0x0510. A frame has at least four slots, so at 1 to 3 paths the arming and the
   sampling of ``CONTROL.run`` move to 96 cycles after ``frame_start`` and the shortest frame is
   139 cycles; a commit reaches the pins within three frame periods at every count, and

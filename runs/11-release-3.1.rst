@@ -3,9 +3,11 @@ Run 11: release 3.1, commit latency and path-count changes
 
 Release 3.1 changes two rules of the tracker, as the design review of the 16-path plan asked
 (R3-1, R3-3), and keeps 3.0's outline, pins, SRAM placement and lane group. The RTL, the bench and
-the documents are done and pass their checks. The top has not been laid out again: the router
-stops on the 3.1 netlist with no access point for three partition pins (below), so neither level
-has a 3.1 sign-off run, and release 3.0 (run 10) stays the signed-off release.
+the documents are done and pass their checks. Whole sign-off runs with ``--record`` give
+``SIGNOFF PASS`` at both levels on the layouts of commit ``f5fbd1f``: ``aoa_element`` (29 checks
+passed, 8.28 mW) and then ``aoa_emulator`` (31, 39.87 mW), with the locked limits and the power
+goals of 12.5 and 60.0 mW. The release runs (``--release``, a fresh-clone ``make signoff``, the
+hand-off and the frame-phase runs) were not made in this run.
 
 What changed
 ------------
@@ -78,9 +80,7 @@ build in the mutant check).
 Layout
 ------
 
-Synthesis, floorplan, placement, tree and global routing of the top run as in 3.0. Global route
-gives +0.720 ns setup and +0.101 ns hold on ``core_clk``, the forwarded clocks +0.013 to +0.016
-ns, 49.4% utilization, and 58 overflow left after its passes. Detailed routing then stops at once:
+The first route of the 3.1 netlist stopped at once:
 
 ::
 
@@ -89,19 +89,80 @@ ns, 49.4% utilization, and 58 overflow left after its passes. Detailed routing t
     aoa_element/host_wdata[22] N: 4). Fixed metal, fill, blockages, neighbours or the die's edge
     shut them in.
 
-The same three pins of every partition fail. The netlist of ``5e94c7e`` (without R31-1) routed
-with the same scripts, and 3.0's database routes. What was compared between the failing global
-route and 3.0's, at the three pins of each partition: the partition abstract (byte-identical), the
-tracks, the Via3 and Via4 band and every other obstruction, the supply wires within 20 um, the
-placed cells within 25 um (only diodes and buffers in the first row, 20 um north), the rows, the
-pins' nets and their types, and the global-route guides (a Metal4 guide covers each pin). None
-differs in a way that blocks Metal4 out of the pin, which is how the routed ``5e94c7e`` reached
-them (a Metal4 wire north from ``y = 1177.68``). The error stays when the fill is left out, when
-the via band is removed, when the neighbouring pins are disconnected, when the twelve nets are
-routed first or lose their guides, without timing, and with wires allowed off the tracks, each
-tried on the failing database with nothing else changed. The cause is not found. The next steps
-are the router's own diagnosis of pin access on this database, and the open router's detailed
-route for this step, which the tools' rules allow where the team's router is seen to fail.
+The partition abstract, tracks, obstructions, supply wires, cells within 25 um, nets and guides at
+those pins were compared with 3.0's global route and found alike. Stripped to the elements, the
+supply grid and the three two-partition nets, the database still failed and 3.0's still routed.
+The difference was in the block's own properties: global routing of this placement measured a
+crowding of 1.94 (3.0: 0.93) and recorded the router's tight-track mode, in which those pins had no
+access. Removing the mode from a copy let detailed routing start. The crowding was horizontal
+overflow of 1 to 3 tracks in about 40 gcells of the rows above the partitions, between x = 2.5
+and 3.8 mm (tracker, bridge and broadcast nets), 58 left after repair.
+
+Fixes, each at its cause (commits ``5deaf19`` and ``f5fbd1f``):
+
+- Metal3 keeps 60% of its tracks at the top (adjustment 0.4, was 0.5). Overflow after repair falls
+  to 19, crowding to 0.98, no tight-track mode, and detailed routing ends with 0 violations.
+- On that layout ``--only slack,electrical`` failed twice: ``u_element1/host_rdata[14]`` and
+  ``[20]`` at 307 fF against their 300 fF limit, and shift-mode output hold at the fast corner
+  -1.4 ps at ``lane1_data[13]`` (12 endpoints). The top's global-route repair now keeps 30% of each
+  capacitance limit in hand (the partition keeps 20%). The lane outputs' shift-mode hold is
+  referred to the top's ``lane_clk`` logic tree, whose inner levels CTS had built with ``buf_4``
+  (3.0: ``buf_16``), 28 ps later at the leaves; they now take ``buf_16`` as in 3.0.
+- The partition rebuilt with these scripts is byte-identical to 3.0's again.
+
+Closure
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 (run 10)
+     - 3.1 (run 11)
+   * - Top, func, worst setup / hold at slow (ns)
+     - +0.018 / +0.025
+     - +0.0175 / +0.0251
+   * - Top, func, setup / hold at fast (ns)
+     - +0.121 / +0.051
+     - +0.120 / +0.106
+   * - Top, shift, hold at fast (ns)
+     - +0.015
+     - +0.055
+   * - Partition (unchanged layout)
+     - setup +0.0295, hold +0.0291
+     - the same
+   * - Flat timing, func slow setup / hold; shift fast hold (ns)
+     - +0.014 / +0.020; +0.013
+     - +0.014 / +0.020; +0.014
+   * - Synthesized cells, top / with four partitions
+     - 14,053 / 71,257
+     - 14,248 / 71,452
+   * - Utilization, top
+     - 49.2%
+     - 49.3%
+   * - Power, top with partitions / top's own (mW)
+     - 39.53 / 6.41
+     - 39.87 / 6.75
+   * - Spare cells at the top, with ties
+     - 351 in 13 clusters
+     - 364 in 13 clusters (a ``tiehi`` each)
+   * - Lane pins from their clocks, slow / fast (ps); fwd_clk spread
+     - -11..+18 / -6..+12; 415 and 192
+     - -11..+18 / -6..+12; 418 and 193
+   * - core_clk insertion and skew, slow (ns)
+     - 3.028 / 0.246
+     - 3.053 / 0.310
+
+In 3.0 both worst slow-corner figures were the lane window's; here the setup report lists the lane
+outputs from +0.022 ns and the worst hold is a lane output's, so the window keeps its margins within
+0.5 ps (the lane window items were not read one by one). Shift-mode fast hold gained 40 ps, since the ``lane_clk`` logic tree now
+has 3.0's buffer sizes on its inner levels and came out 28 ps earlier than 3.0's. The register
+paths' margin (run 10: +0.707 ns) was not read out in this run. The top's own power rose by
+0.34 mW, from 195 more cells and the larger tree; its split by class was not made (``make
+power-report`` not run). ``make checks`` passes on these layouts (flat timing at both corners and
+modes, lane skew, utilization, scan chains and shift, four-state reset, pin tables and pin order),
+and ``make lane-report`` rewrote ``doc/lane_skew_report.txt``. ``check-cases``, ``handoff`` and
+``handoff-read``, ``frame-phase`` and ``frame-phase-sdf`` were not run on them.
 
 Release 3.0
 -----------
@@ -151,9 +212,9 @@ grew, and run 10's probe was stopped while it was still running.
 Still open
 ----------
 
-- The 3.1 layout of the top, and with it both whole sign-off runs, ``signoff run --release``,
-  ``make signoff`` from a fresh clone, the hand-off, lane report, frame-phase runs and the project
-  checks on 3.1's layouts, the margins against 3.0, and the integration notes' Liberty and power.
+- ``signoff run --release`` at both levels and ``make signoff`` from a fresh clone of 3.1;
+  ``handoff`` and ``handoff-read``, ``frame-phase`` and ``frame-phase-sdf``, ``check-cases`` and
+  the power split by class on 3.1's layouts.
 - ``tb/pending``: a second commit just before the next arming (R31-1), and the new mutant
   survivor of the slot emptying.
 - From 3.0: lane_arc_mismatch, PR-1, power at one corner, unbalanced scan chains.

@@ -225,3 +225,30 @@ standard-cell and macro utilization of the core.
      - n/a
      - stopped: no access point for 12 partition pins
      - n/a
+   * - 11
+     - aoa_emulator
+     - global route, Metal3 at 0.4
+     - +0.667 / 0 (flow)
+     - fwd_clk +0.013 (flow)
+     - +0.100 (flow)
+     - 19 left after its passes
+     - n/a
+     - 49.3%
+   * - 11
+     - aoa_element
+     - sign-off (3.0's layout, byte-identical)
+     - +0.682 / 0
+     - lane window +0.030
+     - +0.029 slow, +0.089 fast
+     - as run 10
+     - 0
+     - 51.0%
+   * - 11
+     - aoa_emulator
+     - sign-off (routed, 3.1)
+     - +0.0175 / 0 (worst, func)
+     - shift setup +2.588
+     - +0.025 slow, +0.106 fast (shift fast +0.055)
+     - 19 after repair
+     - 0
+     - 49.3%

@@ -17,17 +17,17 @@ aoa_element,timed_endpoints,13705
 aoa_element,wire_length_um,1.24022e+06
 aoa_emulator,bench_commit_lane_cycles,571
 aoa_emulator,bench_frame_lane_cycles,256
-aoa_emulator,cell_area_um2,350018
+aoa_emulator,cell_area_um2,357803
 aoa_emulator,core_area_um2,1.13215e+07
 aoa_emulator,die_area_um2,1.14242e+07
 aoa_emulator,excepted_endpoints,336
 aoa_emulator,exceptions,19
-aoa_emulator,hold_slack_ns,0.01533
+aoa_emulator,hold_slack_ns,0.025079
 aoa_emulator,max_delays_ns,48.333
 aoa_emulator,multicycles,-1
 aoa_emulator,period_ns,8.333
-aoa_emulator,power_mw,39.5326
-aoa_emulator,setup_slack_ns,0.017996
-aoa_emulator,synth_cells,14053
-aoa_emulator,timed_endpoints,13608
-aoa_emulator,wire_length_um,2.69953e+06
+aoa_emulator,power_mw,39.8665
+aoa_emulator,setup_slack_ns,0.017533
+aoa_emulator,synth_cells,14248
+aoa_emulator,timed_endpoints,13734
+aoa_emulator,wire_length_um,2.68323e+06
