@@ -7,7 +7,8 @@ the documents are done and pass their checks. Whole sign-off runs with ``--recor
 ``SIGNOFF PASS`` at both levels on the layouts of commit ``f5fbd1f``: ``aoa_element`` (29 checks
 passed, 8.28 mW) and then ``aoa_emulator`` (31, 39.87 mW), with the locked limits and the power
 goals of 12.5 and 60.0 mW. The release runs (``--release``, a fresh-clone ``make signoff``, the
-hand-off and the frame-phase runs) were not made in this run.
+back-annotated frame-phase runs) were not made in this run. CI passed 7 of 7 on a fresh clone of
+``8f0f83d`` (9 min 5 s, beside other runs).
 
 What changed
 ------------
@@ -161,8 +162,9 @@ paths' margin (run 10: +0.707 ns) was not read out in this run. The top's own po
 0.34 mW, from 195 more cells and the larger tree; its split by class was not made (``make
 power-report`` not run). ``make checks`` passes on these layouts (flat timing at both corners and
 modes, lane skew, utilization, scan chains and shift, four-state reset, pin tables and pin order),
-and ``make lane-report`` rewrote ``doc/lane_skew_report.txt``. ``check-cases``, ``handoff`` and
-``handoff-read``, ``frame-phase`` and ``frame-phase-sdf`` were not run on them.
+and ``make lane-report`` rewrote ``doc/lane_skew_report.txt``. ``make handoff`` and
+``handoff-read`` pass (0 unmatched objects in 2 modes and 3 corners), ``check-cases`` sees every
+case fail as it must, and ``frame-phase`` passes on the RTL and the routed netlists.
 
 Release 3.0
 -----------
@@ -213,8 +215,7 @@ Still open
 ----------
 
 - ``signoff run --release`` at both levels and ``make signoff`` from a fresh clone of 3.1;
-  ``handoff`` and ``handoff-read``, ``frame-phase`` and ``frame-phase-sdf``, ``check-cases`` and
-  the power split by class on 3.1's layouts.
+  ``frame-phase-sdf`` and the power split by class on 3.1's layouts.
 - ``tb/pending``: a second commit just before the next arming (R31-1), and the new mutant
   survivor of the slot emptying.
 - From 3.0: lane_arc_mismatch, PR-1, power at one corner, unbalanced scan chains.
