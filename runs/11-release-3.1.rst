@@ -165,6 +165,9 @@ modes, lane skew, utilization, scan chains and shift, four-state reset, pin tabl
 and ``make lane-report`` rewrote ``doc/lane_skew_report.txt``. ``make handoff`` and
 ``handoff-read`` pass (0 unmatched objects in 2 modes and 3 corners), ``check-cases`` sees every
 case fail as it must, and ``frame-phase`` passes on the RTL and the routed netlists.
+``frame-phase-sdf`` passes at both corners with the back-annotated delays: 542 timing-check
+violations at slow and 169 at fast, all on synchronizer first stages or while the resets are held,
+none on the second stages of reset synchronizers at release and none other.
 
 Release 3.0
 -----------
@@ -214,8 +217,10 @@ grew, and run 10's probe was stopped while it was still running.
 Still open
 ----------
 
-- ``signoff run --release`` at both levels and ``make signoff`` from a fresh clone of 3.1;
-  ``frame-phase-sdf`` and the power split by class on 3.1's layouts.
+- ``signoff run --release`` at both levels and ``make signoff`` from a fresh clone of 3.1. The top's
+  release run was started at 17:13 and had passed every check but the last (DRC, LVS and the
+  faults, still running) when this record was written, so it gives no verdict here. The power split
+  by class on 3.1's layouts.
 - ``tb/pending``: a second commit just before the next arming (R31-1), and the new mutant
   survivor of the slot emptying.
 - From 3.0: lane_arc_mismatch, PR-1, power at one corner, unbalanced scan chains.
