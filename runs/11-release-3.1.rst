@@ -217,10 +217,9 @@ grew, and run 10's probe was stopped while it was still running.
 Still open
 ----------
 
-- ``signoff run --release`` at both levels and ``make signoff`` from a fresh clone of 3.1. The top's
-  release run was started at 17:13 and had passed every check but the last (DRC, LVS and the
-  faults, still running) when this record was written, so it gives no verdict here. The power split
-  by class on 3.1's layouts.
+- ``signoff run --release`` of the partition and ``make signoff`` from a fresh clone of 3.1. The
+  top's ``signoff run --release`` gives ``SIGNOFF PASS`` (32 checks passed, the seven faults among
+  them; ``runs/excerpts/aoa_emulator.3.1.release.txt``). The power split by class on 3.1's layouts.
 - ``tb/pending``: a second commit just before the next arming (R31-1), and the new mutant
   survivor of the slot emptying.
 - From 3.0: lane_arc_mismatch, PR-1, power at one corner, unbalanced scan chains.
