@@ -821,8 +821,9 @@ changes the design for; rows R3-1, R3-3, R3-4, R3-5 and R3-9 above keep their te
        since the slot was filled, so a commit still being moved holds back only its own entries,
        and a commit's entries are still armed together. The interface and the plan state it.
      - ``commit_latency_low_count`` (a commit one cycle after the arming at 1, 2, 3 and 16 paths,
-       each within 768); the case with a second commit just before the next arming is listed in
-       ``tb/pending`` until a run covers it.
+       each within 768), and ``second_commit_at_arming``, which keeps the scanner busy at the next
+       arming with a second commit, a lowered count or 64 dropped entries (741 at 1 to 3 paths, 581
+       at 16, and 997 and 837 with the arming rule undone by ``make bench-probes-mutant``).
    * - R31-2
      - The plan emptied the slots of the paths "above" the count and the interface "at or above"
        it, so slot 4 could survive a count of 4 under the plan's words.

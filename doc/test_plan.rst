@@ -5,10 +5,10 @@ Test plan
 port and the three clocks and resets, and compares every frame received on the four lanes with the
 reference model. Each run is chosen with ``+test=NAME``, and a run that takes random values takes its
 seed from ``+seed=N``. The sign-off runs are the twelve listed in the design's bench settings, the
-partition's the first eight. Release 3.1's four new runs form a second sign-off bench of the same
-top. From release 2.0 to 3.0 the bench was held as the specification gave it
-(release 1.1's), and a test that a change would need was listed in ``tb/pending`` instead. Release
-3.1 changes the bench and the model for the first time since (below). A second bench, for FRAME
+partition's the first eight. Release 3.1's six new runs are run by a make target of their own,
+with probes inside the design. From release 2.0 to 3.0 the bench was held as the specification
+gave it (release 1.1's), and a test that a change would need was listed in ``tb/pending`` instead.
+Release 3.1 changes the bench and the model for the first time since (below). A second bench, for FRAME
 alignment, is run by ``make frame-phase`` on the RTL and on the routed netlists.
 
 Release 2.0 changes no function, only clocks: every register bank that holds its value for most of
@@ -57,6 +57,14 @@ the one change of an existing expectation: a commit placed at the arming used to
 that frame, and now arms the slots of the earlier commits. It follows from R31-1 and applies to
 every run that commits while running. All twelve earlier runs pass with it on the 3.1 RTL.
 
+Once one change of a frame is placed at the arming with the scanner still moving, the bench places
+every later change of that frame after the arming as well. A later commit then moves nothing before
+the arming, and a later count reaches only the ``frame_start``. Without this rule a commit placed at
+the arming could be armed by the scan of the commit after it, which gives the same frames as the
+true placement, and the merged world kept the later commit frame, so ``second_commit_at_arming``
+counted the first commit's latency a frame late (997 ``lane_clk`` cycles where the design took
+741). The twelve runs of the main bench pass with the rule, with the same commit figure (571).
+
 Three of the new runs time host writes against the tracker's arming (``new_frame``), the write of
 ``QUEUE_COMMIT`` into the scanner, the ``PATH_COUNT`` register, ``frame_start`` and the
 sequencer's sampling of ``run``. No pin shows these, so they are read inside the design.
@@ -75,10 +83,14 @@ split the bench in two:
 - ``tb/aoa_emulator_probes.sv`` is bound into ``aoa_emulator_tb`` as ``u_probes``. It reads the
   design's internal signals by absolute names (``aoa_emulator_tb.dut...``), writes the arming,
   commit, count and run cycles into the bench's own variables, and holds the internal assertions.
-- ``make bench-probes`` (``probes.mk``) builds the bench with the probes file and runs the four new
+- ``make bench-probes`` (``probes.mk``) builds the bench with the probes file and runs the six new
   runs and ``reset_core`` in the simulator. Each must end in ``BENCH PASS``.
   ``make bench-probes-case`` runs them on release 3.0's RTL, given this release's revision, and
   fails unless ``commit_latency_low_count`` and ``path_count_lowered_pending`` both fail there.
+- ``make bench-probes-mutant`` copies this tree's RTL twice, undoes one rule of the tracker in each
+  copy with ``sed``, and runs the one run written for that rule. It fails if the edit did not change
+  exactly one line, or if the run passes or fails without a ``BENCH FAIL`` line of its own
+  (below).
 
 A declaration as sign-off's extra bench was tried first. The design and coverage checks took it,
 but the mutant check could not build it (``Can't find definition of 'frame_start'`` in the
@@ -107,6 +119,12 @@ check.
    * - ``segment_across_runs``
      - ``make bench-probes``
      - none
+   * - ``second_commit_at_arming``
+     - ``make bench-probes``
+     - arming and the scanner's ``settled`` at it, commit write, ``PATH_COUNT``, ``frame_start``
+   * - ``path_count_changed_in_frame``
+     - ``make bench-probes``
+     - tracker's frame number at ``frame_start``, arming, ``PATH_COUNT``
 
 A run that needs the probes fails at its start when they are not bound (``BENCH FAIL ... this
 build has no probes module``). ``segment_across_runs`` needs none and passes in either build.
@@ -149,11 +167,35 @@ build has no probes module``). ``segment_across_runs`` needs none and passes in 
        ``QUEUE_HEAD`` still stands at the second entry for path 5 two frames before the due frame,
        and every entry is applied by 5 frames after it, in the frames that the serial rule gives.
        The model predicts each frame.
+   * - ``second_commit_at_arming``
+     - At ``PATH_COUNT`` 1, 2, 3 and 16, commit A (gain segments, due now, for the active paths)
+       lands one cycle after an arming, as in ``commit_latency_low_count``, and the scanner is kept
+       busy at the next arming in one of three ways. A second commit B of segments for the active
+       paths lands 1 to 3 cycles before it. The count is lowered (2 to 1, 3 to 2, 16 to 8) 20 to
+       28 cycles before it, which releases a stop at an entry for a removed path with 64 entries
+       for removed paths behind it. A commit of 64 entries for paths at or above the count lands
+       20 to 28 cycles before it. A try counts only when A lands one cycle after the arming and the
+       scanner is not settled at the next one, and each case takes three such tries. A's latency
+       must be 768 or less, every frame must match the model, the queue must empty, and B must be
+       placed exactly one arming after A.
+   * - ``path_count_changed_in_frame``
+     - At 16 paths, path 3's slot is armed with a segment due 5 frames ahead, and the count is
+       lowered to 3, 2 or 1 and raised to 16 again within one frame, between two ``frame_start``.
+       The slot keeps its segment. Then at 3, 2 and 1 paths the scanner stops at a second entry
+       for path 0 with an entry for path 3 behind it. The count is raised to 16 in the frame
+       before the first entry is due, before its arming, so that the entry for path 3 is moved
+       while the frame's count is still the low one. Path 3 must take it in the first frame with
+       16 paths. Each case ends with path 3's gain word read back, and every frame matches the
+       model.
 
 We ran each new run on the 3.1 RTL and on release 3.0's RTL (``f40cf05``) with the new bench and
 a copy of the model whose ``REVISION`` is 0x04, so that 3.0's ``INFO`` passes. The two runs for the
 fixes fail on 3.0, with these first messages. ``run_restart_window`` and ``segment_across_runs``
-pass on both, since the rules they check did not change.
+pass on both, since the rules they check did not change. The two later runs fail on 3.0 as well,
+but neither was written for it. ``second_commit_at_arming`` fails on 3.0's own latency at one
+path (778 cycles), then finds B armed two armings after A. ``path_count_changed_in_frame``
+passes its steps at 3 and 2 paths and stops at 1 path, where 3.0 arms at ``frame_start`` and the
+count cannot be raised before the arming.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +209,12 @@ pass on both, since the rules they check did not change.
    * - ``path_count_lowered_pending``
      - ``frame 20 (frame number 20) differs from the model in all 1 placements``, then
        ``QUEUE_HEAD 8 after PATH_COUNT was lowered, expected 14``
+   * - ``second_commit_at_arming``
+     - ``commit 2097 reached the lanes 778 lane cycles after it was taken``, then
+       ``commit B placed in frame 40, commit A in frame 38``
+   * - ``path_count_changed_in_frame``
+     - ``PATH_COUNT raised at core cycle 87869, not between frame_start at 87864 and the arming
+       at 87864``
 
 Commit latency with the commit one cycle after the arming, worst of three commits, in
 ``lane_clk`` cycles from the commit write and from its response:
@@ -205,8 +253,66 @@ slot was armed and 128 before the ``frame_start``. Built with Verilator the step
 5, 3, 2, 1, 1 cycles before the arming, in its cycle, and 2 after; in ``make bench-probes`` they
 landed 3, 3, 2 and 1 before and 1, 2 and 2 after, since a write reaches the core on a ``cfg_clk``
 edge, and the run tries again at other frame phases until one lands in the arming cycle (the
-second added try did). The case of a second commit just before the
-next arming (R31-1) has no run yet.
+second added try did).
+
+Commit A's latency in ``second_commit_at_arming``, worst of three tries, in ``lane_clk`` cycles
+from the commit write (from the response it is 2 less in every case). The busy scanner at the next
+arming costs A nothing, and the figures equal those of ``commit_latency_low_count``. In most
+cases about one try in three lands A one cycle after the arming, since a write reaches the core
+on a ``cfg_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PATH_COUNT``
+     - Second commit
+     - Count lowered
+     - 64 dropped entries
+   * - 1
+     - 741
+     - not possible
+     - 741
+   * - 2
+     - 741
+     - 741 (to 1)
+     - 741
+   * - 3
+     - 741
+     - 741 (to 2)
+     - 741
+   * - 16
+     - 581
+     - 581 (to 8)
+     - 581
+
+Mutants of the tracker's rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-probes-mutant`` plants two faults, each in its own copy of ``rtl``, and passes only if
+the matching run fails with a check of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Fault in ``path_tracker.sv``
+     - Run
+     - First message
+   * - Arming before R31-1, ``slot_armed[p] <= slot_full[p] && scanner_settled``
+     - ``second_commit_at_arming``
+     - ``commit 2099 reached the lanes 997 lane cycles after it was taken``
+   * - Sign-off mutant 8, ``frame_start`` inverted in ``slot_removed`` of slot 3 only
+     - ``path_count_changed_in_frame``
+     - ``frame 40 (frame number 40) differs from the model in all 1 placements``
+
+With the failure limit raised in a copy of the bench, the first fault fails every case of its
+run, with A taking 996 to 998 cycles at 1 to 3 paths and 836 or 837 at 16. The second fault
+leaves the steps that lower and raise the count within a frame passing, because no
+``frame_start`` samples the low count there. It fails the three steps that raise the count in a
+frame of 3 or fewer paths, where path 3's gain word reads its old value (``path 3 gain 7353 after
+its entry moved in a frame of 3 paths, expected 15420 from its segment``). Sign-off's mutant check
+still reports mutant 8 as surviving, since it runs only the main bench, so it stays listed in
+``tb/pending``.
 
 Internal assertions
 ~~~~~~~~~~~~~~~~~~~
@@ -251,10 +357,11 @@ alone. Six of the seven fail every run with the probes, with these first message
 
 The seventh, the projector's CORDIC ``valid`` never reset (``cordic_rotator.sv:134``), is caught
 only when a core reset falls while a rotation is in flight, because the pipeline flushes itself
-within nine cycles of a quiet clock. None of the four new runs has such a reset, so all four pass
-on it. ``reset_core`` built with the probes fails on it with ``element 0 projection valid bits
-01000000000, expected 00000000000 in reset``, which is why ``make bench-probes`` runs
-``reset_core`` too.
+within nine cycles of a quiet clock. None of ``commit_latency_low_count``,
+``path_count_lowered_pending``, ``run_restart_window`` and ``segment_across_runs`` has such a
+reset, so all four pass on it. ``reset_core`` built with the probes fails on it with ``element 0
+projection valid bits 01000000000, expected 00000000000 in reset``, which is why ``make
+bench-probes`` runs ``reset_core`` too.
 
 The sequencer's clear of ``path_index`` in the first frame of a run has no observable and no
 test. The index is already 0 whenever a run starts: the reset clears it, and so does the
@@ -488,7 +595,7 @@ Other runs
      - ``INFO`` and ``FRAME_COUNT`` at every FRAME of a first run, through a clear and set of
        ``CONTROL.run`` within a frame, a stop, two idle frame times and a second run, with segments
        due at frames 2 and 3: the count restarts from 0 with each run.
-   * - Release 3.1's four
+   * - Release 3.1's six
      - See "Release 3.1" above.
    * - ``frame-phase``
      - A make target with its own bench, outside the sign-off list (below).

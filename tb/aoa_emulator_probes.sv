@@ -17,10 +17,13 @@ module aoa_emulator_probes;
   bit       running = 0;
 
   always @(negedge aoa_emulator_tb.core_clk) begin
-    if (aoa_emulator_tb.dut.frame_start)
+    if (aoa_emulator_tb.dut.frame_start) begin
       aoa_emulator_tb.frame_start_cycle = aoa_emulator_tb.core_cycle;
+      aoa_emulator_tb.frame_start_number = aoa_emulator_tb.dut.u_tracker.frame_number;
+    end
     if (aoa_emulator_tb.dut.u_tracker.new_frame) begin
       aoa_emulator_tb.arming_cycle = aoa_emulator_tb.core_cycle;
+      aoa_emulator_tb.arming_settled = aoa_emulator_tb.dut.u_tracker.scanner_settled;
       if (aoa_emulator_tb.frame_start_cycle >= 0)
         aoa_emulator_tb.arming_offset = aoa_emulator_tb.core_cycle - aoa_emulator_tb.frame_start_cycle;
     end

@@ -320,6 +320,9 @@ module aoa_emulator_tb;
     return lowest_built();
   endfunction
 
+  // A change that follows one placed at the arming, with the scanner still moving, falls after the
+  // arming too, so it moves nothing before it and a count reaches only the frame_start. Otherwise
+  // the scan of a later commit would arm the earlier one and count its latency a frame late.
   function automatic void apply_change(bench_world world, int id, bit busy);
     change_t change;
     int frame;
@@ -333,14 +336,18 @@ module aoa_emulator_tb;
         world.model.templates[change.index / TEMPLATE_WORDS][change.index % TEMPLATE_WORDS] = change.data[31:0];
       CHANGE_COMMIT: begin
         if (busy) begin
-          void'(world.model.scan());
+          if (!world.hold_scan)
+            void'(world.model.scan());
           world.hold_scan = 1;
         end
         world.model.commit = change.data[9:0];
         world.commit_frame[id] = busy ? frame + 1 : frame;
       end
       CHANGE_COUNT:
-        world.model.write_count(int'(change.data), busy);
+        if (world.hold_scan)
+          world.model.late_count = int'(change.data);
+        else
+          world.model.write_count(int'(change.data), busy);
     endcase
     world.next_change = id + 1;
   endfunction
@@ -700,6 +707,8 @@ module aoa_emulator_tb;
   longint arming_cycle = -1;
   longint frame_start_cycle = -1;
   longint arming_offset = -1;                         // core cycles from frame_start to the next arming
+  bit     arming_settled = 0;                         // scanner settled in the arming cycle
+  bit [15:0] frame_start_number = '0;                 // tracker's frame number at the last frame_start
   longint commit_cycle = -1;
   int     commit_lane_cycle = 0;
   longint count_cycle = -1;
@@ -991,11 +1000,15 @@ module aoa_emulator_tb;
       add_change(CHANGE_COMMIT, 0, {54'h0, value}, earliest, check_latency);
     endtask
 
-    task commit_segments(bit [63:0] entries [$], bit check_latency);
+    task write_entries(bit [63:0] entries [$]);
       foreach (entries[i]) begin
         write_queue_entry(queue_tail, entries[i]);
         queue_tail++;
       end
+    endtask
+
+    task commit_segments(bit [63:0] entries [$], bit check_latency);
+      write_entries(entries);
       commit_queue(queue_tail, check_latency);
     endtask
 
@@ -2524,6 +2537,16 @@ module aoa_emulator_tb;
     endfunction
 
     // COMMIT LATENCY AT EVERY COUNT
+    // The latency is counted from the commit write, and the response's delay is returned apart.
+    task commit_before_arming(int advance, bit [9:0] tail, output longint frame_start, output int id,
+                              output int response_delay);
+      wait_before_arming(advance, frame_start);
+      commit_queue(tail, 1);
+      id = changes.size() - 1;
+      response_delay = changes[id].response_lane_cycle - commit_lane_cycle;
+      changes[id].response_lane_cycle = commit_lane_cycle;
+    endtask
+
     // One commit of gain segments, due now, for some of the active paths. The advance is moved after
     // each try so that the next commit lands one cycle after the arming.
     task commit_after_arming(int count, ref int advance, output int offset, output int latency, output int response_delay);
@@ -2539,16 +2562,8 @@ module aoa_emulator_tb;
       foreach (paths[i])
         entries.push_back(gain_segment(paths[i], next_frame_number() - 16'($urandom_range(2)), 1, random_gain(),
                                        16'($urandom)));
-      foreach (entries[i]) begin
-        write_queue_entry(queue_tail, entries[i]);
-        queue_tail++;
-      end
-
-      wait_before_arming(advance, frame_start);
-      commit_queue(queue_tail, 1);
-      id = changes.size() - 1;
-      response_delay = changes[id].response_lane_cycle - commit_lane_cycle;
-      changes[id].response_lane_cycle = commit_lane_cycle;
+      write_entries(entries);
+      commit_before_arming(advance, queue_tail, frame_start, id, response_delay);
       wait (arming_cycle > frame_start);
       offset = int'(commit_cycle - arming_cycle);
       advance += offset - 1;
@@ -2606,6 +2621,185 @@ module aoa_emulator_tb;
                    counts[c], worst, worst_response, hits);
         if (worst > COMMIT_LIMIT_LANE_CYCLES)
           fail($sformatf("commit latency %0d lane cycles at %0d paths", worst, counts[c]));
+        stop_run();
+      end
+    endtask
+
+    // SECOND COMMIT AT THE NEXT ARMING
+    // Commit A lands one cycle after an arming, and the scanner is kept busy at the next arming by
+    // a second commit (kind 1), by a lower count that releases a run of entries for removed paths
+    // behind a stop (kind 2), or by a commit of entries for paths at or above the count (kind 3).
+    localparam int DROP_RUN = 64;
+
+    function string busy_name(int kind, int lower);
+      case (kind)
+        1:       return "second commit at the next arming";
+        2:       return $sformatf("lowered to %0d at the next arming", lower);
+        default: return $sformatf("%0d dropped entries at the next arming", DROP_RUN);
+      endcase
+    endfunction
+
+    task busy_arming(int count, int lower, int kind, ref int advance, ref int lead, output bit hit,
+                     output int latency, output int response_delay);
+      bit [63:0] first [$];
+      bit [63:0] second [$];
+      int paths [$];
+      int active;
+      int stopper;
+      int target;
+      int first_id;
+      int second_id;
+      int offset;
+      int busy_offset;
+      bit [9:0] first_tail;
+      longint frame_start;
+      longint first_commit;
+      longint busy_cycle;
+
+      // stopper's slot held by a segment due far ahead
+      active = kind == 2 ? lower : count;
+      stopper = lower + $urandom_range(count - lower - 1);
+      if (kind == 2) begin
+        commit_segments({gain_segment(stopper, next_frame_number() + 16'd300, 1, random_gain(), 16'($urandom))}, 0);
+        wait_placed();
+        wait_checks(1);
+      end
+
+      // commit A, then what follows it in the queue
+      for (int p = 0; p < active; p++)
+        if (active < 4 || $urandom_range(2) != 0)
+          paths.push_back(p);
+      if (paths.size() == 0)
+        paths.push_back(0);
+      paths.shuffle();
+      foreach (paths[i])
+        first.push_back(gain_segment(paths[i], next_frame_number() - 16'($urandom_range(2)), 1, random_gain(),
+                                     16'($urandom)));
+      case (kind)
+        1: begin
+          paths = {};
+          for (int p = 0; p < count; p++)
+            if (count < 4 || $urandom_range(1) != 0)
+              paths.push_back(p);
+          paths.shuffle();
+          foreach (paths[i])
+            second.push_back(random_segment(paths[i], next_frame_number()));
+          target = -2;
+        end
+        2: begin
+          second.push_back(gain_segment(stopper, next_frame_number(), 1, random_gain(), 16'($urandom)));
+          repeat (DROP_RUN)
+            second.push_back(random_segment($urandom_range(31, lower), next_frame_number()));
+          target = -DROP_RUN / 3;
+        end
+        default: begin
+          repeat (DROP_RUN)
+            second.push_back(random_segment($urandom_range(31, count), next_frame_number()));
+          target = -DROP_RUN / 3;
+        end
+      endcase
+      write_entries(first);
+      first_tail = queue_tail;
+      write_entries(second);
+
+      // A one cycle after the arming
+      commit_before_arming(advance, first_tail, frame_start, first_id, response_delay);
+      first_commit = commit_cycle;
+      wait (arming_cycle > frame_start);
+      offset = int'(first_commit - arming_cycle);
+      advance += offset - 1;
+      if (kind == 2)
+        commit_queue(queue_tail, 0);
+
+      // scanner busy at the next arming
+      wait_before_arming(lead, frame_start);
+      if (kind == 2) begin
+        write_path_count(lower, lower);
+        busy_cycle = count_cycle;
+      end else begin
+        commit_queue(queue_tail, 0);
+        busy_cycle = commit_cycle;
+      end
+      second_id = changes.size() - 1;
+      wait (arming_cycle > frame_start);
+      busy_offset = int'(busy_cycle - arming_cycle);
+      lead += busy_offset - target;
+      hit = offset == 1 && !arming_settled;
+      note($sformatf("%0d paths, %s: A %0d core cycles from the first arming, %0d from the next, scanner %s at it",
+                     count, busy_name(kind, lower), offset, busy_offset, arming_settled ? "settled" : "busy"));
+
+      wait_placed();
+      wait_checks(3);
+      latency = commit_latency.exists(first_id) ? commit_latency[first_id] : -1;
+      expect_head(queue_tail, $sformatf("after the %s", busy_name(kind, lower)));
+
+      // B armed exactly one arming after A
+      if (hit && kind == 1)
+        foreach (worlds[i])
+          if (!worlds[i].commit_frame.exists(second_id)
+              || worlds[i].commit_frame[second_id] != worlds[i].commit_frame[first_id] + 1)
+            fail($sformatf("commit B placed in frame %0d, commit A in frame %0d",
+                           worlds[i].commit_frame.exists(second_id) ? worlds[i].commit_frame[second_id] : -1,
+                           worlds[i].commit_frame[first_id]));
+
+      if (kind == 2) begin
+        write_path_count(count, count);
+        wait_placed();
+        wait_checks(2);
+      end
+    endtask
+
+    task test_second_commit_at_arming();
+      int counts [4] = '{1, 2, 3, PATHS};
+      int advance;
+      int lead;
+      int lower;
+      int latency;
+      int response_delay;
+      int worst;
+      int worst_response;
+      int hits;
+      bit hit;
+
+      power_up();
+      if (probes_missing())
+        return;
+      load_setup();
+      advance = 12;
+      foreach (counts[c]) begin
+        write_path_count(counts[c], counts[c]);
+        start_run();
+        wait_checks(2);
+        lower = counts[c] == PATHS ? PATHS / 2 : counts[c] - 1;
+        for (int kind = 1; kind <= 3; kind++) begin
+          if (kind == 2 && lower == 0)
+            continue;
+          lead = kind == 1 ? 14 : 12 + DROP_RUN / 3;
+          worst = -1;
+          worst_response = -1;
+          hits = 0;
+          // A lands on a cfg_clk edge, two core cycles apart, so about one try in three hits
+          for (int attempt = 0; attempt < 20 && hits < 3; attempt++) begin
+            busy_arming(counts[c], lower, kind, advance, lead, hit, latency, response_delay);
+            if (!hit)
+              continue;
+            hits++;
+            if (latency < 0)
+              fail($sformatf("commit A at %0d paths, %s, not seen on the lanes", counts[c], busy_name(kind, lower)));
+            if (latency > worst)
+              worst = latency;
+            if (latency - response_delay > worst_response)
+              worst_response = latency - response_delay;
+          end
+          if (hits == 0)
+            fail($sformatf("no try at %0d paths, %s, had A one cycle after an arming and the scanner busy at the next",
+                           counts[c], busy_name(kind, lower)));
+          else
+            $display("commit latency at PATH_COUNT %0d, %s: %0d lane_clk cycles from the commit write, %0d from its response, to FRAME (worst of %0d)",
+                     counts[c], busy_name(kind, lower), worst, worst_response, hits);
+          if (worst > COMMIT_LIMIT_LANE_CYCLES)
+            fail($sformatf("commit latency %0d lane cycles at %0d paths, %s", worst, counts[c], busy_name(kind, lower)));
+        end
         stop_run();
       end
     endtask
@@ -2761,6 +2955,110 @@ module aoa_emulator_tb;
       stop_run();
     endtask
 
+    // PATH_COUNT CHANGED WITHIN A FRAME
+    // Path 3's slot around counts of 3 or less. A count lowered and raised again between two
+    // frame_starts leaves the slot as it was. An entry moved after the count is raised in a frame of
+    // 3 or fewer paths waits in its slot for the first frame with the higher count.
+    localparam int WATCHED_PATH = 3;
+
+    task expect_gain(int path, bit [15:0] gain, string when);
+      bit [63:0] word;
+
+      read_state(3 * path + 2, word);
+      if (word[63:48] != gain)
+        fail($sformatf("path %0d gain %0d %s, expected %0d from its segment", path, $signed(word[63:48]), when,
+                       $signed(gain)));
+    endtask
+
+    task wait_frame_number(bit [15:0] number);
+      longint previous;
+
+      for (int f = 0; f < 12 && frame_start_number != number; f++) begin
+        previous = frame_start_cycle;
+        wait (frame_start_cycle != previous);
+      end
+      if (frame_start_number != number)
+        fail($sformatf("frame %0d never started, frame %0d did", number, frame_start_number));
+    endtask
+
+    // With path 3's segment armed and due ahead
+    task lower_and_raise(int low);
+      bit [15:0] gain;
+      bit [15:0] due;
+      longint previous;
+      longint frame_start;
+      longint lowered;
+
+      gain = random_gain();
+      due = frame_start_number + 16'd5;
+      commit_segments({gain_segment(WATCHED_PATH, due, 1, gain, 16'h2345)}, 0);
+      wait_frame_number(due - 16'd2);
+      previous = frame_start_cycle;
+      wait (frame_start_cycle != previous);
+      frame_start = frame_start_cycle;
+      write_path_count(low, low);
+      lowered = count_cycle;
+      write_path_count(PATHS, PATHS);
+      if (lowered < frame_start || frame_start_cycle != frame_start)
+        fail($sformatf("PATH_COUNT lowered to %0d at core cycle %0d and raised at %0d, not within the frame from %0d",
+                       low, lowered, count_cycle, frame_start));
+      else
+        note($sformatf("PATH_COUNT lowered to %0d and raised %0d and %0d core cycles after frame_start of frame %0d",
+                       low, lowered - frame_start, count_cycle - frame_start, frame_start_number));
+      while (next_frame_number() <= due)
+        wait_checks(1);
+      wait_placed();
+      wait_checks(1);
+      expect_gain(WATCHED_PATH, gain, $sformatf("after the count went to %0d and back within a frame", low));
+    endtask
+
+    // The scanner stops at a second entry for path 0, with path 3's entry behind it. Path 0's first
+    // entry is applied at the arming of frame due - 1, which releases the scanner after the count
+    // has been raised in that frame.
+    task raise_in_low_frame(int low);
+      bit [15:0] gain;
+      bit [15:0] due;
+      longint frame_start;
+
+      write_path_count(low, low);
+      wait_placed();
+      wait_checks(2);
+      gain = random_gain();
+      due = frame_start_number + 16'd4;
+      commit_segments({gain_segment(0, due, 1, random_gain(), 16'($urandom)),
+                       gain_segment(0, due, 1, random_gain(), 16'($urandom)),
+                       gain_segment(WATCHED_PATH, due, 1, gain, 16'h5432)}, 0);
+      wait_frame_number(due - 16'd1);
+      frame_start = frame_start_cycle;
+      write_path_count(PATHS, PATHS);
+      if (count_cycle <= frame_start || count_cycle >= frame_start + arming_offset)
+        fail($sformatf("PATH_COUNT raised at core cycle %0d, not between frame_start at %0d and the arming at %0d",
+                       count_cycle, frame_start, frame_start + arming_offset));
+      else
+        note($sformatf("PATH_COUNT raised from %0d %0d core cycles after frame_start of frame %0d, %0d before its arming",
+                       low, count_cycle - frame_start, frame_start_number, frame_start + arming_offset - count_cycle));
+      while (next_frame_number() <= due + 16'd1)
+        wait_checks(1);
+      wait_placed();
+      wait_checks(1);
+      expect_head(queue_tail, "after path 0's entries were applied");
+      expect_gain(WATCHED_PATH, gain, $sformatf("after its entry moved in a frame of %0d paths", low));
+    endtask
+
+    task test_path_count_changed_in_frame();
+      power_up();
+      if (probes_missing())
+        return;
+      load_setup();
+      start_run();
+      wait_checks(2);
+      for (int low = 3; low >= 1; low--)
+        lower_and_raise(low);
+      for (int low = 3; low >= 1; low--)
+        raise_in_low_frame(low);
+      stop_run();
+    endtask
+
     // RUN SET AGAIN BEFORE IDLE
     int run_latency = 0;                              // core cycles from a CONTROL write's start to run
 
@@ -2905,6 +3203,8 @@ module aoa_emulator_tb;
       "reset_min_list": tests.test_reset_minimum_list();
       "commit_latency_low_count":   tests.test_commit_latency_low_count();
       "path_count_lowered_pending": tests.test_path_count_lowered_pending();
+      "second_commit_at_arming":    tests.test_second_commit_at_arming();
+      "path_count_changed_in_frame": tests.test_path_count_changed_in_frame();
       "run_restart_window":         tests.test_run_restart_window();
       "segment_across_runs":        tests.test_segment_across_runs();
       default:       fail($sformatf("unknown test %s", test_name));
