@@ -6,9 +6,9 @@ Release 3.1 changes two rules of the tracker, as the design review of the 16-pat
 the documents are done and pass their checks. Whole sign-off runs with ``--record`` give
 ``SIGNOFF PASS`` at both levels on the layouts of commit ``f5fbd1f``: ``aoa_element`` (29 checks
 passed, 8.28 mW) and then ``aoa_emulator`` (31, 39.87 mW), with the locked limits and the power
-goals of 12.5 and 60.0 mW. The release runs (``--release``, a fresh-clone ``make signoff``, the
-back-annotated frame-phase runs) were not made in this run. CI passed 7 of 7 on a fresh clone of
-``8f0f83d`` (9 min 5 s, beside other runs).
+goals of 12.5 and 60.0 mW. ``signoff run --release`` passes at both levels (30 and 32 checks), and
+``make signoff`` from a fresh clone of ``2c83b20`` exits 0 with byte-identical layouts. CI passed 7
+of 7 on a fresh clone of ``8f0f83d`` (9 min 5 s, beside other runs).
 
 What changed
 ------------
@@ -77,6 +77,20 @@ path 3, which no main bench run can see (``tb/pending``). The assertions of ``ma
 catch the 3.0 survivors, but sign-off's mutant runs build the design flattened, so a bench with
 internal probes cannot count there (an ``[[extra_bench]]`` declaration was tried and failed to
 build in the mutant check).
+
+Two probe runs followed. ``second_commit_at_arming`` writes commit A one cycle after an arming and
+keeps the scanner busy at the next arming with a second commit, a lowered count or 64 entries for
+removed paths: A takes 741 ``lane_clk`` cycles from the write at 1 to 3 paths and 581 at 16 in
+every variant, and 997 and 837 with R31-1's arming rule undone. It first failed at 997 on the
+3.1 RTL, from the bench's own placement of changes, not the design: a commit placed at the arming
+could be armed by the next commit's scan, and the merged prediction kept the later frame. The
+bench now places every later change of such a frame after the arming (test plan), and the main
+bench's twelve runs pass with it (``signoff run --only bench``, 17 of 17, the workload's commit
+figure still 571). ``path_count_changed_in_frame`` raises the count to 16 inside frames of 3, 2
+and 1 paths while path 3's entry moves into its slot, and path 3 must take it in the first frame
+with 16 paths. It catches sign-off's survivor 8, which lowering and raising the count within one
+frame cannot, since the frame's own count never changes then. ``make bench-probes-mutant`` plants
+both faults in copies of the RTL and requires each run to fail.
 
 Layout
 ------
@@ -157,10 +171,14 @@ Closure
 In 3.0 both worst slow-corner figures were the lane window's; here the setup report lists the lane
 outputs from +0.022 ns and the worst hold is a lane output's, so the window keeps its margins within
 0.5 ps (the lane window items were not read one by one). Shift-mode fast hold gained 40 ps, since the ``lane_clk`` logic tree now
-has 3.0's buffer sizes on its inner levels and came out 28 ps earlier than 3.0's. The register
-paths' margin (run 10: +0.707 ns) was not read out in this run. The top's own power rose by
-0.34 mW, from 195 more cells and the larger tree; its split by class was not made (``make
-power-report`` not run). ``make checks`` passes on these layouts (flat timing at both corners and
+has 3.0's buffer sizes on its inner levels and came out 28 ps earlier than 3.0's. The top's worst register path is the segment queue's read into
+``u_tracker.u_scanner.queue_word[46]`` at +0.683 ns (3.0: +0.707 ns on ``queue_word[4]``, and
++0.902 ns on this path). Placement put that register 266 um from its SRAM pin, where 3.0 had it
+35 um away, and repair gave the 47 fF wire a ``buf_2`` (``max_cap5398``, 0.224 ns, with 35 ps
+more setup time at its slower edge). The clock tree's two branches moved together (launch 0.17 ns
+and capture 0.12 ns earlier than 3.0's). ``make report-path`` on both routed tops gives 0.704 and
+0.906 ns for this path. The margin stays over 0.68 ns at both levels, so no repair was made; the
+partition's worst is 3.0's +0.682 ns on the template SRAM's read. ``make checks`` passes on these layouts (flat timing at both corners and
 modes, lane skew, utilization, scan chains and shift, four-state reset, pin tables and pin order),
 and ``make lane-report`` rewrote ``doc/lane_skew_report.txt``. ``make handoff`` and
 ``handoff-read`` pass (0 unmatched objects in 2 modes and 3 corners), ``check-cases`` sees every
@@ -168,6 +186,76 @@ case fail as it must, and ``frame-phase`` passes on the RTL and the routed netli
 ``frame-phase-sdf`` passes at both corners with the back-annotated delays: 542 timing-check
 violations at slow and 169 at fast, all on synchronizer first stages or while the resets are held,
 none on the second stages of reset synchronizers at release and none other.
+
+Power by class
+--------------
+
+``make enable-duty`` on 3.1's RTL and ``make power-report`` on run 11's sign-off runs (the
+partition's and the top's ``--record`` runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Partition 3.0 and 3.1
+     - Top's own 3.0
+     - Top's own 3.1
+   * - Registers
+     - 4.13
+     - 2.77
+     - 2.87
+   * - Clock-tree buffers and inverters
+     - 1.82
+     - 3.03
+     - 3.24
+   * - Clock gates
+     - 0.11
+     - 0.09
+     - 0.09
+   * - SRAMs
+     - 1.00
+     - 0.06
+     - 0.06
+   * - Other combinational cells
+     - 1.22
+     - 0.46
+     - 0.48
+   * - Total
+     - 8.28
+     - 6.41
+     - 6.74
+
+The partition's table is 3.0's line for line. The top draws 39.87 mW with its partitions (33.12
+mW in them) against the goal of 60.0 mW. Its own 0.33 mW more is mostly the clock tree (+0.21
+mW, the ``buf_16`` inner levels of the ``lane_clk`` logic tree and a tree rebuilt for the new
+placement) and registers (+0.10 mW, 21 more of them, 16 of them the slots' settled flags).
+Registers behind a clock gate: 2,170 of 2,817 at the top (77.0%; 3.0 2,170 of 2,796).
+
+Release runs
+------------
+
+Each alone as a sign-off, on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``signoff run signoff/aoa_emulator.toml --release``
+     - ``SIGNOFF PASS``, 32 passed, the seven faults among them
+     - 29 min
+   * - ``signoff run signoff/aoa_element.toml --release``
+     - ``SIGNOFF PASS``, 30 passed
+     - 11 min 51 s, 2.7 GB
+   * - ``make signoff`` in a fresh clone of ``2c83b20``
+     - exit 0; ``SIGNOFF PASS`` 29 and 31 (lock not applicable in a clone), every check passing
+     - 56 min 56 s, 6.2 GB, beside bench simulations on four threads
+
+The fresh clone's GDS and DEF are byte-identical to the working build's at both levels (MD5
+``eb9b2a5b...`` and ``d9a6d7da...`` for the partition, ``195f6c6a...`` and ``4de8c751...`` for the
+top), and every figure in both sign-off reports is equal. Excerpts are in
+``runs/excerpts/*.3.1.release.txt``.
 
 Release 3.0
 -----------
@@ -217,9 +305,9 @@ grew, and run 10's probe was stopped while it was still running.
 Still open
 ----------
 
-- ``signoff run --release`` of the partition and ``make signoff`` from a fresh clone of 3.1. The
-  top's ``signoff run --release`` gives ``SIGNOFF PASS`` (32 checks passed, the seven faults among
-  them; ``runs/excerpts/aoa_emulator.3.1.release.txt``). The power split by class on 3.1's layouts.
-- ``tb/pending``: a second commit just before the next arming (R31-1), and the new mutant
-  survivor of the slot emptying.
+- Sign-off's mutant check still reports survivor 8, the slot emptying of path 3 with
+  ``frame_start`` inverted. The probe run ``path_count_changed_in_frame`` catches it (``make
+  bench-probes-mutant``), but sign-off runs only the main bench, which is at its twelve runs
+  (``tb/pending``).
+- 3.1's top was not run through ``make drc-probe``.
 - From 3.0: lane_arc_mismatch, PR-1, power at one corner, unbalanced scan chains.
