@@ -5,7 +5,7 @@
 # passes only when its last line is BENCH PASS.
 PROBE_DIR = $(BUILD)/probes
 PROBE_RUNS := commit_latency_low_count path_count_lowered_pending run_restart_window segment_across_runs reset_core \
-  second_commit_at_arming path_count_changed_in_frame
+  second_commit_at_arming path_count_changed_in_frame count_write_then_commit
 PROBE_DESIGN := designs/aoa_emulator.json
 PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROBE_DESIGN)"))["bench"]["files"]))') \
   tb/aoa_emulator_probes.sv

@@ -5,7 +5,7 @@ Test plan
 port and the three clocks and resets, and compares every frame received on the four lanes with the
 reference model. Each run is chosen with ``+test=NAME``, and a run that takes random values takes its
 seed from ``+seed=N``. The sign-off runs are the twelve listed in the design's bench settings, the
-partition's the first eight. Release 3.1's six new runs are run by a make target of their own,
+partition's the first eight. Release 3.1's seven new runs are run by a make target of their own,
 with probes inside the design. From release 2.0 to 3.0 the bench was held as the specification
 gave it (release 1.1's), and a test that a change would need was listed in ``tb/pending`` instead.
 Release 3.1 changes the bench and the model for the first time since (below). A second bench, for FRAME
@@ -44,26 +44,43 @@ above its count. ``INFO`` gives revision 0x05.
 The model follows the queue rules as the interface states them:
 
 - the scanner drops an entry by the count that it reads back, even when the entry's slot is full;
-- a count write first lets the scanner finish the entries it had reached by the old count;
+- a count write first lets the scanner finish the entries it had reached by the old count, and
+  every later scan reads the new count, also between an arming and the next ``frame_start``;
 - each frame empties the slots of the paths at or above its count before it tracks;
 - an arming that falls while the scanner is still moving entries arms the slots filled before and
   leaves the moving entries for the next arming.
 
 The sequencing rules are frame-level and need nothing in the model. The bench places a count write
 in one of three ways inside its window of frames: before the arming, after the arming but before
-the ``frame_start`` (the frame takes the count but the arming does not), or, for a lower count,
-before an arming that the released scanner leaves unsettled. The last item of the list above is
+the ``frame_start`` (the frame and the scans after the arming take the count, but the arming does
+not), or, for a lower count, before an arming that the released scanner leaves unsettled. The last
+item of the list above is
 the one change of an existing expectation: a commit placed at the arming used to arm nothing in
 that frame, and now arms the slots of the earlier commits. It follows from R31-1 and applies to
 every run that commits while running. All twelve earlier runs pass with it on the 3.1 RTL.
 
 Once one change of a frame is placed at the arming with the scanner still moving, the bench places
 every later change of that frame after the arming as well. A later commit then moves nothing before
-the arming, and a later count reaches only the ``frame_start``. Without this rule a commit placed at
+the arming, and a later count is not seen by the arming. Without this rule a commit placed at
 the arming could be armed by the scan of the commit after it, which gives the same frames as the
 true placement, and the merged world kept the later commit frame, so ``second_commit_at_arming``
 counted the first commit's latency a frame late (997 ``lane_clk`` cycles where the design took
 741). The twelve runs of the main bench pass with the rule, with the same commit figure (571).
+
+The rule orders placements only, and it no longer hides an error of the model. Earlier the model
+judged a commit that lands after a count write in the same gap, between an arming and the next
+``frame_start``, by the old count. A placement of that commit one frame later gives the same
+frames, so no run showed the error, and ``count_write_then_commit`` with its writes left unpinned
+still passed on that model. Pinned to the gap where the probes saw them land, the writes fail it
+with ``frame 11 (frame number 11) differs from the model in all 1 placements``, where path 5's
+segment was not applied. The model now sets the late count before it scans the entries moved
+after the arming, and the run passes. With a count lowered in the gap and a full slot, the old
+model stopped where the design drops the entry, but the next frame's scan dropped it before the
+next arming, so the run's lowering step passes on both models.
+
+One limit remains. The entries moved after an arming are scanned once, at the ``frame_start``, so
+a commit placed between two count writes of one gap is judged by the later count, while the design
+judges it by the earlier one. No run was written for this case.
 
 Three of the new runs time host writes against the tracker's arming (``new_frame``), the write of
 ``QUEUE_COMMIT`` into the scanner, the ``PATH_COUNT`` register, ``frame_start`` and the
@@ -83,7 +100,7 @@ split the bench in two:
 - ``tb/aoa_emulator_probes.sv`` is bound into ``aoa_emulator_tb`` as ``u_probes``. It reads the
   design's internal signals by absolute names (``aoa_emulator_tb.dut...``), writes the arming,
   commit, count and run cycles into the bench's own variables, and holds the internal assertions.
-- ``make bench-probes`` (``probes.mk``) builds the bench with the probes file and runs the six new
+- ``make bench-probes`` (``probes.mk``) builds the bench with the probes file and runs the seven new
   runs and ``reset_core`` in the simulator. Each must end in ``BENCH PASS``.
   ``make bench-probes-case`` runs them on release 3.0's RTL, given this release's revision, and
   fails unless ``commit_latency_low_count`` and ``path_count_lowered_pending`` both fail there.
@@ -125,6 +142,9 @@ check.
    * - ``path_count_changed_in_frame``
      - ``make bench-probes``
      - tracker's frame number at ``frame_start``, arming, ``PATH_COUNT``
+   * - ``count_write_then_commit``
+     - ``make bench-probes``
+     - arming, ``PATH_COUNT``, commit write, ``frame_start`` and its frame number
 
 A run that needs the probes fails at its start when they are not bound (``BENCH FAIL ... this
 build has no probes module``). ``segment_across_runs`` needs none and passes in either build.
@@ -187,15 +207,31 @@ build has no probes module``). ``segment_across_runs`` needs none and passes in 
        while the frame's count is still the low one. Path 3 must take it in the first frame with
        16 paths. Each case ends with path 3's gain word read back, and every frame matches the
        model.
+   * - ``count_write_then_commit``
+     - At 3, 2 and 1 paths, the count is raised to 16 a few cycles after an arming, and a gain
+       segment for path 5, due now, is committed behind it before the next ``frame_start``. Path
+       5 must be tracked from that frame on and take its segment at the next arming. Then at 16
+       paths, with path 12's slot held by a segment due 300 frames ahead, the count is lowered to
+       8 in the gap and entries for paths 12 and 2 are committed behind it. Path 12's entry must
+       be dropped and path 2 must take its segment. A try counts when the probes see the count
+       change after the arming and the commit after the count, both before the ``frame_start``,
+       and the bench then places both writes in that gap (``place_after_arming``). Each step
+       takes two such tries of at most eight. Every frame must match the model, the queue must
+       empty, and the gain word of path 5 or 2 must read its segment's gain.
 
 We ran each new run on the 3.1 RTL and on release 3.0's RTL (``f40cf05``) with the new bench and
 a copy of the model whose ``REVISION`` is 0x04, so that 3.0's ``INFO`` passes. The two runs for the
 fixes fail on 3.0, with these first messages. ``run_restart_window`` and ``segment_across_runs``
-pass on both, since the rules they check did not change. The two later runs fail on 3.0 as well,
-but neither was written for it. ``second_commit_at_arming`` fails on 3.0's own latency at one
+pass on both, since the rules they check did not change. The three later runs fail on 3.0 as well,
+but none was written for it. ``second_commit_at_arming`` fails on 3.0's own latency at one
 path (778 cycles), then finds B armed two armings after A. ``path_count_changed_in_frame``
 passes its steps at 3 and 2 paths and stops at 1 path, where 3.0 arms at ``frame_start`` and the
-count cannot be raised before the arming.
+count cannot be raised before the arming. ``count_write_then_commit`` passes at 3 and 2 paths and
+fails at 1 path for the same reason, since no try finds a gap after the arming. Its lowering step
+fails as well, because 3.0 stops at the entry for path 12 while the slot is full (``QUEUE_HEAD 13
+after a commit behind PATH_COUNT 8, expected 15``). Since the model
+reads the count at each scan, ``path_count_lowered_pending`` ends its first failing frame with two
+placements open instead of one.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +243,7 @@ count cannot be raised before the arming.
      - ``FRAME_COUNT 2 at FRAME of frame 0, expected 1 (last frame 4)`` at 1 path, then
        ``commit 2097 reached the lanes 778 lane cycles after it was taken``
    * - ``path_count_lowered_pending``
-     - ``frame 20 (frame number 20) differs from the model in all 1 placements``, then
+     - ``frame 20 (frame number 20) differs from the model in all 2 placements``, then
        ``QUEUE_HEAD 8 after PATH_COUNT was lowered, expected 14``
    * - ``second_commit_at_arming``
      - ``commit 2097 reached the lanes 778 lane cycles after it was taken``, then
@@ -215,6 +251,8 @@ count cannot be raised before the arming.
    * - ``path_count_changed_in_frame``
      - ``PATH_COUNT raised at core cycle 87869, not between frame_start at 87864 and the arming
        at 87864``
+   * - ``count_write_then_commit``
+     - ``count and commit landed after the arming in 0 tries, raised from 1, 2 needed``
 
 Commit latency with the commit one cycle after the arming, worst of three commits, in
 ``lane_clk`` cycles from the commit write and from its response:

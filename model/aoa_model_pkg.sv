@@ -270,7 +270,7 @@ package aoa_model_pkg;
 
     // A PATH_COUNT write. The scanner has judged the entries it reached before the write by the
     // old count. A write that falls between the arming and the frame_start of the next frame is
-    // taken by that frame but not by its arming.
+    // taken by that frame and by the scans after the arming, but not by the arming.
     function void write_count(int count, bit after_arming);
       void'(scan());
       if (after_arming)
@@ -354,10 +354,12 @@ package aoa_model_pkg;
       if (scan_first)
         void'(scan());
       arm();
+
+      // Set the late count before the scan, because the scanner reads the register from the write on.
       if (late_count >= 0) begin
-        void'(scan());
         path_count = late_count;
         late_count = -1;
+        void'(scan());
       end
       remove_paths();
 

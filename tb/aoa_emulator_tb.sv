@@ -245,6 +245,7 @@ module aoa_emulator_tb;
     bit [63:0]    data;
     int           earliest;
     int           latest;                               // -1: it may never land
+    bit           after_arming;                         // at latest, between the arming and frame_start
     int           response_lane_cycle;
     bit           check_latency;
   } change_t;
@@ -304,6 +305,7 @@ module aoa_emulator_tb;
     change.index = index;
     change.data = data;
     change.check_latency = check_latency;
+    change.after_arming = 0;
     change.response_lane_cycle = lane_cycle;
     if (sequencer_running) begin
       change.earliest = earliest;
@@ -315,14 +317,25 @@ module aoa_emulator_tb;
     changes.push_back(change);
   endfunction
 
+  // Pins a change to the gap between the arming and the frame_start of one frame, where the probes
+  // saw it land. A world that has already placed it cannot be corrected, so that is a failure.
+  function automatic void place_after_arming(int id, int frame);
+    foreach (worlds[i])
+      if (worlds[i].next_change > id || worlds[i].model.built > frame)
+        fail($sformatf("change %0d was placed before the probes saw it land in frame %0d", id, frame));
+    changes[id].earliest = frame;
+    changes[id].latest = frame;
+    changes[id].after_arming = 1;
+  endfunction
+
   // Window start for a change that begins now: the first frame not yet checked.
   function automatic int change_window_start();
     return lowest_built();
   endfunction
 
   // A change that follows one placed at the arming, with the scanner still moving, falls after the
-  // arming too, so it moves nothing before it and a count reaches only the frame_start. Otherwise
-  // the scan of a later commit would arm the earlier one and count its latency a frame late.
+  // arming too, so it moves nothing before it and the arming does not see a count. Otherwise the
+  // scan of a later commit would arm the earlier one and count its latency a frame late.
   function automatic void apply_change(bench_world world, int id, bit busy);
     change_t change;
     int frame;
@@ -369,7 +382,7 @@ module aoa_emulator_tb;
         if (frame < changes[id].earliest)
           break;
         if (changes[id].latest >= 0 && frame >= changes[id].latest) begin
-          apply_change(current, id, 0);
+          apply_change(current, id, changes[id].after_arming);
           continue;
         end
 
@@ -3059,6 +3072,103 @@ module aoa_emulator_tb;
       stop_run();
     endtask
 
+    // COUNT WRITTEN, THEN A COMMIT, BOTH AFTER THE ARMING
+    // The count is written a few cycles after an arming and a commit follows it before the next
+    // frame_start. The scanner judges the committed entries by the new count. Raised from 3, 2 or 1
+    // to 16, path 5's entry is moved into slot 5 and armed at the next arming. Lowered from 16 to
+    // 8, path 12's entry is dropped though its slot is full, and path 2's entry behind it is moved.
+    localparam int ADDED_PATH = 5;
+    localparam int KEPT_PATH = 2;
+    localparam int REMOVED_PATH = PATHS - 4;
+
+    // Places both writes in the gap when the probes see them land there.
+    task count_then_commit(int count, output bit hit);
+      int count_id;
+      int commit_id;
+      int frame;
+      longint armed;
+      longint frame_start;
+
+      wait_before_arming(-2, frame_start);
+      wait (arming_cycle > frame_start);
+      armed = arming_cycle;
+      write_path_count(count, count);
+      count_id = changes.size() - 1;
+      commit_queue(queue_tail, 0);
+      commit_id = changes.size() - 1;
+      wait (frame_start_cycle != frame_start);
+      hit = count_cycle > armed && commit_cycle > count_cycle && commit_cycle < frame_start_cycle;
+      note($sformatf("PATH_COUNT set to %0d %0d core cycles after the arming, commit %0d after it, frame_start %0d after that",
+                     count, count_cycle - armed, commit_cycle - count_cycle, frame_start_cycle - commit_cycle));
+
+      if (hit) begin
+        frame = worlds[0].model.built + int'(16'(frame_start_number - worlds[0].model.frame_number));
+        place_after_arming(count_id, frame);
+        place_after_arming(commit_id, frame);
+      end
+      wait_placed();
+      wait_checks(3);
+      expect_head(queue_tail, $sformatf("after a commit behind PATH_COUNT %0d", count));
+    endtask
+
+    task raise_then_commit(int low, output bit hit);
+      bit [15:0] gain;
+
+      write_path_count(low, low);
+      wait_placed();
+      wait_checks(2);
+      gain = random_gain();
+      write_entries({gain_segment(ADDED_PATH, next_frame_number(), 1, gain, 16'h6543)});
+      count_then_commit(PATHS, hit);
+      expect_gain(ADDED_PATH, gain, $sformatf("after its entry was committed behind a count raised from %0d", low));
+    endtask
+
+    // Path 12's slot is held by a segment due far ahead.
+    task lower_then_commit(output bit hit);
+      bit [15:0] gain;
+
+      write_path_count(PATHS, PATHS);
+      wait_placed();
+      wait_checks(2);
+      commit_segments({gain_segment(REMOVED_PATH, next_frame_number() + 16'd300, 1, random_gain(), 16'($urandom))}, 0);
+      wait_placed();
+      wait_checks(2);
+      gain = random_gain();
+      write_entries({gain_segment(REMOVED_PATH, next_frame_number(), 1, random_gain(), 16'($urandom)),
+                     gain_segment(KEPT_PATH, next_frame_number(), 1, gain, 16'h3456)});
+      count_then_commit(PATHS / 2, hit);
+      expect_gain(KEPT_PATH, gain, $sformatf("after its entry was committed behind one for path %0d", REMOVED_PATH));
+    endtask
+
+    task test_count_write_then_commit();
+      int hits;
+      bit hit;
+
+      power_up();
+      if (probes_missing())
+        return;
+      load_setup();
+      start_run();
+      wait_checks(2);
+
+      // Raised from 3, 2 and 1, then lowered from 16 as step 0. A write reaches the core on a
+      // cfg_clk edge, so a try can land outside the gap.
+      for (int low = 3; low >= 0; low--) begin
+        hits = 0;
+        for (int attempt = 0; attempt < 8 && hits < 2; attempt++) begin
+          if (low > 0)
+            raise_then_commit(low, hit);
+          else
+            lower_then_commit(hit);
+          hits += hit;
+        end
+        if (hits < 2)
+          fail($sformatf("count and commit landed after the arming in %0d tries, %s, 2 needed", hits,
+                         low > 0 ? $sformatf("raised from %0d", low) : $sformatf("lowered to %0d", PATHS / 2)));
+      end
+      stop_run();
+    endtask
+
     // RUN SET AGAIN BEFORE IDLE
     int run_latency = 0;                              // core cycles from a CONTROL write's start to run
 
@@ -3205,6 +3315,7 @@ module aoa_emulator_tb;
       "path_count_lowered_pending": tests.test_path_count_lowered_pending();
       "second_commit_at_arming":    tests.test_second_commit_at_arming();
       "path_count_changed_in_frame": tests.test_path_count_changed_in_frame();
+      "count_write_then_commit":     tests.test_count_write_then_commit();
       "run_restart_window":         tests.test_run_restart_window();
       "segment_across_runs":        tests.test_segment_across_runs();
       default:       fail($sformatf("unknown test %s", test_name));
