@@ -256,6 +256,7 @@ The fresh clone's GDS and DEF are byte-identical to the working build's at both 
 ``eb9b2a5b...`` and ``d9a6d7da...`` for the partition, ``195f6c6a...`` and ``4de8c751...`` for the
 top), and every figure in both sign-off reports is equal. Excerpts are in
 ``runs/excerpts/*.3.1.release.txt``.
+CI passed 7 of 7 on a fresh clone of ``f2e255c`` (7 min 15 s, empty HOME, four threads).
 
 Release 3.0
 -----------
