@@ -92,6 +92,14 @@ with 16 paths. It catches sign-off's survivor 8, which lowering and raising the 
 frame cannot, since the frame's own count never changes then. ``make bench-probes-mutant`` plants
 both faults in copies of the RTL and requires each run to fail.
 
+The model then had one error of its own: it judged a commit landing after a ``PATH_COUNT`` write,
+between an arming and the next ``frame_start``, by the old count, where the scanner reads the new
+one. ``count_write_then_commit`` raises the count from 1 to 3 paths to 16 in that gap and commits
+a segment for path 5 behind it, with both writes pinned by the probes. It failed on the old model
+(``frame 11 ... differs from the model``) and passes since commit ``977ca62``, with the main bench
+at 17 of 17, the partition's bench at 12 of 12, and every probe, case and mutant target as before
+(``path_count_lowered_pending`` on 3.0's RTL now ends with two placements open instead of one).
+
 Layout
 ------
 
@@ -256,7 +264,8 @@ The fresh clone's GDS and DEF are byte-identical to the working build's at both 
 ``eb9b2a5b...`` and ``d9a6d7da...`` for the partition, ``195f6c6a...`` and ``4de8c751...`` for the
 top), and every figure in both sign-off reports is equal. Excerpts are in
 ``runs/excerpts/*.3.1.release.txt``.
-CI passed 7 of 7 on a fresh clone of ``f2e255c`` (7 min 15 s, empty HOME, four threads).
+CI passed 7 of 7 on fresh clones of ``f2e255c`` (7 min 15 s) and ``6b5e746`` (8 min 26 s), each
+with an empty HOME and four threads.
 
 Release 3.0
 -----------
