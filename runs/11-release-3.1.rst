@@ -319,5 +319,9 @@ Still open
   ``frame_start`` inverted. The probe run ``path_count_changed_in_frame`` catches it (``make
   bench-probes-mutant``), but sign-off runs only the main bench, which is at its twelve runs
   (``tb/pending``).
-- 3.1's top was not run through ``make drc-probe``.
+- ``make drc-probe`` on 3.1's top (GDS ``195f6c6a...``), started at 20:30 with CI and bench
+  runs beside it, has no verdict yet. At 23:54, after 3 h 24 min, every deck had ended but extra4
+  (latch-up rules LU.c and LU.c1), which took 3 h 16 min on 3.0's top. Deck times so far: extra0
+  1 h 55 min, extra1 20 min, front and extra3 12 min, extra2 11 min, wells, extra5 and back
+  10 min. extra0 to extra3 and extra5 each report 0 errors for the maximum rule set.
 - From 3.0: lane_arc_mismatch, PR-1, power at one corner, unbalanced scan chains.
