@@ -26,6 +26,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.5]
 
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+optional = true
+
 [limits]
 ir_drop_pct = 1.5
 

@@ -32,6 +32,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.5]
 
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+optional = true
+
 [[timing.port]]
 name = "s_axi_*"
 modes = ["func"]
@@ -66,6 +73,13 @@ name = "*"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+optional = true
 
 [limits]
 ir_drop_pct = 1.5
