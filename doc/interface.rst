@@ -72,12 +72,12 @@ port, clocks and resets, test pins.
      - Active-low resets, asserted and released at any time. Minimum length 100 ns each.
    * - ``scan_en``, ``test_mode``
      - in
-     - 
-     - Low in functional mode. ``test_mode`` bypasses the reset synchronizers and opens the
-       clock gates.
+     - test clocks
+     - Low in functional mode. ``scan_en`` selects the scan inputs and opens every clock gate;
+       ``test_mode`` bypasses the reset synchronizers. See "Test modes".
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in/out
-     - 
+     - test clocks
      - Scan chains, see "Scan chains".
 
 AXI4-Lite port
@@ -158,9 +158,9 @@ Byte addresses; all registers are 32 bits.
    * - 0x001C
      - ``INFO``
      - RO
-     - [7:0] P (16 from release 3.0, 12 before), [15:8] 0x05, the design revision of release 3.1
-       (0x04 in release 3.0, 0x03 in release 2.0, 0x02 in release 1.1, 0x01 in release 1.0). Bits
-       [31:16] read 0.
+     - [7:0] P (16 from release 3.0, 12 before), [15:8] 0x06, the design revision of release 3.2
+       (0x05 in release 3.1, 0x04 in release 3.0, 0x03 in release 2.0, 0x02 in release 1.1, 0x01
+       in release 1.0). Bits [31:16] read 0.
    * - 0x1000 to 0x11FF
      - ``STATE[0..63]``
      - RW
@@ -362,12 +362,49 @@ in reset.
 Scan chains
 -----------
 
-Chains are split by clock domain and clock edge. ``scan_in[0]`` is the top's own ``core_clk``
-chain, ``[1]`` its ``cfg_clk`` chain, ``[2]`` the ``lane_clk`` rising-edge chain through the top's
-lane controller and then elements 0 to 3, ``[3]`` the ``lane_clk`` falling-edge chain through
-elements 0 to 3, and ``[4+e]`` the ``core_clk`` chain of element ``e``. In each element,
-``scan_in[0]`` and ``[1]`` are ``core_clk`` chains, ``[2]`` the ``lane_clk`` rising-edge chain and
-``[3]`` the falling-edge chain.
+Every flip-flop but the spare cells' is on one of eight chains of 1,930 or 1,931 registers. Chain ``2e`` runs from
+``scan_in[2e]`` through element ``e``'s chains 3 and 0 and then through top registers to
+``scan_out[2e]``; chain ``2e+1`` runs through element ``e``'s chains 1 and 2 and then through top
+registers. Each chain starts on the clock edge that its input is timed against: the even chains on
+falling-edge ``lane_clk`` registers, the odd chains on ``core_clk`` registers. Where a chain passes
+to another clock, a lockup latch holds each bit through the high half of the cycle, so a chain
+shifts exactly one register per cycle and its length in cycles is its register count. The plan
+gives each chain's segments (Test).
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - As above.
+   * - shift
+     - 1
+     - 1
+     - ``core_clk``, ``cfg_clk`` and ``lane_clk`` from the tester at 25 MHz, rising together.
+   * - capture
+     - 1
+     - falls after the last shift pulse, rises after the capture pulse, while the clocks are low
+     - One pulse of ``core_clk`` and ``cfg_clk`` together, or one pulse of ``lane_clk`` alone.
+
+Each clock pulse is high for the first 20 ns of the 40 ns tester cycle, and the clocks rest low
+between pulses. The even chains take ``scan_in`` on the falling edge, the odd chains on the rising
+edge, and ``scan_out`` is valid 16 ns after the rising edge. ``scan_en`` changes 0.5 to 8 ns after
+a falling edge. These times count from each clock's mean arrival at its registers, which the
+integration notes give. The resets are held high through shift and capture, and only the tester
+may drive them while ``test_mode`` is high. With ``test_mode`` high they reach the registers
+without their synchronizers, so a reset pin that falls during a shift clears the chain.
+``scan_en`` opens every clock gate, so in shift every register takes its chain input on every edge
+of its clock. In capture a gated register loads only when its functional enable is high, as in
+functional mode.
 
 Partition pins (``aoa_element``)
 --------------------------------
@@ -433,9 +470,9 @@ pins. ``core_rst_n`` and ``stream_rst_n`` are synchronized resets from the top (
      - north
      - Position in the array: bit 0 is x, bit 1 is y.
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 
+     - in, in, in, out
      - north
-     - Test pins.
+     - Test pins. From release 3.2 nothing in the partition reads ``test_mode``.
    * - ``lane_clk``, ``lane_rst_n``
      - in
      - south

@@ -424,9 +424,9 @@ Clocks, modes and resets
      - 20 ns
      - Generated from ``lane_clk`` at each lane's output pin (``fwd_clk`` on the partition)
 
-The modes are ``func`` and ``shift``, with every clock at 25 MHz from the tester in shift. In shift
-``cfg_clk`` is a clock of its own, driven in phase with ``core_clk``, since the clock block does not
-divide then. Scan is full, with chains split by clock domain and edge.
+The modes are ``func``, ``shift`` and ``capture``, with every clock at 25 MHz from the tester in
+both test modes (Test). There ``cfg_clk`` is a clock of its own, driven in phase with ``core_clk``,
+since the clock block does not divide then.
 
 At the top, ``core_clk``'s tree reaches into the partitions, so it arrives at the top's registers
 about 2.4 ns after the pin, while ``cfg_clk``'s own tree takes under 1 ns. A chain of buffers in
@@ -678,13 +678,10 @@ layout kept the gated RTL. That gating changes nothing at the pins is shown by a
 every run of the held testbench on 2.0's RTL and on 1.1's (with 2.0's revision), with every port of
 the top compared at each change.
 
-Test. The gate's test enable is ``test_mode``, which is 1 in shift and in capture, so every gated
-clock runs free during scan and capture clocks every register as in 1.1. The chains keep their
-count and length, because gating adds and removes no register. In ``func`` the test enable is held
-at 0 by case analysis. The cost is that scan capture does not observe a gate's functional enable,
-so an enable stuck at 0 escapes scan test. A test enable from ``scan_en`` would observe it, but the
-specification asks for gates that are transparent in capture too. The enable logic is covered by
-the functional tests.
+Test. From release 3.2 the gate's test enable is ``scan_en``, so a gate is open in shift and
+follows its functional enable in capture (Test). Releases 2.0 to 3.1 took ``test_mode``, which kept
+every gate open in capture too, so capture never observed a functional enable. In ``func`` the test
+enable is held at 0 by case analysis.
 
 Resets. Every register with a reset keeps its asynchronous reset, which acts whatever the gate does.
 A reset sets the valid and strobe registers to 0, so each gate closes within half a cycle of the
@@ -861,6 +858,205 @@ figures. The narrower CORDIC registers are not counted, so the estimate leans hi
      - 36.17
      - 39.9
      - 60.0
+
+Test
+----
+
+Scan is full: every flip-flop but the spare cells' is a mux-scan flop (``sg13g2_sdfrbpq``,
+``sg13g2_sdfrbp``) whose scan input ``SCD`` is selected by ``scan_en``. The tester drives
+``core_clk``, ``cfg_clk`` and ``lane_clk`` at 25 MHz in both test modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 52
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - Functional clocks.
+   * - ``shift``
+     - 1
+     - 1
+     - All three test clocks pulse in every cycle.
+   * - ``capture``
+     - 1
+     - Falls after the last shift pulse, rises after the capture pulse, each time while the clocks
+       are low
+     - One pulse of ``core_clk`` and ``cfg_clk`` together, or one pulse of ``lane_clk`` alone.
+
+What the test pins control:
+
+- ``scan_en`` selects ``SCD`` at every scan flop and is the test enable of every clock gate, 54 in
+  each partition and 46 at the top (262 in all, counted in the synthesized netlists). A gate is open
+  in shift, so every register shifts on every clock edge, and in capture it passes the capture pulse
+  only when its functional enable is high. The gate cell, ``sg13g2_slgcp_1``, adds the test enable
+  to the functional enable ahead of its latch, which is open while the clock is low.
+- ``test_mode`` bypasses the top's reset synchronizers. The core, cfg and lane resets, and the
+  stream and element lane resets that the reset table derives from them, then follow their pins
+  directly (``core_rst_n`` for the core and stream resets, ``lane_rst_n`` for the lane resets), so
+  the tester sets and releases reset on its own clock. It selects no clock and touches no SRAM
+  control, and nothing in the partition reads it.
+- The resets are held high through shift and capture, and only the tester may drive them while
+  ``test_mode`` is high. A reset pin that falls during shift clears every register of its resets'
+  domains and so the chains' contents. The resets are timed as inputs in both test modes (recovery
+  and removal against the test clocks).
+
+Releases 2.0 to 3.1 took ``test_mode`` as every gate's test enable, and the plan asked for gates
+that are transparent in capture as well. We withdraw that rule. Capture then clocked every
+register whatever its gate's enable, so no capture observed an enable: a gate whose enable is stuck
+at 0 (FIFO entry 5's, or any of the 262) passed scan test (design review, PR-1), and so did one
+stuck at 1. With ``scan_en``, a gated bank loads in capture exactly when its enable is high, so
+either fault shows in the unloaded bank once a pattern sets the enable the other way and the bank's
+inputs differ from its contents. The cost is timing: ``scan_en`` now reaches every gate as well as
+every flop, and a gate's enable must settle before the capture edge, as in function. The
+``capture`` mode times both.
+
+Test procedure
+~~~~~~~~~~~~~~
+
+The tester cycle is 40 ns. Each clock pulse is high for the first 20 ns and the clocks rest low
+between pulses. Budgets count from each clock's mean arrival at its registers, which lies about
+3.0 ns after the pin for ``core_clk`` and ``cfg_clk`` and 2.0 ns for ``lane_clk`` at the slow
+corner (flat).
+
+#. Load: ``test_mode`` 1, resets high, ``scan_en`` 1, and 1,931 cycles with all three clocks. The
+   odd chains take ``scan_in`` on the rising edge and the even chains on the falling edge, since
+   they start with falling-edge registers. ``scan_out`` is valid 16 ns after the rising edge and is
+   strobed before the next one. The unload of one pattern runs with the load of the next.
+#. After the falling edge of the last shift pulse, within 0.5 to 8 ns, ``scan_en`` falls.
+#. Capture: one pulse of ``core_clk`` and ``cfg_clk`` together, or one pulse of ``lane_clk`` alone.
+   The falling-edge registers capture on the falling edge of a ``lane_clk`` pulse.
+#. After the falling edge of the capture pulse, within 0.5 to 8 ns, ``scan_en`` rises, and the next
+   load begins.
+
+Since ``scan_en`` moves only while the clocks are low, the falling-edge registers take their last
+scan bit on the last shift pulse and capture on the capture pulse, and no gate sees it change
+while its clock is high. In a ``core_clk`` capture the registers beside each SRAM are masked at
+unload (below); in a ``lane_clk`` capture the ``core_clk`` and ``cfg_clk`` registers keep their
+loaded bits. The tester drives every input of the block in test. In the chip the clock block must
+pass the tester's clock to ``cfg_clk`` undivided while ``test_mode`` is high, its rising edges
+within 0.2 ns of ``core_clk``'s at the block pins, and the AXI4-Lite inputs must hold values that
+the chip's patterns know.
+
+Chains
+~~~~~~
+
+The top has eight chains on its eight scan pin pairs, and each partition four on its own. Each top
+chain runs through two chains of one partition, joined in the top's RTL, and then through an eighth
+of the top's own registers, which the layout flow inserts between the partition's last chain and the
+``scan_out`` pin. The partition's chains and the top's registers are split by register count, and
+where they don't divide evenly the last chains take one more, since the even top chains carry the
+longer partition chain. Every top chain holds 1,930 or 1,931 registers against a mean of 1,930.6.
+
+.. csv-table:: Scan chains in order, from each chain's ``scan_in`` pin (registers counted at the
+   first synthesis of release 3.2; the chain check holds the built chains to this table)
+   :file: scan_chains.csv
+   :header-rows: 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 3.1
+     - Release 3.2
+   * - Top chains (registers)
+     - 2,662, 142, 245, 72 and four of 3,081
+     - 1,931, 1,930, 1,931, 1,930, 1,931, 1,930, 1,931, 1,931
+   * - Partition chains
+     - 1,541, 1,540, 58, 18
+     - 789, 789, 789, 790
+   * - Shift cycles per pattern
+     - 3,081
+     - 1,931
+   * - Lockup latches
+     - none
+     - one in each partition, two at the top
+
+Rules for the order:
+
+- Every register of one chain segment has the same clock and edge. Where a chain passes to another
+  clock, a lockup latch follows the last register of the segment: an ``sg13g2_dllrq_1`` on that
+  register's clock net (``GATE_N``), open while the clock is low, with its reset tied high. The
+  latch holds the bit that the register had before the rising edge for the high half of the cycle,
+  so the next register, whatever its tree's arrival, takes that bit with half a period of hold. It
+  adds no shift cycle. The latches are inserted at placement, before the clock tree is built, so
+  the tree builder hangs each on a leaf like any sink, and the step from the register to its latch
+  is timed in shift like any other.
+- Hold needs the latch in the partition's chain 3, where it passes from ``lane_clk`` to
+  ``core_clk``. There ``lane_clk``'s tree arrives about 0.6 ns after the pin and ``core_clk``'s about
+  1.4 ns (slow corner; at the top, flat, 2.0 and 3.0 ns), so a direct step would lose its bit to the
+  next register by about the difference less one clock-to-output. At the top, chain 6 passes from
+  ``core_clk`` to ``lane_clk``, whose registers take the bit earlier, so hold is met without a latch.
+  Chain 7 passes from ``core_clk`` to ``cfg_clk``, whose tree is matched to ``core_clk``'s only to
+  within 80 ps, so a given pair can capture later than the launch. The latch gives both steps half
+  a period whatever skew the tester or the trees put between the clocks.
+- A falling-edge segment comes first. The partition's 18 falling-edge ``lane_clk`` registers head
+  its chain 3, right after its ``scan_in[3]`` pin, and so head the even top chains. A rising-edge
+  register after a falling one takes the bit half a period after it was launched, so each register
+  shifts once per cycle. A falling-edge register after a rising one would take the bit that the
+  rising register took half a period before, and the rising register's old bit would be lost: the
+  chain would be one short. A latch does not mend it, since it opens on the very edge at which the
+  falling-edge register samples. The flow stops on such a step and the chain check fails it.
+- No segment that ends at a latch or a pin ends on a synchronizer's first stage or on one of the
+  partition's lane pin registers, so no latch joins the lane pins' clock branch and the pin nets
+  keep their loads (DDR stage and forwarded clocks).
+- Segments follow placement. In the partition each clock's registers are taken in serpentine order
+  over rows of 40 um and split in that order, so chain 3's ``core_clk`` part ends in the north rows
+  beside the scan pins. At the top the ``core_clk`` registers are taken over columns of 60 um from
+  west to east, so chains 2e and 2e+1 get the top registers nearest partition e. The lane
+  controller's registers end chain 6 and the AXI4-Lite slave's ``cfg_clk`` registers, at the east
+  end, end chain 7.
+
+Timing in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``shift`` holds ``test_mode`` and ``scan_en`` at 1 and times the three test clocks as one clock
+family. Every step of every chain, through the lockup latches and across the partition pins, is
+timed for setup and hold. Every scan flop loads ``SCD`` in shift, so its functional input ``D``
+loads nothing, and the paths from ``lane_clk`` registers into ``D`` inputs of ``core_clk`` and
+``cfg_clk`` registers, whose trees arrive later, carry no hold check in this mode. They are still
+timed for setup.
+
+``capture`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, with an input delay of 0.5 to
+8 ns after each test clock's falling edge. It times:
+
+- ``scan_en`` to every flop's ``SCE`` and every gate's test enable, on both transitions: falling
+  before the capture pulse (setup) and rising after it (hold);
+- every gate's enable check, functional enable and test enable together;
+- every capture path within ``core_clk`` and ``cfg_clk`` (one phase, as in shift) and within
+  ``lane_clk``.
+
+A capture pulses ``core_clk`` and ``cfg_clk``, or ``lane_clk``, never both. A path between
+``lane_clk`` and the other two is therefore launched at the last shift edge and taken at the other
+clock's capture pulse at least one tester cycle later. It has no hold race, so ``capture`` drops
+hold between these clocks and bounds their paths to the 40 ns cycle, the one exception that the
+procedure needs.
+
+``scan_en``'s tree is built by the layout flow to reach every load within 4 ns of its pin at each
+level, so a change reaches the partitions' registers well inside the 12 ns left before the next
+rising edge.
+
+What capture does not observe:
+
+- The SRAM arrays, and the registers beside each SRAM that capture its output, 96 bits in each
+  partition and 128 at the top: the macros' contents are unknown, so those bits are masked at
+  unload. The paths into the SRAMs' inputs end in the macros, and the 14 SRAMs' clock gates are
+  not observed either. The macros' own test is functional: the host writes and reads the template,
+  state table and queue, and the frame buffers' sums reach the lane pins. A macro gate with its
+  enable stuck at 0 fails those tests (a planted fault at each level must fail the bench); one
+  stuck at 1 changes no function and only costs power.
+- In shift every macro is clocked on every cycle with shifted controls, so it reads and writes at
+  random, and a two-port macro can see a read and a write of one address on one edge. The data is
+  lost and the outputs are masked.
+- The reset paths: no pattern asserts a reset, so a reset pin, net or multiplexer stuck inactive,
+  and the synchronizers' functional paths that ``test_mode`` bypasses, are not tested by scan.
+- The lockup latches and the scan path itself, which the shift test covers.
+- The output pins, unless the tester strobes them after a capture.
+- Delay faults: capture runs at 25 MHz and tests for stuck-at faults only.
 
 Floorplan
 ---------
@@ -1237,6 +1433,15 @@ Changes
      - The specification's requirements ask every committed geometry at the pins within three
        frame periods, which 3.0 missed at 1 and 2 paths (design review, R3-1), and a lowered count
        stopped the queue for every path (R3-3).
+   * - 3.2
+     - ``INFO[15:8]`` reads 0x06. Every clock gate's test enable is ``scan_en`` rather than
+       ``test_mode``, the chains are eight of 1,930 and 1,931 registers with lockup latches where
+       they change clock, and a third mode, ``capture``, is timed (Test). Nothing that the pins show
+       in functional mode changes (the trace comparison). Outline, pins, SRAM placement and spare
+       cells are 3.1's.
+     - Scan capture observed no gate's functional enable (PR-1), every pattern took 3,081 shift
+       cycles against a mean chain of 1,931, and ``scan_en`` and the capture paths were timed in no
+       mode.
 
 In release 1.1, ECO 1 was the base-layer change: it added the spare cells to 1.0's layouts. ECO 2
 made both changes from those spares with metal and via masks alone, and the mask report showed every
