@@ -879,3 +879,149 @@ changes the design for; rows R3-1, R3-3, R3-4, R3-5 and R3-9 above keep their te
      - minor
      - The plan states the margin (the read must reach the core within about 65 cycles of FRAME).
      - ``frame_restart`` reads it at every FRAME.
+
+Eighth review, release 3.2
+--------------------------
+
+This review was given the requirements, the plan and the interface as changed for release 3.2,
+and nothing else. It worked a capture with a gated bank's enable low and then high, the enable
+coming from a register on another chain; ``scan_en`` falling before a capture edge and rising after
+it at the fast corner; a chain from ``lane_clk`` into ``core_clk`` and back at the fast corner with
+50 ps of hold uncertainty; a falling-edge segment before and after a rising one; ``cfg_clk`` in
+shift and capture; a reset pin moving during shift; and the registers beside the SRAMs in capture.
+The gated bank, the ``lane_clk`` and ``core_clk`` steps through their latches, the falling segment
+at a chain's head, the unknown SRAM outputs and the chain table's sums passed. It found two serious
+faults, eleven moderate and four minor, and worked every case without reaching five serious.
+
+Both serious rows are answered before layout: R32-1 by the test procedure and the ``capture``
+constraints, R32-2 by the macros' functional test and a planted fault at each level. The other
+rows are answered in the plan, the interface, the layout flow and the chain check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R32-1
+     - ``scan_en`` could change 0.5 to 16 ns after a rising edge, before the falling edge of the
+       same pulse, so the 72 falling-edge registers at the heads of the even chains loaded
+       functional data on the last shift pulse and shifted once more on a ``lane_clk`` capture.
+       The capture timing as planned would not have flagged it.
+     - serious
+     - ``scan_en`` changes only while the clocks are low, 0.5 to 8 ns after a falling edge: after
+       the last shift pulse and after the capture pulse. ``capture`` times it against each test
+       clock's falling edge, so the falling-edge registers are checked against the edge they
+       shift and capture on. The plan's test procedure and the interface give the waveform.
+     - Sign-off's ``capture`` mode at every corner (``scan_en`` to every ``SCE``, both
+       transitions); the capture simulation, which drives this waveform.
+   * - R32-2
+     - The 14 SRAMs and their clock gates have no production test: the macros' outputs are masked
+       in capture, so a macro gate's enable stuck at 0 or 1 passes scan test, the fault that the
+       release is made for. In shift every macro is clocked with random controls.
+     - serious
+     - The macros' test is functional: the host writes and reads the template, state table and
+       queue, and the frame buffers' sums reach the lane pins. A macro gate's enable stuck at 0
+       fails it; one stuck at 1 changes no function and costs only power, which no logic test can
+       see. The random accesses in shift are stated: their data is lost and the outputs are
+       masked. No BIST controller is added in this release.
+     - Planted faults ``template_gate_stuck_off`` (partition) and ``state_gate_stuck_off`` (top),
+       each of which sign-off requires the bench to fail.
+   * - R32-3
+     - The tester's waveform, strobe times, capture sequence and masks were not given.
+     - moderate
+     - The plan's test procedure gives the cycle, the edges each pin is taken or strobed on, the
+       sequence for each capture and the masks; the interface gives the pin times.
+     - The capture simulation follows that procedure.
+   * - R32-4
+     - No hold margin was shown for ``scan_en`` rising after the capture edge at the fast corner
+       with its larger tree.
+     - moderate
+     - ``scan_en`` now changes at least 0.5 ns after a falling edge, half a period away from every
+       rising capture edge; against the falling-edge registers the margin is the 0.5 ns plus the
+       tree. The layout flow bounds the tree at 4 ns a level.
+     - Sign-off's ``capture`` hold at the fast corner.
+   * - R32-5
+     - ``cfg_clk`` in test depends on the chip's clock block passing the tester clock undivided,
+       which no document required, and the skew between the two pins was not bounded.
+     - moderate
+     - The plan and the integration notes require ``cfg_clk`` undivided while ``test_mode`` is
+       high, its rising edges within 0.2 ns of ``core_clk``'s at the block pins.
+     - Sign-off's ``shift`` and ``capture`` hold between ``core_clk`` and ``cfg_clk``.
+   * - R32-6
+     - No pattern asserts a reset, so reset faults are not tested, and the rule that only the tester
+       drives the resets in test was not written.
+     - moderate
+     - Listed in what capture does not observe; the rule is in the plan and the interface. No
+       reset capture is added in this release.
+     - none
+   * - R32-7
+     - Who drives the AXI4-Lite inputs in test was not stated.
+     - moderate
+     - The tester drives every input in the block's test; in the chip those inputs must hold
+       values that the chip's patterns know (plan, integration notes).
+     - none
+   * - R32-8
+     - The plan's remedy for a falling-edge segment after a rising one, a lockup latch, races the
+       falling edge.
+     - moderate
+     - The remedy is withdrawn: the layout flow stops on such a step and the chain check fails it.
+     - The chain check's bad input.
+   * - R32-9
+     - Whether a change of ``scan_en`` while a clock is high is safe depends on the gate cell.
+     - moderate
+     - ``sg13g2_slgcp_1`` adds the test enable ahead of its latch, and ``scan_en`` moves only
+       while the clocks are low.
+     - Sign-off's gating checks in ``capture``.
+   * - R32-10
+     - A lockup latch after a lane pin register would load the lane pins' clock branch and could
+       take hold delay on the pin net.
+     - moderate
+     - No segment that ends at a latch or a pin ends on a lane pin register; each pin register's
+       other loads, the chain included, stay behind its fanout buffer.
+     - ``make lane-report`` and sign-off's lane window at the top.
+   * - R32-11
+     - The plan's ``core_clk`` arrivals (2.4 ns at the top's registers, 3.05 ns in the
+       partitions) used most of the skew target between them.
+     - moderate
+     - The 2.4 ns figure was 2.0's; sign-off measures insertion and skew on the flat top.
+     - ``make check-flat`` (insertion and skew over every ``core_clk`` sink).
+   * - R32-12
+     - The partition's budgets in shift and capture were not given.
+     - moderate
+     - They stand in the partition's constraints for each mode and in its sign-off configuration;
+       the top is timed with the partition's views in every mode, and flat.
+     - Sign-off of the partition in all three modes, and ``make check-flat``.
+   * - R32-13
+     - Whether a lockup latch shares its register's clock leaf was not said, and the step to the
+       latch carries the hold uncertainty.
+     - moderate
+     - The latches are placed before the tree is built, so the tree builder hangs each on a leaf
+       like any sink; the step to the latch is timed in ``shift``.
+     - Sign-off's ``shift`` hold at the fast corner.
+   * - R32-14
+     - Chain 0 took the odd top register, so a pattern took 1,932 cycles where 1,931 would do.
+     - minor
+     - The last chains take the extra registers: 1,930 and 1,931.
+     - The chain check against the plan's table.
+   * - R32-15
+     - Interface wording: the latch's half of the cycle, the spare registers outside the chains,
+       the partition's unread ``test_mode``, and blank directions.
+     - minor
+     - Corrected.
+     - none
+   * - R32-16
+     - Plan wording: the lane pins' clock multiplexers, PR-1 undefined, chain 7's reason, and
+       setup of ``D`` paths in shift.
+     - minor
+     - Corrected; PR-1 is this document's row.
+     - none
+   * - R32-17
+     - The plan's top gate count (46) and register count (2,817) could not be checked from its
+       tables.
+     - minor
+     - Both are counted in the synthesized netlists.
+     - The chain check counts the registers.
