@@ -2,7 +2,7 @@
 module cordic_rotator (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [19:0] in_x,
   input  logic        [15:0] in_angle,
@@ -75,7 +75,7 @@ module cordic_rotator (
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (stage_load[stage]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])
     );
   end

@@ -100,7 +100,7 @@ module aoa_element #(
   clock_gate u_bcast_gate (
     .clk         (core_clk),
     .enable      (bcast_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (bcast_clk)
   );
 
@@ -117,7 +117,7 @@ module aoa_element #(
   clock_gate u_host_gate (
     .clk         (core_clk),
     .enable      (host_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (host_clk)
   );
 
@@ -155,7 +155,7 @@ module aoa_element #(
   path_projector u_path_projector (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .element_x        (element_id_q[0]),
     .element_y        (element_id_q[1]),
     .broadcast_valid  (bcast_valid_q),
@@ -182,7 +182,7 @@ module aoa_element #(
   ) u_path_cache (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .write_enable      (cache_write),
     .write_index       (entry_index),
     .write_path_enable (entry_enable),
@@ -218,7 +218,7 @@ module aoa_element #(
   ) u_tap_accumulator (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .frame_start          (frame_start_q),
     .frame_accumulate     (frame_accumulate_q),
     .frame_path_count     (frame_path_count_q),
@@ -253,7 +253,7 @@ module aoa_element #(
   template_port u_template_port (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .accumulate_select  (accumulate_template_select),
     .accumulate_address (accumulate_template_address),
     .host_select        (host_template_select),
@@ -273,7 +273,7 @@ module aoa_element #(
   frame_buffers u_frame_buffers (
     .clk                      (core_clk),
     .rst_n                    (core_rst_n),
-    .test_mode                (test_mode),
+    .scan_en                  (scan_en),
     .frame_start              (frame_start_q),
     .accumulate_read_enable   (accumulate_read_enable),
     .accumulate_read_address  (accumulate_read_address),
@@ -318,7 +318,7 @@ module aoa_element #(
   lane_fifo u_lane_fifo (
     .write_clk    (core_clk),
     .write_rst_n  (stream_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .write_enable (fifo_write),
     .write_data   (fifo_write_data),
     .write_count  (fifo_count),
@@ -360,7 +360,7 @@ module aoa_element #(
   host_port u_host_port (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .request_valid       (host_valid_q),
     .request_tag         (host_tag_q),
     .request_write       (host_write_q),
@@ -380,7 +380,9 @@ module aoa_element #(
   );
 
   // SCAN
-  // Chains are stitched in the layout flow.
+  // Chains are stitched in the layout flow. The clock gates' test enables take scan_en, and the
+  // resets come from the top's reset controller, so no logic here reads test_mode. The pin stays,
+  // since the partition keeps release 2.0's pins.
   assign scan_out = '0;
 
 endmodule

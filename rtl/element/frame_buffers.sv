@@ -2,7 +2,7 @@
 module frame_buffers (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        frame_start,
 
   input  logic        accumulate_read_enable,
@@ -91,7 +91,7 @@ module frame_buffers (
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (write_enable || read_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 

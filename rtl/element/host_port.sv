@@ -2,7 +2,7 @@
 module host_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        request_valid,
   input  logic        request_tag,
@@ -56,7 +56,7 @@ module host_port (
   clock_gate u_request_gate (
     .clk         (clk),
     .enable      (request_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -100,7 +100,7 @@ module host_port (
   clock_gate u_answer_gate (
     .clk         (clk),
     .enable      (status_access || flight[3]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 

@@ -2,7 +2,7 @@
 module lane_fifo (
   input  logic        write_clk,
   input  logic        write_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [32:0] write_data,
   output logic [4:0]  write_count,
@@ -54,7 +54,7 @@ module lane_fifo (
     clock_gate u_clock_gate (
       .clk         (write_clk),
       .enable      (write_enable && write_pointer[3:0] == 4'(entry)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -4,7 +4,7 @@ module path_cache #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        write_enable,
   input  logic [4:0]  write_index,
@@ -40,7 +40,7 @@ module path_cache #(
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (write_enable && write_index == 5'(i)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 

@@ -2,7 +2,7 @@
 module path_projector (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        element_x,
   input  logic        element_y,
 
@@ -52,7 +52,7 @@ module path_projector (
   clock_gate u_offset_gate (
     .clk         (clk),
     .enable      (broadcast_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
 
@@ -92,7 +92,7 @@ module path_projector (
   clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (offset_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 
@@ -119,7 +119,7 @@ module path_projector (
   cordic_rotator u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (delay_valid),
     .in_x      (20'($signed(delay_gain))),
     .in_angle  (carrier_phase),

@@ -4,7 +4,7 @@ module tap_accumulator #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        frame_start,
   input  logic        frame_accumulate,
@@ -86,7 +86,7 @@ module tap_accumulator #(
   clock_gate u_path_gate (
     .clk         (clk),
     .enable      (load_path),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (path_clk)
   );
 
@@ -114,7 +114,7 @@ module tap_accumulator #(
   clock_gate u_pipeline_gate (
     .clk         (clk),
     .enable      (pipeline_busy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
 
@@ -239,7 +239,7 @@ module tap_accumulator #(
   clock_gate u_gain_gate (
     .clk         (clk),
     .enable      (s2_first),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gain_clk)
   );
 

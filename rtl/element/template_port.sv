@@ -2,7 +2,7 @@
 module template_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        accumulate_select,
   input  logic [8:0]  accumulate_address,
@@ -38,7 +38,7 @@ module template_port (
   clock_gate u_input_gate (
     .clk         (clk),
     .enable      (accumulate_select || host_select),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
@@ -51,7 +51,7 @@ module template_port (
   clock_gate u_macro_gate (
     .clk         (clk),
     .enable      (select),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 

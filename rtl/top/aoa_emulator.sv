@@ -255,7 +255,7 @@ module aoa_emulator #(
   ) u_tracker (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
-    .test_mode             (test_mode),
+    .scan_en               (scan_en),
     .track_request         (track_request),
     .track_path            (track_path),
     .sequence_running      (status_running),
@@ -299,18 +299,11 @@ module aoa_emulator #(
   );
 
   // SCAN CHAINS
-  // The top's own flops are stitched in layout, so its chains stand open here: chains 0 and 1
-  // end low, and chains 2 and 3 run straight through the elements.
-  logic [3:0] element_chain;
-  logic [4:0] rising_chain;
-  logic [4:0] falling_chain;
-
-  assign rising_chain[0] = scan_in[2];
-  assign falling_chain[0] = scan_in[3];
-  assign scan_out[0] = 1'b0;
-  assign scan_out[1] = 1'b0;
-  assign scan_out[2] = rising_chain[4];
-  assign scan_out[3] = falling_chain[4];
+  // Two of the top's eight chains pass through each element k: chain 2k through the element's
+  // chains 3 and 0, chain 2k+1 through its chains 1 and 2. The top's own flops are stitched in
+  // layout, between each chain's element and its scan_out pin.
+  logic [3:0] element_chain_even;
+  logic [3:0] element_chain_odd;
 
   // ELEMENTS
   aoa_element u_element0 (
@@ -342,8 +335,8 @@ module aoa_emulator #(
     .element_id        (2'd0),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           ({falling_chain[0], rising_chain[0], element_chain[0], scan_in[4]}),
-    .scan_out          ({falling_chain[1], rising_chain[1], scan_out[4], element_chain[0]}),
+    .scan_in           ({scan_in[0], element_chain_odd[0], scan_in[1], element_chain_even[0]}),
+    .scan_out          ({element_chain_even[0], scan_out[1], element_chain_odd[0], scan_out[0]}),
     .lane_clk          (lane_clk),
     .lane_rst_n        (lane_reset_n),
     .lane_run          (lane_run),
@@ -383,8 +376,8 @@ module aoa_emulator #(
     .element_id        (2'd1),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           ({falling_chain[1], rising_chain[1], element_chain[1], scan_in[5]}),
-    .scan_out          ({falling_chain[2], rising_chain[2], scan_out[5], element_chain[1]}),
+    .scan_in           ({scan_in[2], element_chain_odd[1], scan_in[3], element_chain_even[1]}),
+    .scan_out          ({element_chain_even[1], scan_out[3], element_chain_odd[1], scan_out[2]}),
     .lane_clk          (lane_clk),
     .lane_rst_n        (lane_reset_n),
     .lane_run          (lane_run),
@@ -424,8 +417,8 @@ module aoa_emulator #(
     .element_id        (2'd2),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           ({falling_chain[2], rising_chain[2], element_chain[2], scan_in[6]}),
-    .scan_out          ({falling_chain[3], rising_chain[3], scan_out[6], element_chain[2]}),
+    .scan_in           ({scan_in[4], element_chain_odd[2], scan_in[5], element_chain_even[2]}),
+    .scan_out          ({element_chain_even[2], scan_out[5], element_chain_odd[2], scan_out[4]}),
     .lane_clk          (lane_clk),
     .lane_rst_n        (lane_reset_n),
     .lane_run          (lane_run),
@@ -465,8 +458,8 @@ module aoa_emulator #(
     .element_id        (2'd3),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           ({falling_chain[3], rising_chain[3], element_chain[3], scan_in[7]}),
-    .scan_out          ({falling_chain[4], rising_chain[4], scan_out[7], element_chain[3]}),
+    .scan_in           ({scan_in[6], element_chain_odd[3], scan_in[7], element_chain_even[3]}),
+    .scan_out          ({element_chain_even[3], scan_out[7], element_chain_odd[3], scan_out[6]}),
     .lane_clk          (lane_clk),
     .lane_rst_n        (lane_reset_n),
     .lane_run          (lane_run),

@@ -4,7 +4,7 @@ module path_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        track_request,
   input  logic [4:0]  track_path,
@@ -75,7 +75,7 @@ module path_tracker #(
   clock_gate u_request_gate (
     .clk         (clk),
     .enable      (track_request),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -120,7 +120,7 @@ module path_tracker #(
   ) u_scanner (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .test_mode             (test_mode),
+    .scan_en               (scan_en),
     .commit_write          (commit_write),
     .commit_value          (commit_value),
     .path_count            (path_count),
@@ -170,7 +170,7 @@ module path_tracker #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (slot_load),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
@@ -228,7 +228,7 @@ module path_tracker #(
   clock_gate u_payload_gate (
     .clk         (clk),
     .enable      (pass_stage[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (payload_clk)
   );
 
@@ -271,7 +271,7 @@ module path_tracker #(
   clock_gate u_address_gate (
     .clk         (clk),
     .enable      (tracker_port || host_issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
@@ -292,7 +292,7 @@ module path_tracker #(
   clock_gate u_write_data_gate (
     .clk         (clk),
     .enable      ((|pass_stage[5:3]) || host_issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
 
@@ -307,7 +307,7 @@ module path_tracker #(
   clock_gate u_state_gate (
     .clk         (clk),
     .enable      (state_select),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
@@ -383,7 +383,7 @@ module path_tracker #(
   clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (pass_stage[3]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 
@@ -394,7 +394,7 @@ module path_tracker #(
   clock_gate u_fields_gate (
     .clk         (clk),
     .enable      (pass_stage[5]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (fields_clk)
   );
 
@@ -416,7 +416,7 @@ module path_tracker #(
   cordic_rotator u_cordic_sum (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (pass_stage[4]),
     .in_x      (CORDIC_START),
     .in_angle  (azimuth + elevation),
@@ -429,7 +429,7 @@ module path_tracker #(
   cordic_rotator u_cordic_difference (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (pass_stage[4]),
     .in_x      (CORDIC_START),
     .in_angle  (azimuth - elevation),
@@ -455,7 +455,7 @@ module path_tracker #(
   clock_gate u_bcast_gate (
     .clk         (clk),
     .enable      (directions_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (bcast_clk)
   );
 

@@ -5,7 +5,7 @@ module segment_scanner #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
 
   input  logic                    commit_write,
   input  logic [9:0]              commit_value,
@@ -88,7 +88,7 @@ module segment_scanner #(
   clock_gate u_fill_gate (
     .clk         (clk),
     .enable      (entry_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (fill_clk)
   );
 
@@ -146,7 +146,7 @@ module segment_scanner #(
   clock_gate u_address_gate (
     .clk         (clk),
     .enable      (scan_issue || host_issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
@@ -161,7 +161,7 @@ module segment_scanner #(
   clock_gate u_write_data_gate (
     .clk         (clk),
     .enable      (host_issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
 
@@ -172,7 +172,7 @@ module segment_scanner #(
   clock_gate u_macro_gate (
     .clk         (clk),
     .enable      (queue_select),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 

@@ -22,7 +22,7 @@ module cordic_compare;
   always #4 clk = !clk;
 
   cordic_rotator u_candidate (
-    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .in_valid (in_valid), .in_x (in_x),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .in_valid (in_valid), .in_x (in_x),
     .in_angle (in_angle), .out_valid (out_valid), .out_x (out_x), .out_y (out_y), .stage_clk (stage_clk)
   );
 
