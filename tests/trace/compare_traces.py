@@ -15,13 +15,27 @@ PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire|reg)?\s
 PASS_LINE = "BENCH PASS"
 
 
-def bench_runs(design_path):
+def bench_runs(design_path, probe_tests):
+    """Name, bench (main or probes) and plusargs of the main bench's runs, then of the probe runs."""
     design = json.loads(Path(design_path).read_text())
     period = design["clocks"][0]["period_ns"]
     runs = []
     for plusargs in design["bench"]["plusargs"]:
         name = ",".join(word.lstrip("+") for word in plusargs.split())
-        runs.append((name, f"{plusargs} +period_ns={period}"))
+        runs.append((name, "main", f"{plusargs} +period_ns={period}"))
+    for test in probe_tests:
+        runs.append((f"probes test={test}", "probes", f"+test={test} +period_ns={period}"))
+    return runs
+
+
+def listed_runs(path):
+    """Number, name and bench of each line of a runs file."""
+    runs = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 4 or not fields[0].isdigit() or fields[2] not in ("main", "probes"):
+            raise SystemExit(f"{path}: unreadable run line '{line}'")
+        runs.append((int(fields[0]), fields[1], fields[2]))
     return runs
 
 
@@ -202,7 +216,7 @@ def compare_run(job):
 
 
 def compare(arguments):
-    runs = bench_runs(arguments.design)
+    runs = listed_runs(arguments.runs)
     expected = expected_differences(arguments.expected)
     design_top = json.loads(Path(arguments.design).read_text())["top"]
     reference_ports = top_ports(arguments.reference_top, design_top)
@@ -211,8 +225,10 @@ def compare(arguments):
     lines = []
     failed = False
 
-    if not runs:
-        lines.append("runs: FAIL: the design description lists no bench run")
+    main_runs = sum(1 for _, _, bench in runs if bench == "main")
+    probe_runs = len(runs) - main_runs
+    if not main_runs or not probe_runs:
+        lines.append(f"runs: FAIL: {main_runs} runs of the main bench and {probe_runs} probe runs listed")
         failed = True
 
     if not reference_ports or reference_ports != candidate_ports:
@@ -223,23 +239,22 @@ def compare(arguments):
     for side, folder in zip(("reference", "candidate"), folders):
         logs = sorted(Path(folder).glob("run*.log*"))
         if len(logs) != len(runs):
-            lines.append(f"{side}: FAIL: {len(logs)} runs in {folder}, the design description lists {len(runs)}")
+            lines.append(f"{side}: FAIL: {len(logs)} runs in {folder}, {arguments.runs} lists {len(runs)}")
             failed = True
 
-    unknown = sorted(set(expected) - {name for name, _ in runs})
+    unknown = sorted(set(expected) - {name for _, name, _ in runs})
     if unknown:
         lines.append(f"expected differences: FAIL: no such run: {', '.join(unknown)}")
         failed = True
 
-    jobs = [(number, name, folders, reference_ports, expected.get(name, ""))
-            for number, (name, _) in enumerate(runs, 1)]
+    jobs = [(number, name, folders, reference_ports, expected.get(name, "")) for number, name, _ in runs]
     with multiprocessing.Pool(arguments.jobs) as pool:
         for line, run_failed in pool.map(compare_run, jobs, chunksize=1):
             lines.append(line)
             failed = failed or run_failed
 
     summary = "FAIL" if failed else "PASS"
-    lines.append(f"trace compare: {summary}: {len(runs)} runs")
+    lines.append(f"trace compare: {summary}: {len(runs)} runs, {main_runs} of the main bench and {probe_runs} with probes")
     print("\n".join(lines))
     return 1 if failed else 0
 
@@ -247,10 +262,12 @@ def compare(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    runs_command = commands.add_parser("runs", help="one line per bench run: number, name, plusargs")
+    runs_command = commands.add_parser("runs", help="one line per run: number, name, bench, plusargs")
     runs_command.add_argument("design")
+    runs_command.add_argument("--probes", nargs="*", default=[], help="tests run with the probes bound")
     compare_command = commands.add_parser("compare", help="compare the traces of two folders of runs")
     compare_command.add_argument("--design", required=True)
+    compare_command.add_argument("--runs", required=True)
     compare_command.add_argument("--reference", required=True)
     compare_command.add_argument("--candidate", required=True)
     compare_command.add_argument("--reference-top", required=True)
@@ -260,8 +277,8 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.command == "runs":
-        for number, (name, plusargs) in enumerate(bench_runs(arguments.design), 1):
-            print(f"{number:02d}\t{name}\t{plusargs}")
+        for number, (name, bench, plusargs) in enumerate(bench_runs(arguments.design, arguments.probes), 1):
+            print(f"{number:02d}\t{name}\t{bench}\t{plusargs}")
         return 0
     return compare(arguments)
 
