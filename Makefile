@@ -173,7 +173,7 @@ HANDOFF := $(BUILD)/handoff
 TOP_VIEW_DIR := $(BUILD)/aoa_emulator/views
 TOP_FINAL := $(BUILD)/aoa_emulator/final
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,aoa_emulator.gds aoa_emulator.lef aoa_emulator.v aoa_element.lef \
   $(foreach corner,$(HANDOFF_CORNERS),aoa_emulator_$(corner).lib aoa_emulator_$(corner).spef aoa_element_$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),aoa_emulator.$(mode).$(corner).sdc)))

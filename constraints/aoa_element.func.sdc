@@ -17,8 +17,7 @@ set_clock_uncertainty -setup 0.05 [get_clocks fwd_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fwd_clk]
 
 # TEST MODE
-# Functional mode holds the test pins low.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds the scan enable low. No logic in the partition reads test_mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -35,8 +34,8 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK INTERFACE
-set core_inputs [get_ports {core_rst_n stream_rst_n bcast_* frame_start frame_accumulate frame_stream frame_path_count[*] host_valid host_tag host_write host_addr[*] host_wdata[*] element_id[*] scan_en scan_in[0] scan_in[1]}]
-set core_outputs [get_ports {frame_acc_done frame_stream_done host_ack host_ack_tag host_rdata[*] scan_out[0] scan_out[1]}]
+set core_inputs [get_ports {core_rst_n stream_rst_n bcast_* frame_start frame_accumulate frame_stream frame_path_count[*] host_valid host_tag host_write host_addr[*] host_wdata[*] element_id[*] scan_en scan_in[0] scan_in[1] scan_in[2]}]
+set core_outputs [get_ports {frame_acc_done frame_stream_done host_ack host_ack_tag host_rdata[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 4.0 $core_inputs
 set_input_delay {*}$outside -min 0.5 $core_inputs
@@ -44,18 +43,16 @@ set_output_delay {*}$outside -max 4.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # LANE CLOCK INTERFACE
-set lane_inputs [get_ports {lane_rst_n lane_run scan_in[2]}]
-set lane_status [get_ports {lane_ready lane_error scan_out[2]}]
+set lane_inputs [get_ports {lane_rst_n lane_run}]
+set lane_status [get_ports {lane_ready lane_error}]
 set outside [at_mean_arrival lane_clk]
 set_input_delay {*}$outside -max 8.0 $lane_inputs
 set_input_delay {*}$outside -min 0.5 $lane_inputs
 set_output_delay {*}$outside -max 8.0 $lane_status
 set_output_delay {*}$outside -min 0.0 $lane_status
-# The falling-edge chain is timed against the falling edge that clocks it.
+# Chain 3 starts with its falling-edge registers, so its input is timed against the falling edge.
 set_input_delay {*}$outside -clock_fall -max 4.0 [get_ports scan_in[3]]
 set_input_delay {*}$outside -clock_fall -min 0.5 [get_ports scan_in[3]]
-set_output_delay {*}$outside -clock_fall -max 4.0 [get_ports scan_out[3]]
-set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out[3]]
 
 # LANE PINS
 set lane_outputs [get_ports {lane_data[*] lane_frame}]

@@ -62,26 +62,22 @@ set_output_delay {*}$outside -max 7.5 [get_ports s_axi_* -filter "direction == o
 set_output_delay {*}$outside -min 0.0 [get_ports s_axi_* -filter "direction == output"]
 
 # SCAN PORTS
+# Each chain's input feeds a partition: the even chains start on its falling-edge lane_clk
+# registers, the odd ones on its core_clk registers. Chains 0 to 5 end on the top's core_clk
+# registers, chain 6 on its lane_clk registers and chain 7 on its cfg_clk registers.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 4.0 [get_ports {scan_en scan_in[0] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$outside -min 0.5 [get_ports {scan_en scan_in[0] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_en scan_in[1] scan_in[3] scan_in[5] scan_in[7]}]
+set_input_delay {*}$outside -min 0.5 [get_ports {scan_en scan_in[1] scan_in[3] scan_in[5] scan_in[7]}]
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set outside [at_mean_arrival cfg_clk]
-set_input_delay {*}$outside -max 8.0 [get_ports scan_in[1]]
-set_input_delay {*}$outside -min 0.5 [get_ports scan_in[1]]
-set_output_delay {*}$outside -max 8.0 [get_ports scan_out[1]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[1]]
+set_output_delay {*}$outside -max 8.0 [get_ports scan_out[7]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[7]]
 set outside [at_mean_arrival lane_clk]
-set_input_delay {*}$outside -max 8.0 [get_ports scan_in[2]]
-set_input_delay {*}$outside -min 0.5 [get_ports scan_in[2]]
-set_output_delay {*}$outside -max 8.0 [get_ports scan_out[2]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[2]]
-# The falling-edge chain is timed against the falling edge that clocks it.
-set_input_delay {*}$outside -clock_fall -max 4.0 [get_ports scan_in[3]]
-set_input_delay {*}$outside -clock_fall -min 0.5 [get_ports scan_in[3]]
-set_output_delay {*}$outside -clock_fall -max 4.0 [get_ports scan_out[3]]
-set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out[3]]
+set_output_delay {*}$outside -max 8.0 [get_ports scan_out[6]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[6]]
+set_input_delay {*}$outside -clock_fall -max 4.0 [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6]}]
+set_input_delay {*}$outside -clock_fall -min 0.5 [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6]}]
 
 # LANE PINS
 foreach lane {0 1 2 3} {

@@ -36,8 +36,8 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK INTERFACE
-set core_inputs [get_ports {core_rst_n scan_in[0] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_inputs [get_ports {core_rst_n scan_in[1] scan_in[3] scan_in[5] scan_in[7]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 16.0 $core_inputs
 set_input_delay {*}$outside -min 0.5 $core_inputs
@@ -45,8 +45,8 @@ set_output_delay {*}$outside -max 16.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # CONFIGURATION CLOCK INTERFACE
-set cfg_inputs [get_ports {cfg_rst_n scan_in[1] s_axi_*} -filter "direction == input"]
-set cfg_outputs [get_ports {scan_out[1] s_axi_*} -filter "direction == output"]
+set cfg_inputs [get_ports {cfg_rst_n s_axi_*} -filter "direction == input"]
+set cfg_outputs [get_ports {scan_out[7] s_axi_*} -filter "direction == output"]
 set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max 16.0 $cfg_inputs
 set_input_delay {*}$outside -min 0.5 $cfg_inputs
@@ -54,28 +54,27 @@ set_output_delay {*}$outside -max 16.0 $cfg_outputs
 set_output_delay {*}$outside -min 0.0 $cfg_outputs
 
 # LANE CLOCK INTERFACE
-set lane_inputs [get_ports {scan_in[2]}]
-set lane_outputs [get_ports {scan_out[2] lane*_data[*] lane*_frame fwd_clk*}]
+set lane_outputs [get_ports {scan_out[6] lane*_data[*] lane*_frame fwd_clk*}]
 set outside [at_mean_arrival lane_clk]
-set_input_delay {*}$outside -max 16.0 $lane_inputs
-set_input_delay {*}$outside -min 0.5 $lane_inputs
 # In shift mode the lane reset bypasses its synchronizer and reaches the falling-edge lane registers,
 # whose recovery check is half a cycle, so the tester is given 12 ns rather than 16.
 set_input_delay {*}$outside -max 12.0 [get_ports lane_rst_n]
 set_input_delay {*}$outside -min 0.5 [get_ports lane_rst_n]
 set_output_delay {*}$outside -max 16.0 $lane_outputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
-# The falling-edge chain is timed against the falling edge that clocks it.
-set_input_delay {*}$outside -clock_fall -max 8.0 [get_ports scan_in[3]]
-set_input_delay {*}$outside -clock_fall -min 0.5 [get_ports scan_in[3]]
-set_output_delay {*}$outside -clock_fall -max 8.0 [get_ports scan_out[3]]
-set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out[3]]
+# The even chains start with a partition's falling-edge registers, so their inputs are timed against
+# the falling edge.
+set falling_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6]}]
+set_input_delay {*}$outside -clock_fall -max 8.0 $falling_inputs
+set_input_delay {*}$outside -clock_fall -min 0.5 $falling_inputs
 
-# CORE AND LANE CROSSINGS
-# The tester runs lane_clk apart from the other two; functional crossings stay bounded as in
-# functional mode.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] -to [get_clocks lane_clk]
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks {core_clk cfg_clk}]
-# Hold between asynchronous clocks has no meaning; the bounds above hold the setup side.
-set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to [get_clocks lane_clk]
-set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks {core_clk cfg_clk}]
+# FUNCTIONAL INPUTS
+# The tester pulses all three clocks together in shift, so the chains' steps between clocks, through
+# their lockup latches (core_clk to lane_clk and to cfg_clk at the top, lane_clk to core_clk in each
+# partition), are timed for setup and hold. With scan_en held at 1 every scan flop loads its scan
+# input SCD, so its functional input D loads nothing in shift: the paths from lane_clk's registers
+# and from lane_rst_n (the stream reset's synchronizer) into D, whose core_clk and cfg_clk captures
+# come later down their trees, have no hold to keep. Their setup stays bounded by the shift cycle.
+set lane_starts [concat [all_registers -clock lane_clk -edge_triggered] [get_ports lane_rst_n]]
+set later_inputs [get_pins -of_objects [all_registers -clock {core_clk cfg_clk} -edge_triggered] -filter "direction == input && name == D"]
+set_false_path -hold -from $lane_starts -to $later_inputs

@@ -19,6 +19,7 @@ WIRE_LAYERS = {"aoa_element": SIGNAL_LAYERS, "aoa_emulator": SIGNAL_LAYERS | {"T
 SUPPLY_PIN_LAYER = {"aoa_element": "TopMetal1", "aoa_emulator": "TopMetal2"}
 ALLOWED_ORIENTATIONS = {"N", "FS"}
 SCAN_MASTER = re.compile(r"sg13g2_sdfr\w*")
+LOCKUP_MASTER = re.compile(r"sg13g2_dllrq_\d+")
 FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_\d+")
 
 
@@ -248,35 +249,73 @@ def check_scan(design, directions, settings, failures):
     drivers, loads, pin_nets = build_connectivity(design, directions)
     ports = {net: pin for (instance, pin), net in pin_nets.items() if instance == "PIN"}
     registers = {name for name, c in design["components"].items() if SCAN_MASTER.fullmatch(c["master"])}
-    last_avoid = settings["synchronizer_first_stage"]
+    avoid = settings["scan_end_avoid"].split()
+    chains = [(int(index), re.findall(r"\{(\w+) (\w+)\}", body))
+              for index, body in re.findall(r"\{(\d+)((?: \{\w+ \w+\})+)\}", settings["scan_chains"])]
+    if not chains:
+        failures.append("no scan chain in the settings")
     seen = set()
-    for chain in re.findall(r"\{(\d+) (\w+) (\w+)\}", settings["scan_chains"]):
-        index, clock, edge = chain
-        # Walk back from the scan output, through buffers, from each register to the one on its SCD.
-        members = []
+    lengths = []
+    for index, listed in chains:
+        # Walk back from the scan output, through buffers and lockup latches, from each register to
+        # the one on its SCD.
+        steps = []
         net = pin_nets.get(("PIN", f"scan_out[{index}]"))
         while net is not None:
             driver = drivers.get(net)
             while driver and re.match(r"sg13g2_(buf|inv|dlygate)", design["components"][driver[0]]["master"]):
                 net = pin_nets.get((driver[0], "A"))
                 driver = drivers.get(net)
+            if driver and LOCKUP_MASTER.fullmatch(design["components"][driver[0]]["master"]):
+                steps.append(("latch", driver[0]))
+                net = pin_nets.get((driver[0], "D"))
+                continue
             if driver is None or driver[0] not in registers or driver[1] != "Q":
                 break
-            members.append(driver[0])
+            steps.append(("register", driver[0]))
             net = pin_nets.get((driver[0], "SCD"))
-        members.reverse()
+        steps.reverse()
+        members = [name for kind, name in steps if kind == "register"]
         if not members:
+            failures.append(f"chain {index} has no register")
             continue
-        classes = {clock_class(register, design, drivers, pin_nets, ports) for register in members}
-        if classes != {(clock, edge)}:
-            failures.append(f"chain {index} mixes {sorted(classes)}, not only {clock} {edge}")
-        if fnmatch.fnmatchcase(members[-1], last_avoid):
-            failures.append(f"chain {index} ends on the synchronizer stage {members[-1]}")
+        runs = []
+        for position, (kind, name) in enumerate(steps):
+            if kind == "latch":
+                runs.append(("latch", 0, steps[position - 1][1] if position else None))
+                continue
+            cls = clock_class(name, design, drivers, pin_nets, ports)
+            if runs and runs[-1][0] == cls:
+                runs[-1] = (cls, runs[-1][1] + 1, name)
+            else:
+                runs.append((cls, 1, name))
+        classes = [run[0] for run in runs if run[0] != "latch"]
+        if classes != [tuple(pair) for pair in listed]:
+            failures.append(f"chain {index} runs {classes}, not {listed}")
+        for before, after in zip(runs, runs[1:]):
+            if "latch" in (before[0], after[0]):
+                continue
+            if before[0][0] != after[0][0]:
+                failures.append(f"chain {index} passes from {before[0]} to {after[0]} without a lockup latch")
+            elif before[0][1] == "rise" and after[0][1] == "fall":
+                failures.append(f"chain {index} has a falling-edge segment after a rising one")
+        for position, run in enumerate(runs):
+            if run[0] == "latch":
+                if position == 0 or position == len(runs) - 1 or runs[position - 1][0][0] == runs[position + 1][0][0]:
+                    failures.append(f"chain {index} has a lockup latch where its clock does not change")
+                if any(fnmatch.fnmatchcase(run[2], pattern) for pattern in avoid):
+                    failures.append(f"chain {index}: {run[2]} drives a lockup latch")
+        if any(fnmatch.fnmatchcase(members[-1], pattern) for pattern in avoid):
+            failures.append(f"chain {index} ends on {members[-1]}")
         seen.update(members)
-        print(f"chain {index}: {len(members)} registers on {clock} {edge}")
+        lengths.append(len(members))
+        text = ", ".join("lockup latch" if run[0] == "latch" else f"{run[1]} on {' '.join(run[0])}" for run in runs)
+        print(f"chain {index}: {len(members)} registers ({text})")
     missing = registers - seen
     if missing:
         failures.append(f"{len(missing)} scan registers are on no chain, such as {sorted(missing)[0]}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append(f"chains of {min(lengths)} to {max(lengths)} registers, not within one of each other")
 
 
 def main():

@@ -21,6 +21,10 @@ sdc = ["constraints/aoa_element.func.sdc"]
 name = "shift"
 sdc = ["constraints/aoa_element.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/aoa_element.capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -76,18 +80,9 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "scan_*[2]"
-modes = ["func"]
+name = "scan_in[3]"
+modes = ["shift", "capture"]
 input_ns = [0.5, 8.0]
-output_ns = [0.0, 8.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_*[3]"
-modes = ["shift"]
-input_ns = [0.5, 8.0]
-output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -100,12 +95,30 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.5, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.5, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from lane_clk to core_clk; each is open while its launching clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps release 2.0's pins; from release 3.2 its clock gates take scan_en as test enable and its resets come from the top's reset controller, so nothing inside reads test_mode"
 
 # CROSSINGS
 [[crossing]]
@@ -122,3 +135,10 @@ reason = "underflow flag, a level held until lane_run falls, read into the eleme
 scheme = "qualified"
 from = ["u_lane_fifo.g_entry[*].word"]
 reason = "a FIFO word is read only once the synchronized write pointer has passed it, so it has been stable for two lane_clk cycles"
+
+# FAULT OF AN SRAM CLOCK GATE
+# Scan capture cannot observe an SRAM gate's enable, since the macro's contents are unknown there;
+# the functional tests must.
+[[fault]]
+patch = "tests/faults/template_gate_stuck_off.patch"
+fails = "bench"

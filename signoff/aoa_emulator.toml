@@ -1,6 +1,9 @@
 include = "signoff/aoa_emulator.limits.toml"
 design = "designs/aoa_emulator.json"
 patience = 4
+# In the test modes the tester drives cfg_clk in phase with core_clk, as the clock block does in
+# function by dividing core_clk.
+related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/aoa_emulator/synth/aoa_emulator.v"
@@ -33,6 +36,10 @@ sdc = ["constraints/aoa_emulator.func.sdc"]
 name = "shift"
 sdc = ["constraints/aoa_emulator.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/aoa_emulator.capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -51,21 +58,13 @@ figure = "power_mw"
 max = 60.0
 
 [[timing.port]]
-name = "scan_*[3]"
+name = "scan_out[6]"
 modes = ["func"]
-input_ns = [0.5, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_*[1]"
-modes = ["func"]
-input_ns = [0.5, 8.0]
 output_ns = [0.0, 8.0]
 
 [[timing.port]]
-name = "scan_*[2]"
+name = "scan_out[7]"
 modes = ["func"]
-input_ns = [0.5, 8.0]
 output_ns = [0.0, 8.0]
 
 [[timing.port]]
@@ -75,19 +74,23 @@ input_ns = [0.5, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_*[3]"
-modes = ["shift"]
+name = "scan_in*"
+modes = ["shift", "capture"]
 input_ns = [0.5, 8.0]
-output_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "lane_rst_n"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.5, 12.0]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.5, 8.0]
+
+[[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.5, 16.0]
 output_ns = [0.0, 16.0]
 
@@ -96,6 +99,11 @@ output_ns = [0.0, 16.0]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
 reason = "every access is a 32-bit word, so the byte address bits are not decoded, and the protection bits are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes to another clock: core_clk to lane_clk and to cfg_clk at the top, lane_clk to core_clk in each partition; each is open while its launching clock is low"
 
 # CROSSINGS
 [[crossing]]
@@ -108,6 +116,12 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "lane_rst_n"]
 modes = ["func"]
 reason = "raw reset pins into the reset controller's synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "lane_rst_n"]
+modes = ["capture"]
+reason = "in capture test_mode bypasses the reset synchronizers, so each reset pin reaches its domain's registers directly; the test procedure holds every reset high through shift and capture"
 
 # DECKS
 [decks]
@@ -141,4 +155,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/revision_wrong_bits.patch"
+fails = "bench"
+
+# FAULT OF AN SRAM CLOCK GATE
+# Scan capture cannot observe an SRAM gate's enable, since the macro's contents are unknown there;
+# the functional tests must.
+[[fault]]
+patch = "tests/faults/state_gate_stuck_off.patch"
 fails = "bench"

@@ -26,9 +26,22 @@ set lane_pins {lane_data[0] lane_data[1] lane_data[2] lane_data[3] lane_data[4] 
 set lane_control_pins {lane_rst_n lane_run lane_ready lane_error}
 
 # SCAN
-set scan_chains {{0 core_clk rise} {1 core_clk rise} {2 lane_clk rise} {3 lane_clk fall}}
+# Four chains of a quarter of the registers each. Chain 3 starts with the lane_clk registers,
+# falling edge first, and fills up with core_clk registers behind a lockup latch; chains 0 to 2 hold
+# core_clk registers only, in serpentine order over rows of the core.
+set scan_chains {
+  {0 {core_clk rise}}
+  {1 {core_clk rise}}
+  {2 {core_clk rise}}
+  {3 {lane_clk fall} {lane_clk rise} {core_clk rise}}
+}
+set scan_order rows
 set scan_band 40.0
-set synchronizer_first_stage {*.stage1*}
+set scan_partition_end {}
+# No segment ends on a synchronizer's first stage or on a lane pin register.
+set scan_end_avoid {*.stage1* u_ddr_output.*}
+# Scan enable tree from the pin, of the 12 ns that capture leaves it (design.tcl).
+set scan_enable_bound 4.0
 
 # CLOCK TREE AND REPAIR
 # The cells' fanout limit of 8 binds the tree's leaves too.

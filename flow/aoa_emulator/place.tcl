@@ -10,7 +10,7 @@ global_placement -density $placement_density
 write_db $build_dir/place_first.odb
 
 # SCAN STITCH
-scan_stitch $scan_chains $scan_band $synchronizer_first_stage
+scan_stitch $scan_chains $scan_band $scan_order $scan_end_avoid $scan_partition_end
 
 # PORT BUFFERS
 # Every switching port but the lane pins, which have theirs from the floorplan, gets a buffer.

@@ -27,9 +27,29 @@ set clock_reset_pins {core_clk cfg_clk lane_clk core_rst_n cfg_rst_n lane_rst_n}
 set test_pins {scan_en test_mode scan_in* scan_out*}
 
 # SCAN
-set scan_chains {{0 core_clk rise} {1 cfg_clk rise} {2 lane_clk rise} {3 lane_clk fall}}
+# Each chain runs through two of a partition's chains (the RTL joins them), then through an eighth
+# of the top's own registers. The core_clk registers are split over the chains in columns of the
+# core from west to east, in the partitions' order; chain 6 ends with the lane_clk registers and
+# chain 7 with the cfg_clk registers, each behind a lockup latch. The partitions' chains that reach
+# the top's registers (the partition's chains 0 and 2) end on core_clk registers.
+set scan_chains {
+  {0 {core_clk rise}}
+  {1 {core_clk rise}}
+  {2 {core_clk rise}}
+  {3 {core_clk rise}}
+  {4 {core_clk rise}}
+  {5 {core_clk rise}}
+  {6 {core_clk rise} {lane_clk rise}}
+  {7 {core_clk rise} {cfg_clk rise}}
+}
+set scan_order columns
 set scan_band 60.0
-set synchronizer_first_stage {*.stage1*}
+set scan_partition_end {core_clk rise}
+# No segment ends on a synchronizer's first stage.
+set scan_end_avoid {*.stage1*}
+# Scan enable tree from the pin, of the 12 ns that capture leaves it (design.tcl): the top's
+# 4.7 mm to the farthest partition pin and the partition's own 4 ns inside.
+set scan_enable_bound 8.0
 
 # LANE PINS
 # buf_8: of buf_2 to buf_16 and inverter pairs, the one whose rising and falling delays into the
@@ -60,7 +80,9 @@ set signal_top_layer TopMetal1
 # Metal3 keeps more of its tracks than in the partition: with 0.5, release 3.1's placement left
 # horizontal overflow of 1 to 3 tracks in about 40 gcells of the rows above the partitions, and the
 # router then chose its tight-track mode, in which three partition pins per partition had no access.
-set routing_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4-TopMetal1 0.15}
+# Release 3.2's placement at 0.4 left 98 such gcell edges over, in the tracker's rows between
+# x = 2.5 and 3.8 mm, with the same result.
+set routing_layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4-TopMetal1 0.15}
 # A partition's host_rdata outputs, with their 300 fF limit, came to 307 fF once extracted in
 # release 3.1's top with a fifth in hand, so the top keeps 30%.
 set cap_margin 30
