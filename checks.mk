@@ -6,7 +6,7 @@ CASES_DIR := $(CHECKS_DIR)/cases
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LEVELS := aoa_element aoa_emulator
 CHECK_CORNERS := slow fast
-CHECK_MODES := func shift
+CHECK_MODES := func shift capture
 CHECK_TIMEOUT := 1200
 
 # LIMITS
@@ -25,7 +25,7 @@ SOUTH_STRIP_LIMIT := 100
 
 # One failing check does not stop the others.
 checks:
-	$(MAKE) -k check-flat check-lanes check-utilization check-scan check-xprop check-pins
+	$(MAKE) -k check-flat check-lanes check-utilization check-scan scan-capture scan-shift-sdf check-xprop check-pins
 
 # LATEST STAGE
 # Each level is read at its last stage that has a database, and the reports name it. Extracted
@@ -137,8 +137,9 @@ CHECK_SRAM_MODELS := $(foreach name,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1
 SCAN_NETLISTS_aoa_element := $(CHECKS_DIR)/aoa_element/aoa_element.v
 SCAN_NETLISTS_aoa_emulator := $(CHECK_NETLISTS)
 SCAN_DEFINES_aoa_emulator := TOP_LEVEL
+SCAN_TABLE := doc/scan_chains.csv
 SCAN_ENV = BUILD_DIR=$(CHECKS_DIR) FLOW_CORNERS=slow BLOCK_LEFS= CHECK_MODE=shift CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
-  CHECK_PARASITICS= CHECK_SOURCES="$(CHECK_EXPORTS)"
+  CHECK_PARASITICS= CHECK_SOURCES="$(CHECK_EXPORTS)" CHECK_SCAN_TABLE=$(SCAN_TABLE)
 
 # simulation_command: command, report name, pattern of the report's lines. It fails unless the
 # report ends in a PASS.
@@ -152,11 +153,36 @@ SCAN_LINES := ^(chain [0-9]+:|scan shift )
 SCAN_RUNS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 .PHONY: $(SCAN_RUNS)
 check-scan: $(SCAN_RUNS)
-$(SCAN_RUNS): check-scan-%: $(CHECK_EXPORTS) scripts/flat_design.tcl scripts/scan_chains.tcl scripts/scan_shift_bench.sv
+$(SCAN_RUNS): check-scan-%: $(CHECK_EXPORTS) $(SCAN_TABLE) scripts/flat_design.tcl scripts/scan_chains.tcl scripts/scan_shift_bench.sv
 	@$(call check_command,scripts/scan_chains.tcl,scan_chains.$*,$(SCAN_ENV) BLOCK=$* CHECK_NETLISTS="$(SCAN_NETLISTS_$*)" \
-	  CHECK_SCAN_LENGTHS=$(REPORTS_DIR)/scan_chains.$*.f)
+	  CHECK_SCAN_LENGTHS=$(REPORTS_DIR)/scan_chains.$*.f CHECK_SCAN_ORDER=$(REPORTS_DIR)/scan_chains.$*.order)
 	@$(call simulation_command,$(call check_sim_gate,scan_shift_bench,$(SCAN_DEFINES_$*),scripts/scan_shift_bench.sv \
 	  $(SCAN_NETLISTS_$*),$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),$(REPORTS_DIR)/scan_chains.$*.f),scan_shift.$*,$(SCAN_LINES))
+
+# SCAN CAPTURE
+# A pattern is shifted into every chain, then one capture pulse is given on core_clk with cfg_clk and
+# one on lane_clk, each followed by an unload. A register's unloaded bit must be its D input just
+# before the pulse where its clock is pulsed and its gates' functional enables are high, and its old
+# value otherwise. The enables are read on the nets that drive the gates in the chain walk's netlist.
+CAPTURE_DIR := $(CHECKS_DIR)/capture
+CAPTURE_LINES := ^scan capture
+CAPTURE_RUNS := $(foreach level,$(CHECK_LEVELS),scan-capture-$(level))
+
+# capture_command: level, netlists, folder, report name. The simulation must run to its end, and the
+# report must end in a PASS.
+capture_command = ( mkdir -p $(3) && rm -f $(3)/dump.txt $(REPORTS_DIR)/$(4).txt && \
+  python3 scripts/scan_capture.py probes $(REPORTS_DIR)/scan_chains.$(1).order $(3)/probes.sv && \
+  { cat $(REPORTS_DIR)/scan_chains.$(1).f && echo +dump=$(3)/dump.txt; } > $(3)/arguments.f && \
+  $(call simulation_command,$(call check_sim_gate,scan_capture_bench,$(SCAN_DEFINES_$(1)),scripts/scan_capture_bench.sv \
+    $(3)/probes.sv $(2),$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),$(3)/arguments.f),$(4).run,$(CAPTURE_LINES)) && \
+  { python3 scripts/scan_capture.py check $(1) $(REPORTS_DIR)/scan_chains.$(1).order $(3)/dump.txt --banks $(3)/banks.txt \
+    > $(REPORTS_DIR)/$(4).txt; status=$$?; cat $(REPORTS_DIR)/$(4).txt; \
+    [ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/$(4).txt | grep -q ': PASS' || { echo "$(4): FAIL: exit $$status"; false; }; } )
+
+.PHONY: scan-capture $(CAPTURE_RUNS)
+scan-capture: $(CAPTURE_RUNS)
+$(CAPTURE_RUNS): scan-capture-%: check-scan-% scripts/scan_capture.py scripts/scan_capture_bench.sv
+	@$(call capture_command,$*,$(SCAN_NETLISTS_$*),$(CAPTURE_DIR)/$*,scan_capture.$*)
 
 # X PROPAGATION
 # The RTL from an unknown start, with the bench's SRAM models and the kit's models of the cells
@@ -198,14 +224,15 @@ run_case = status=$$(cat $(REPORTS_DIR)/$(1).status); \
 # keep_status: command, report name
 keep_status = $(1); echo $$? > $(REPORTS_DIR)/$(2).status
 
-CASE_RUNS := case-flat case-flat-lane case-lanes case-utilization case-scan case-xprop case-pins case-pin-shapes
+CASE_RUNS := case-flat case-flat-lane case-lanes case-utilization case-scan case-capture-gate case-capture-test-mode case-xprop \
+  case-pins case-pin-shapes scan-shift-sdf-case
 .PHONY: $(CASE_RUNS)
 check-cases: $(CASE_RUNS)
 
-# The element's clock input net inside element 2 gets a hundred times its resistance and capacitance.
+# The element's clock input net inside element 2 gets a thousand times its resistance and capacitance.
 $(CASES_DIR)/element_clock_load.spef: $(CHECKS_DIR)/aoa_element/source.txt
 	@mkdir -p $(@D)
-	awk -v net=core_clk -v factor=100 \
+	awk -v net=core_clk -v factor=1000 \
 	  '!id && NF == 2 && $$2 == net && $$1 ~ /^\*[0-9]+$$/ { id = $$1 } \
 	   $$1 == "*D_NET" { inside = ($$2 == id) } \
 	   /^\*(CONN|CAP|RES|END)/ { section = $$1 } \
@@ -242,13 +269,40 @@ case-utilization: $(CASES_DIR)/moved_element.odb
 	  CHECK_DATABASE=$< CHECK_UTILIZATION_LIMIT=$(UTILIZATION_LIMIT_aoa_emulator)),case_utilization)
 	@$(call run_case,case_utilization,channel west of u_element3)
 
-# A small element netlist: chain 1 has an inverting link, chain 2 takes both edges of lane_clk.
-case-scan: tests/cases/scan_element.v
+# A small element netlist and its own chain table: chain 0 has a latch that the table lacks, chain 1
+# an inverting link, chain 2 passes from the rising to the falling edge of lane_clk without a latch,
+# one scan register is on no chain and one clocked register has no scan input. Chain 3 crosses from
+# lane_clk to core_clk as planned.
+case-scan: tests/cases/scan_element.v tests/cases/scan_element.csv
 	@$(call keep_status,$(call check_command,scripts/scan_chains.tcl,case_scan_chains,$(SCAN_ENV) BLOCK=aoa_element CHECK_CLOCK_TREE=0 \
-	  CHECK_SOURCES= CHECK_NETLISTS=$< CHECK_SCAN_LENGTHS=$(REPORTS_DIR)/case_scan_chains.f),case_scan_chains)
-	@$(call run_case,case_scan_chains,chain 2 mixes)
+	  CHECK_SOURCES= CHECK_NETLISTS=$< CHECK_SCAN_TABLE=tests/cases/scan_element.csv CHECK_SCAN_LENGTHS=$(REPORTS_DIR)/case_scan_chains.f \
+	  CHECK_SCAN_ORDER=$(REPORTS_DIR)/case_scan_chains.order),case_scan_chains)
+	@$(call run_case,case_scan_chains,where the table has 3 core_clk rise)
+	@$(call run_case,case_scan_chains,chain 1: inverting link from chain1_a into chain1_b)
+	@$(call run_case,case_scan_chains,chain 2 steps from a rising edge to a falling edge)
+	@$(call run_case,case_scan_chains,1 scan registers are on no chain)
+	@$(call run_case,case_scan_chains,1 clocked registers have no scan input)
 	@$(call keep_status,$(call simulation_command,$(call check_sim_gate,scan_shift_bench,,scripts/scan_shift_bench.sv $<,$(CHECK_CELL_MODELS),$(REPORTS_DIR)/case_scan_chains.f),case_scan_shift,$(SCAN_LINES)),case_scan_shift)
 	@$(call run_case,case_scan_shift,2 of 4 chains lose the pattern)
+
+# Copies of the top's and the partition's netlists for the capture, each run against the chain walk
+# of the netlists as built. In the first, one gate that the pattern opens has its GATE pin tied low,
+# chosen from the good run's banks; in the second, every gate takes test_mode as its test enable.
+CAPTURE_CASE_LEVEL := aoa_emulator
+CAPTURE_CASE_NETLISTS = $(foreach netlist,$(SCAN_NETLISTS_$(CAPTURE_CASE_LEVEL)),$(1)/$(notdir $(netlist)))
+
+case-capture-gate: scan-capture-$(CAPTURE_CASE_LEVEL)
+	@rm -rf $(CASES_DIR)/tied_gate
+	python3 scripts/scan_capture.py tie-gate $(CAPTURE_DIR)/$(CAPTURE_CASE_LEVEL)/banks.txt $(CAPTURE_CASE_LEVEL) $(CASES_DIR)/tied_gate \
+	  $(SCAN_NETLISTS_$(CAPTURE_CASE_LEVEL))
+	@$(call keep_status,$(call capture_command,$(CAPTURE_CASE_LEVEL),$(call CAPTURE_CASE_NETLISTS,$(CASES_DIR)/tied_gate),$(CASES_DIR)/tied_gate,case_capture_gate),case_capture_gate)
+	@$(call run_case,case_capture_gate,registers kept their old value)
+
+case-capture-test-mode: scan-capture-$(CAPTURE_CASE_LEVEL)
+	@rm -rf $(CASES_DIR)/test_mode_gates
+	python3 scripts/scan_capture.py gates-on-test-mode $(CASES_DIR)/test_mode_gates $(SCAN_NETLISTS_$(CAPTURE_CASE_LEVEL))
+	@$(call keep_status,$(call capture_command,$(CAPTURE_CASE_LEVEL),$(call CAPTURE_CASE_NETLISTS,$(CASES_DIR)/test_mode_gates),$(CASES_DIR)/test_mode_gates,case_capture_test_mode),case_capture_test_mode)
+	@$(call run_case,case_capture_test_mode,registers took their D input)
 
 # The DDR stage's falling-edge clock register loses its reset, in a copy of the RTL.
 $(CASES_DIR)/ddr_output.sv: rtl/element/ddr_output.sv

@@ -309,3 +309,168 @@ frame-phase-sdf-case: $(foreach case,$(SDF_CASE_RUNS),$(SDF_CASES)/$(case).sdf) 
 	  if [ $$(cat $(TESTS_DIR)/sdf_case_$(case).status) -ne 0 ] && grep -F -q '$(SDF_CASE_FAULT_$(case))' $(TESTS_DIR)/sdf_case_$(case).txt; \
 	  then printf "case %s: the check fails with '%s'\n" sdf_case_$(case) '$(SDF_CASE_FAULT_$(case))'; \
 	  else printf "case %s: FAIL: the check did not fail with '%s'\n" sdf_case_$(case) '$(SDF_CASE_FAULT_$(case))'; exit 1; fi;)
+
+# SCAN SHIFT WITH BACK-ANNOTATED DELAYS
+# A random pattern is shifted through every chain of the routed partition, and of the routed top
+# with its partitions, with the fast corner's early delays and timing checks on. The SDF is the
+# FRAME runs' own, written from the same databases as the routed netlists. Each chain must give
+# back its input after exactly as many cycles as the chain table lists registers, every cell and
+# instance must be annotated, and every timing-check violation outside the exception below fails
+# the run.
+SCAN_SDF_BENCH := scripts/scan_shift_bench.sv
+SCAN_SDF_TABLE := doc/scan_chains.csv
+SCAN_SDF_TABLE_HEADER := level,chain,order,segment,clock,edge,registers
+SCAN_SDF_CORNER := fast
+SCAN_SDF_DIR := $(SDF_DIR)/$(SCAN_SDF_CORNER)
+SCAN_SDF_LEVELS := aoa_element aoa_emulator
+SCAN_SDF_SCOPE := scan_shift_bench.dut
+SCAN_SDF_TIMEOUT := 1800
+SCAN_SDF_LINES := ^(chain [0-9]+:|scan shift )
+SCAN_SDF_DEFINES_aoa_emulator := TOP_LEVEL
+SCAN_SDF_NETLISTS_aoa_element := $(BUILD)/aoa_element/final/aoa_element.v
+SCAN_SDF_NETLISTS_aoa_emulator := $(BUILD)/aoa_element/final/aoa_element.v $(BUILD)/aoa_emulator/final/aoa_emulator.v
+SCAN_SDF_ANNOTATIONS_aoa_element = $(SDF_SCOPE)=$(SCAN_SDF_DIR)/aoa_element.sdf
+SCAN_SDF_ANNOTATIONS_aoa_emulator = $(call sdf_annotations,$(SCAN_SDF_DIR),$(SCAN_SDF_DIR)/aoa_element.sdf)
+SCAN_SDF_RUNS := $(addprefix scan-shift-sdf-,$(SCAN_SDF_LEVELS))
+
+.PHONY: scan-shift-sdf scan-shift-sdf-case $(SCAN_SDF_RUNS)
+
+# The FRAME runs' annotation check and SDF list take this bench's scope.
+$(SCAN_SDF_RUNS) scan-shift-sdf-case: SDF_SCOPE := $(SCAN_SDF_SCOPE)
+
+scan-shift-sdf: $(SCAN_SDF_RUNS)
+
+# CHAIN LENGTHS
+# Each chain's registers summed over its segments. A lockup latch passes its data on the same
+# cycle, so it adds none.
+$(TESTS_DIR)/scan_shift_sdf.%.f: $(SCAN_SDF_TABLE)
+	@mkdir -p $(@D)
+	@awk -F, -v level=$* -v header='$(SCAN_SDF_TABLE_HEADER)' \
+	  'FNR == 1 { if ($$0 != header) bad = "an unexpected header"; next } \
+	   NF != 7 || $$2 !~ /^[0-9]+$$/ || $$7 !~ /^[0-9]+$$/ { bad = "unreadable line " FNR; next } \
+	   $$1 == level { registers[$$2] += $$7; if ($$2 + 1 > chains) chains = $$2 + 1 } \
+	   END { if (bad == "" && !chains) bad = "no chain of " level; \
+	     for (chain = 0; bad == "" && chain < chains; chain++) if (!(chain in registers)) bad = "no chain " chain; \
+	     if (bad != "") { print "scan shift sdf " level ": FAIL: " bad " in " FILENAME; exit 1 } \
+	     printf "+chains=%d\n", chains > "$@"; \
+	     for (chain = 0; chain < chains; chain++) printf "+length%d=%d\n", chain, registers[chain] > "$@" }' $< || { rm -f $@; false; }
+
+# scan_sdf_need_files: files that a run reads and no rule here makes
+scan_sdf_need_files = for file in $(1); do [ -s $$file ] || { echo "scan shift sdf: FAIL: $$file is missing"; exit 1; }; done
+
+# TIMING CHECKS
+# The first stage of each synchronizer (the FRAME runs' list) has on D a register of another
+# clock, which the tester pulses on the same edge, so D can change inside the setup window. In
+# shift the scan mux takes SCD and D is never loaded, so setup violations on those registers are
+# excused. The report does not name the pin, so an early SCD there would be excused as well, but
+# the simulation then shifts the new bit a cycle early and the chain's length shows it. Hold
+# violations are never excused. The names are taken below the design's instance.
+SCAN_SDF_SYNCHRONIZERS_aoa_emulator := $(SDF_SYNCHRONIZERS)
+SCAN_SDF_SYNCHRONIZERS_aoa_element := $(patsubst u_element0.%,%,$(filter u_element0.%,$(SDF_SYNCHRONIZERS)))
+
+# scan_sdf_violation_check: level, simulation log, timing-check report. Violations are counted by
+# check, and the first 20 that are not excused are listed; the count must agree with the
+# simulator's own.
+scan_sdf_violation_check = { [ -s $(3) ] || echo "violations missing"; $(call sim_sdf_annotation,$(2)) | grep '^timing checks '; \
+  $(call sim_sdf_violations,$(3)); } | awk -v scope=$(SCAN_SDF_SCOPE). -v synchronizers="$(SCAN_SDF_SYNCHRONIZERS_$(1))" \
+  'BEGIN { count = split(synchronizers, names, " ") } \
+   $$1 == "timing" { expected = $$3; next } \
+   $$1 == "violations" { print "timing checks: FAIL: the report is " $$2; unreadable = 1; next } \
+   { total++; checks[$$1]++; name = $$4; if (index(name, scope) == 1) name = substr(name, length(scope) + 1); \
+     for (i = 1; i <= count && $$1 == "$$setup"; i++) { stage = names[i] ".stage1"; \
+       if (index(name, stage) == 1 && (length(name) == length(stage) || substr(name, length(stage) + 1, 1) ~ /[[$$]/)) \
+         { synchronized++; next } } \
+     others++; if (others <= 20) printf "timing check %s at %s: clock at %d ps, data at %d ps\n", $$1, name, $$2, $$3 } \
+   END { text = ""; for (check in checks) text = text ", " checks[check] " " check; \
+     printf "timing checks: %d violations%s; %d setup on synchronizer first stages, %d others\n", total, text, synchronized, others; \
+     if (others > 20) print "timing checks: " others - 20 " more in the report"; \
+     if (expected !~ /^[0-9]+$$/) { print "timing checks: FAIL: no count from the simulator"; unreadable = 1 } \
+     else if (expected != total) { print "timing checks: FAIL: the simulator counts " expected ", the report holds " total; unreadable = 1 } \
+     failed = unreadable || others > 0; print "timing checks: " (failed ? "FAIL" : "PASS"); exit failed }'
+
+# scan_sdf_run: level, run name, netlists, annotations, top SDF. It fails unless every chain gives
+# back the pattern on time, the annotation is complete and no timing check fails.
+scan_sdf_run = ( mkdir -p $(TESTS_DIR) && rm -f $(TESTS_DIR)/$(2).txt $(TESTS_DIR)/$(2).violations; \
+  timeout $(SCAN_SDF_TIMEOUT) $(call check_sim_sdf,scan_shift_bench,$(call check_sim_defines,$(SCAN_SDF_DEFINES_$(1))) \
+    $(SCAN_SDF_BENCH) $(3),$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),$(TESTS_DIR)/scan_shift_sdf.$(1).f,\
+    $(SDF_DELAY_$(SCAN_SDF_CORNER)),$(4),$(TESTS_DIR)/$(2).violations) > $(TESTS_DIR)/$(2).log 2>&1; status=$$?; \
+  { grep -E '$(SCAN_SDF_LINES)' $(TESTS_DIR)/$(2).log; bench=$$?; \
+    [ $$bench -eq 0 ] && grep -E '$(SCAN_SDF_LINES)' $(TESTS_DIR)/$(2).log | tail -n 1 | grep -q ': PASS'; bench=$$?; \
+    $(call sdf_annotation_check,$(TESTS_DIR)/$(2).log,$(5),$(words $(4))); annotation=$$?; \
+    $(call scan_sdf_violation_check,$(1),$(TESTS_DIR)/$(2).log,$(TESTS_DIR)/$(2).violations); checks=$$?; \
+    if [ $$status -eq 0 ] && [ $$bench -eq 0 ] && [ $$annotation -eq 0 ] && [ $$checks -eq 0 ]; then echo "$(2): PASS"; \
+    else echo "$(2): FAIL: exit $$status, bench $$bench, annotation $$annotation, timing checks $$checks, see $(TESTS_DIR)/$(2).log"; fi; \
+  } > $(TESTS_DIR)/$(2).txt; cat $(TESTS_DIR)/$(2).txt; tail -n 1 $(TESTS_DIR)/$(2).txt | grep -q ': PASS$$' )
+
+$(SCAN_SDF_RUNS): scan-shift-sdf-%: $(SCAN_SDF_DIR)/%.sdf $(TESTS_DIR)/scan_shift_sdf.%.f $(SCAN_SDF_BENCH)
+	@$(call scan_sdf_need_files,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(SCAN_SDF_NETLISTS_$*))
+	@echo "scan shift sdf $*: $(SCAN_SDF_NETLISTS_$*) with the $(SDF_DELAY_$(SCAN_SDF_CORNER)) delays of the $(SCAN_SDF_CORNER) corner"
+	@echo "scan shift sdf $*: chain lengths $$(sed -n 's/^+length[0-9]*=//p' $(TESTS_DIR)/scan_shift_sdf.$*.f | tr '\n' ' ')from $(SCAN_SDF_TABLE)"
+	@$(call scan_sdf_run,$*,scan_shift_sdf_$*,$(SCAN_SDF_NETLISTS_$*),$(SCAN_SDF_ANNOTATIONS_$*),$<)
+
+# BAD INPUTS WITH DELAYS
+# Each run must fail with the fault named below:
+#   lockup_bypass  the lockup latch of the partition's chain 3 is bypassed in a copy of the routed
+#                  netlist, so the core_clk register after it takes the latch's D net on SCD and
+#                  the latch drives nothing. The SDF stays as it is. The lane_clk register's new
+#                  value reaches that register ahead of core_clk's later clock, so chain 3 comes
+#                  out a cycle short, or the register misses hold.
+#   tight_hold     the same register needs SCD held 21 ns after core_clk in a copy of the SDF, past
+#                  the latch's opening on the falling edge, so its hold check fails while the
+#                  pattern still comes through.
+SCAN_SDF_CASES := $(SDF_DIR)/cases
+SCAN_SDF_CASE_RUNS := lockup_bypass tight_hold
+SCAN_SDF_CASE_LATCH := scan_lockup3_0
+SCAN_SDF_CASE_CHAIN := 3
+SCAN_SDF_CASE_HOLD := 21.0000
+SCAN_SDF_CASE_REGISTER = $$(cat $(SCAN_SDF_CASES)/lockup_bypass.register)
+SCAN_SDF_CASE_NETLIST_lockup_bypass := $(SCAN_SDF_CASES)/lockup_bypass.v
+SCAN_SDF_CASE_NETLIST_tight_hold := $(SCAN_SDF_NETLISTS_aoa_element)
+SCAN_SDF_CASE_SDF_lockup_bypass := $(SCAN_SDF_DIR)/aoa_element.sdf
+SCAN_SDF_CASE_SDF_tight_hold := $(SCAN_SDF_CASES)/tight_hold.sdf
+
+# The register after the latch is written beside the netlist, without the netlist's escape.
+$(SCAN_SDF_CASES)/lockup_bypass.v: $(SDF_DIR)/aoa_element.stamp
+	@$(call scan_sdf_need_files,$(SCAN_SDF_NETLISTS_aoa_element))
+	@mkdir -p $(@D)
+	awk -v latch=$(SCAN_SDF_CASE_LATCH) -v register_file=$(@:.v=.register) \
+	  'FNR == NR { if ($$2 == latch && $$3 ~ /^\(/) inside = 1; \
+	     if (inside && index($$0, ".D(")) { data = substr($$0, index($$0, ".D(") + 3); data = substr(data, 1, index(data, ")") - 1) } \
+	     if (inside && index($$0, ".Q(")) { output = substr($$0, index($$0, ".Q(") + 3); output = substr(output, 1, index(output, ")") - 1) } \
+	     if (inside && $$0 ~ /\);$$/) inside = 0; next } \
+	   $$0 ~ /^ [^ .]/ && $$3 ~ /^\(/ { instance = $$2 } \
+	   output != "" && (at = index($$0, ".SCD(" output ")")) { \
+	     $$0 = substr($$0, 1, at - 1) ".SCD(" data ")" substr($$0, at + length(".SCD(" output ")")); changed++; register = instance } \
+	   { print } \
+	   END { if (data == "" || output == "" || changed != 1) exit 1; sub(/^\\/, "", register); print register > register_file }' \
+	  $(SCAN_SDF_NETLISTS_aoa_element) $(SCAN_SDF_NETLISTS_aoa_element) > $@ || { rm -f $@; false; }
+	@! cmp -s $@ $(SCAN_SDF_NETLISTS_aoa_element)
+
+$(SCAN_SDF_CASES)/tight_hold.sdf: $(SCAN_SDF_DIR)/aoa_element.sdf $(SCAN_SDF_CASES)/lockup_bypass.v
+	awk -v register="$(SCAN_SDF_CASE_REGISTER)" -v value=$(SCAN_SDF_CASE_HOLD) \
+	  '/^ *\(INSTANCE / { name = $$2; sub(/\)$$/, "", name); gsub(/\\/, "", name); inside = name == register } \
+	   inside && /^ *\(HOLD \((pos|neg)edge SCD\) / { sub(/\([-0-9.]*:[-0-9.]*:[-0-9.]*\)\)$$/, "(" value "::" value "))"); changed++ } \
+	   { print } END { exit changed != 2 }' $< > $@ || { rm -f $@; false; }
+	@! cmp -s $@ $<
+
+SCAN_SDF_CASE_FILES := $(foreach case,$(SCAN_SDF_CASE_RUNS),$(SCAN_SDF_CASE_NETLIST_$(case)) $(SCAN_SDF_CASE_SDF_$(case)))
+
+# scan_sdf_case_fault_RUN: run name. The report's line that names the run's fault, or nothing.
+scan_sdf_case_fault_lockup_bypass = awk -v chain=$(SCAN_SDF_CASE_CHAIN): -v register="$(SCAN_SDF_CASE_REGISTER):" \
+  '$$1 == "chain" && $$2 == chain && $$8 == $$3 - 1 { sub(/ cycles,.*/, " cycles"); print; exit } \
+   $$1 == "timing" && $$3 ~ /hold/ && $$5 == register { print $$1, $$2, $$3, $$4, substr($$5, 1, length($$5) - 1); exit }' \
+  $(TESTS_DIR)/scan_shift_sdf_$(1).txt
+scan_sdf_case_fault_tight_hold = awk -v register="$(SCAN_SDF_CASE_REGISTER):" \
+  '$$1 == "timing" && $$3 ~ /hold/ && $$5 == register { print $$1, $$2, $$3, $$4, substr($$5, 1, length($$5) - 1); exit }' \
+  $(TESTS_DIR)/scan_shift_sdf_$(1).txt
+
+scan-shift-sdf-case: $(filter $(SCAN_SDF_CASES)/%,$(SCAN_SDF_CASE_FILES)) $(SCAN_SDF_DIR)/aoa_element.sdf \
+  $(TESTS_DIR)/scan_shift_sdf.aoa_element.f $(SCAN_SDF_BENCH)
+	@$(call scan_sdf_need_files,$(SCAN_SDF_CASE_FILES))
+	@echo "scan shift sdf case: the register after $(SCAN_SDF_CASE_LATCH) is $(SCAN_SDF_CASE_REGISTER)"
+	@$(foreach case,$(SCAN_SDF_CASE_RUNS),$(call scan_sdf_run,aoa_element,scan_shift_sdf_$(case),$(SCAN_SDF_CASE_NETLIST_$(case)),\
+	  $(SDF_SCOPE)=$(SCAN_SDF_CASE_SDF_$(case)),$(SCAN_SDF_CASE_SDF_$(case))); echo $$? > $(TESTS_DIR)/scan_shift_sdf_$(case).status;)
+	@$(foreach case,$(SCAN_SDF_CASE_RUNS),fault=$$($(call scan_sdf_case_fault_$(case),$(case))); \
+	  if [ $$(cat $(TESTS_DIR)/scan_shift_sdf_$(case).status) -ne 0 ] && [ -n "$$fault" ]; \
+	  then echo "case scan_shift_sdf_$(case): the check fails with '$$fault'"; \
+	  else echo "case scan_shift_sdf_$(case): FAIL: the check did not fail with its fault"; exit 1; fi;)

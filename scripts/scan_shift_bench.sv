@@ -1,5 +1,9 @@
-`timescale 1ns/10ps
+// Scan shift through every chain of a routed netlist, with or without back-annotated delays.
 module scan_shift_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
 `ifdef TOP_LEVEL
   localparam int CHAINS = 8;
   localparam string LEVEL = "aoa_emulator";
@@ -9,11 +13,12 @@ module scan_shift_bench;
 `endif
   localparam int PATTERN = 256;
 
+  // TESTER
+  // Every test clock is the same 25 MHz pin, so the clock trees alone set the skew between them.
   logic clock = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  // All clocks come from the tester at 25 MHz, in step
 `ifdef TOP_LEVEL
   aoa_emulator dut (
     .core_clk   (clock),
@@ -49,6 +54,10 @@ module scan_shift_bench;
   // EXPECTED LENGTHS
   initial begin
     automatic int longest = 0;
+    automatic int chains = 0;
+    if ($value$plusargs("chains=%d", chains) && chains != CHAINS) begin
+      $fatal(1, "%s has %0d chains, the lengths give %0d", LEVEL, CHAINS, chains);
+    end
     for (int i = 0; i < CHAINS; i++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", i), length[i])) begin
         $fatal(1, "no +length%0d", i);
@@ -59,21 +68,24 @@ module scan_shift_bench;
   end
 
   // SHIFT
-  // Inputs change 30 ns into each 40 ns cycle and outputs are read just before, so that a chain of
-  // either edge shows its input after as many cycles as it has registers.
+  // Inputs change 30 ns into each 40 ns cycle, 10 ns after the falling edge, and outputs are read
+  // 1 ns before, so a chain that starts on either edge shows its input after as many cycles as it
+  // has registers. The test pins are held for one cycle before the first edge, because the nets
+  // are still settling from X at 1 ns and an edge there fails setup checks.
   initial begin
-    #1;
+    #40ns;
+    $display("scan shift %s: first edge at %0d ps, %0d cycles", LEVEL, $time / 1ps, cycles);
     for (int k = 0; k < cycles; k++) begin
       clock = 1'b1;
-      #20 clock = 1'b0;
-      #9;
+      #20ns clock = 1'b0;
+      #9ns;
       for (int i = 0; i < CHAINS; i++) seen[i].push_back(scan_out[i]);
-      #1;
+      #1ns;
       for (int i = 0; i < CHAINS; i++) begin
         scan_in[i] = $urandom_range(1);
         sent[i].push_back(scan_in[i]);
       end
-      #10;
+      #10ns;
     end
     report();
     $finish;
@@ -97,15 +109,18 @@ module scan_shift_bench;
       int delay = delay_of(i);
       string delay_text = delay < 0 ? "no" : $sformatf("%0d", delay);
       for (int k = 0; k < PATTERN; k++) wrong += seen[i][length[i] + k] !== sent[i][k];
-      $display("chain %0d: %0d registers, pattern out after %s cycles, %0d of %0d bits wrong", i, length[i], delay_text, wrong, PATTERN);
+      $display("chain %0d: %0d registers, pattern out after %s cycles, %0d of %0d bits wrong", i, length[i], delay_text,
+               wrong, PATTERN);
       failures += wrong != 0;
       delays = {delays, i ? ", " : "", delay_text};
     end
     if (failures) begin
-      $display("scan shift %s: FAIL: %0d of %0d chains lose the pattern; out after %s cycles", LEVEL, failures, CHAINS, delays);
+      $display("scan shift %s: FAIL: %0d of %0d chains lose the pattern; out after %s cycles", LEVEL, failures, CHAINS,
+               delays);
       $error("scan shift failed");
     end else begin
-      $display("scan shift %s: PASS: %0d bits through each of %0d chains, out after %s cycles", LEVEL, PATTERN, CHAINS, delays);
+      $display("scan shift %s: PASS: %0d bits through each of %0d chains, out after %s cycles", LEVEL, PATTERN, CHAINS,
+               delays);
     end
   endtask
 endmodule

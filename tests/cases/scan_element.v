@@ -44,26 +44,42 @@ module aoa_element (core_clk, core_rst_n, stream_rst_n, bcast_valid, bcast_path,
 
   wire core_a;
   wire core_b;
+  wire core_latched;
   wire link_a;
   wire link_inverted;
   wire lane_clk_n;
   wire lane_a;
+  wire mixed_fall;
+  wire mixed_rise;
+  wire mixed_latched;
+  wire latch_high;
+  wire stray;
+  wire plain;
 
-  // CHAIN 0: THREE CORE REGISTERS
+  // CHAIN 0: A LATCH BETWEEN TWO CORE REGISTERS
   sg13g2_sdfrbpq_1 chain0_a (.Q(core_a), .CLK(core_clk), .D(core_a), .RESET_B(core_rst_n), .SCD(scan_in[0]), .SCE(scan_en));
   sg13g2_sdfrbpq_1 chain0_b (.Q(core_b), .CLK(core_clk), .D(core_b), .RESET_B(core_rst_n), .SCD(core_a), .SCE(scan_en));
-  sg13g2_sdfrbpq_1 chain0_c (.Q(scan_out[0]), .CLK(core_clk), .D(scan_out[0]), .RESET_B(core_rst_n), .SCD(core_b), .SCE(scan_en));
+  sg13g2_dllrq_1 chain0_latch (.Q(core_latched), .D(core_b), .GATE_N(core_clk), .RESET_B(latch_high));
+  sg13g2_sdfrbpq_1 chain0_c (.Q(scan_out[0]), .CLK(core_clk), .D(scan_out[0]), .RESET_B(core_rst_n), .SCD(core_latched), .SCE(scan_en));
 
   // CHAIN 1: AN INVERTING LINK
   sg13g2_sdfrbpq_1 chain1_a (.Q(link_a), .CLK(core_clk), .D(link_a), .RESET_B(core_rst_n), .SCD(scan_in[1]), .SCE(scan_en));
   sg13g2_inv_1 chain1_link (.Y(link_inverted), .A(link_a));
   sg13g2_sdfrbpq_1 chain1_b (.Q(scan_out[1]), .CLK(core_clk), .D(scan_out[1]), .RESET_B(core_rst_n), .SCD(link_inverted), .SCE(scan_en));
 
-  // CHAIN 2: BOTH EDGES OF LANE_CLK
+  // CHAIN 2: RISING TO FALLING EDGE OF LANE_CLK WITHOUT A LATCH
   sg13g2_inv_1 lane_clock_inverter (.Y(lane_clk_n), .A(lane_clk));
   sg13g2_sdfrbpq_1 chain2_a (.Q(lane_a), .CLK(lane_clk), .D(lane_a), .RESET_B(lane_rst_n), .SCD(scan_in[2]), .SCE(scan_en));
   sg13g2_sdfrbpq_1 chain2_b (.Q(scan_out[2]), .CLK(lane_clk_n), .D(scan_out[2]), .RESET_B(lane_rst_n), .SCD(lane_a), .SCE(scan_en));
 
-  // CHAIN 3: ONE FALLING-EDGE REGISTER
-  sg13g2_sdfrbpq_1 chain3_a (.Q(scan_out[3]), .CLK(lane_clk_n), .D(scan_out[3]), .RESET_B(lane_rst_n), .SCD(scan_in[3]), .SCE(scan_en));
+  // CHAIN 3: FALLING AND RISING LANE_CLK, A LOCKUP LATCH, THEN CORE_CLK, AS PLANNED
+  sg13g2_sdfrbpq_1 chain3_a (.Q(mixed_fall), .CLK(lane_clk_n), .D(mixed_fall), .RESET_B(lane_rst_n), .SCD(scan_in[3]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain3_b (.Q(mixed_rise), .CLK(lane_clk), .D(mixed_rise), .RESET_B(lane_rst_n), .SCD(mixed_fall), .SCE(scan_en));
+  sg13g2_dllrq_1 chain3_latch (.Q(mixed_latched), .D(mixed_rise), .GATE_N(lane_clk), .RESET_B(latch_high));
+  sg13g2_sdfrbpq_1 chain3_c (.Q(scan_out[3]), .CLK(core_clk), .D(scan_out[3]), .RESET_B(core_rst_n), .SCD(mixed_latched), .SCE(scan_en));
+  sg13g2_tiehi latch_tie (.L_HI(latch_high));
+
+  // REGISTERS ON NO CHAIN
+  sg13g2_sdfrbpq_1 stray_register (.Q(stray), .CLK(core_clk), .D(stray), .RESET_B(core_rst_n), .SCD(stray), .SCE(scan_en));
+  sg13g2_dfrbpq_1 plain_register (.Q(plain), .CLK(core_clk), .D(plain), .RESET_B(core_rst_n));
 endmodule
