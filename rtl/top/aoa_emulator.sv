@@ -301,7 +301,8 @@ module aoa_emulator #(
   // SCAN CHAINS
   // Two of the top's eight chains pass through each element k: chain 2k through the element's
   // chains 3 and 0, chain 2k+1 through its chains 1 and 2. The top's own flops are stitched in
-  // layout, between each chain's element and its scan_out pin.
+  // layout, between each chain's element and its scan_out pin. Nothing in an element reads its
+  // test_mode pin, so the pin is tied low here rather than wired across the die.
   logic [3:0] element_chain_even;
   logic [3:0] element_chain_odd;
 
@@ -334,7 +335,7 @@ module aoa_emulator #(
     .host_rdata        (host_rdata[0]),
     .element_id        (2'd0),
     .scan_en           (scan_en),
-    .test_mode         (test_mode),
+    .test_mode         (1'b0),
     .scan_in           ({scan_in[0], element_chain_odd[0], scan_in[1], element_chain_even[0]}),
     .scan_out          ({element_chain_even[0], scan_out[1], element_chain_odd[0], scan_out[0]}),
     .lane_clk          (lane_clk),
@@ -375,7 +376,7 @@ module aoa_emulator #(
     .host_rdata        (host_rdata[1]),
     .element_id        (2'd1),
     .scan_en           (scan_en),
-    .test_mode         (test_mode),
+    .test_mode         (1'b0),
     .scan_in           ({scan_in[2], element_chain_odd[1], scan_in[3], element_chain_even[1]}),
     .scan_out          ({element_chain_even[1], scan_out[3], element_chain_odd[1], scan_out[2]}),
     .lane_clk          (lane_clk),
@@ -416,7 +417,7 @@ module aoa_emulator #(
     .host_rdata        (host_rdata[2]),
     .element_id        (2'd2),
     .scan_en           (scan_en),
-    .test_mode         (test_mode),
+    .test_mode         (1'b0),
     .scan_in           ({scan_in[4], element_chain_odd[2], scan_in[5], element_chain_even[2]}),
     .scan_out          ({element_chain_even[2], scan_out[5], element_chain_odd[2], scan_out[4]}),
     .lane_clk          (lane_clk),
@@ -457,7 +458,7 @@ module aoa_emulator #(
     .host_rdata        (host_rdata[3]),
     .element_id        (2'd3),
     .scan_en           (scan_en),
-    .test_mode         (test_mode),
+    .test_mode         (1'b0),
     .scan_in           ({scan_in[6], element_chain_odd[3], scan_in[7], element_chain_even[3]}),
     .scan_out          ({element_chain_even[3], scan_out[7], element_chain_odd[3], scan_out[6]}),
     .lane_clk          (lane_clk),
