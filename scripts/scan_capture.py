@@ -350,6 +350,13 @@ def gates_on_test_mode(arguments):
         if not re.search(r"^ input test_mode;", text[start:end], re.M):
             fail(title, f"{module} has no test_mode input")
         for name, (cell, first, last) in sorted(instances(text, start, end).items(), key=lambda item: -item[1][1]):
+            if cell in modules:
+                # A partition's test_mode pin takes the top's test_mode again, as before release 3.2.
+                connections, count = re.subn(r"\.test_mode\([^()]*\)", ".test_mode(test_mode)", text[first:last])
+                if count != 1:
+                    fail(title, f"{name} in {module} has {count} test_mode pins")
+                text = text[:first] + connections + text[last:]
+                continue
             if not re.fullmatch(r"sg13g2_slgcp_\d+", cell):
                 continue
             connections, count = re.subn(r"\.SCE\([^()]*\)", ".SCE(test_mode)", text[first:last])
