@@ -987,7 +987,8 @@ rows are answered in the plan, the interface, the layout flow and the chain chec
      - The plan's ``core_clk`` arrivals (2.4 ns at the top's registers, 3.05 ns in the
        partitions) used most of the skew target between them.
      - moderate
-     - The 2.4 ns figure was 2.0's; sign-off measures insertion and skew on the flat top.
+     - The 2.4 ns figure was out of date; the plan now gives 3.0 ns, release 3.1's at the top's
+       registers, and the skew is measured over every sink on the flat top.
      - ``make check-flat`` (insertion and skew over every ``core_clk`` sink).
    * - R32-12
      - The partition's budgets in shift and capture were not given.

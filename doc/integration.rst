@@ -116,13 +116,12 @@ Clocks
        lie within 415 ps of one another at the slow corner and 192 ps at the fast one, against
        0.8 ns.
 
-In shift mode every clock pin runs at 25 MHz from the tester, with ``test_mode`` and ``scan_en``
-high. The shift constraints create ``cfg_clk`` as a clock of its own with the same period and
-waveform as ``core_clk``, and time the paths between the two as one phase. The tester, through the
-chip's clock block, must therefore drive ``cfg_clk`` at the shift rate too, its rising edges
-within 0.2 ns of ``core_clk``'s at the block pins. The shift-mode hold slack of those paths on the
-routed top is 0.24 ns from ``core_clk`` to ``cfg_clk`` and 0.44 ns the other way at the fast
-corner, so 0.2 ns leaves a margin in both directions. ``lane_clk`` runs apart from the other two.
+In shift and capture every clock pin runs at 25 MHz from the tester, with ``test_mode`` high. The
+test constraints create ``cfg_clk`` as a clock of its own with the same period and waveform as
+``core_clk``, and time the paths between the two as one phase. The tester, through the chip's clock
+block, must therefore drive ``cfg_clk`` at the test rate too, its rising edges within 0.2 ns of
+``core_clk``'s at the block pins. In shift ``lane_clk`` pulses with the other two; a capture pulses
+either ``lane_clk`` or the other two (Scan).
 
 Resets
 ------
@@ -151,35 +150,82 @@ the slow corner and 238 ps at the fast one, and the top's sign-off meets the win
 Scan
 ----
 
-The block has full scan in eight chains, split by clock domain and edge, with ``test_mode`` and
-``scan_en`` high during shift at 25 MHz. ``test_mode`` also opens every clock gate and bypasses the
-reset synchronizers. It must stay high through capture too: with it high, capture clocks every
-register, gated or not, as in release 1.1. The cost is that scan capture does not observe the
-gates' functional enables, so an enable stuck at 0 is not found by scan test (design review,
-PR-1). In functional mode ``test_mode`` must be low, and the constraints hold it there.
+The block has full scan: every flip-flop but the spare cells' is a mux-scan flop on one of eight
+chains, shifted at 25 MHz. From release 3.2 every clock gate takes ``scan_en`` as its test enable,
+so a gate is open in shift and follows its functional enable in capture, and capture observes the
+gates' enables (design review, PR-1). ``test_mode`` now only bypasses the reset synchronizers. In
+functional mode both pins must be low, and the constraints hold them there.
 
-.. list-table::
+.. list-table:: Test pins by mode
    :header-rows: 1
-   :widths: 14 40 14
+   :widths: 14 12 30 44
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - Functional clocks
+   * - shift
+     - 1
+     - 1
+     - ``core_clk``, ``cfg_clk`` and ``lane_clk`` pulse together in every 40 ns cycle
+   * - capture
+     - 1
+     - Falls 0.5 to 8 ns after the last shift pulse's falling edge, rises 0.5 to 8 ns after the
+       capture pulse's falling edge
+     - One pulse of ``core_clk`` and ``cfg_clk`` together, or one pulse of ``lane_clk`` alone
+
+Each pulse is high for the first 20 ns of the 40 ns cycle, and the clocks rest low between pulses.
+The resets stay high through shift and capture, and only the tester may drive them while
+``test_mode`` is high: a reset that falls during shift clears the chains. The chip's clock block
+must pass the tester's clock to ``cfg_clk`` undivided while ``test_mode`` is high, its rising edges
+within 0.2 ns of ``core_clk``'s at the block pins, and the AXI4-Lite inputs must hold values that
+the chip's patterns know.
+
+The test pins' times count from each clock's mean arrival at its registers (Clocks). The odd
+chains take ``scan_in`` on the rising edge and the even chains on the falling edge, the input
+changing 0.5 to 8 ns after that edge. ``scan_out`` is valid 16 ns after the rising edge at the
+latest. ``scan_en`` changes 0.5 to 8 ns after a falling edge.
+
+.. list-table:: Chains, from ``scan_in`` (release 3.1's lengths beside them)
+   :header-rows: 1
+   :widths: 10 62 12 16
 
    * - Chain
-     - Registers on
-     - Length
-   * - 0
-     - the top's ``core_clk``
-     - 2,641
-   * - 1
-     - the top's ``cfg_clk``
-     - 142
-   * - 2
-     - ``lane_clk`` rising edge: the top's lane controller, then elements 0 to 3
-     - 245
-   * - 3
-     - ``lane_clk`` falling edge: elements 0 to 3
-     - 72
-   * - 4 to 7
-     - ``core_clk`` of element 0 to 3
-     - 3,081 each
+     - Segments
+     - Registers
+     - Release 3.1
+   * - 0, 2, 4
+     - Element e's chain 3 (18 falling-edge and 58 rising-edge ``lane_clk`` registers, a lockup
+       latch, 714 ``core_clk`` registers) and its chain 0 (789), then 352 of the top's ``core_clk``
+       registers; e is half the chain's number
+     - 1,931
+     - 2,662, 245, 3,081
+   * - 6
+     - Element 3's chains 3 and 0, then 339 top ``core_clk`` registers, a lockup latch and the
+       top's 13 ``lane_clk`` registers
+     - 1,931
+     - 3,081
+   * - 1, 3, 5
+     - Element e's chains 1 and 2 (789 each), then 352 top ``core_clk`` registers
+     - 1,930
+     - 142, 72, 3,081
+   * - 7
+     - Element 3's chains 1 and 2, then 211 top ``core_clk`` registers, a lockup latch and the
+       top's 142 ``cfg_clk`` registers
+     - 1,931
+     - 3,081
+
+A pattern takes 1,931 shift cycles, against 3,081 in release 3.1. The four lockup latches in the
+partitions and two at the top (``sg13g2_dllrq_1``, open while their clock is low) add no cycle.
+
+In a ``core_clk`` capture the tester must mask the registers beside each SRAM, which capture the
+macro's unknown output: 96 in each partition and 128 at the top. The plan lists what capture does
+not observe (Test): the SRAM arrays and their clock gates, which the functional tests cover, the
+reset paths, the scan path itself and delay faults.
 
 Views
 -----
@@ -208,7 +254,7 @@ release 1.1 with ``e7576db``.
        simulation of the block's gates in the chip.
    * - ``aoa_emulator_{slow,typ,fast}.spef``
      - Extracted parasitics of the block's own nets, per corner, with the netlist.
-   * - ``aoa_emulator.{func,shift}.{slow,typ,fast}.sdc``
+   * - ``aoa_emulator.{func,shift,capture}.{slow,typ,fast}.sdc``
      - The block's constraints per mode and corner, with the port budgets written as numbers.
 
 Known limits of the views:

@@ -429,9 +429,9 @@ both test modes (Test). There ``cfg_clk`` is a clock of its own, driven in phase
 since the clock block does not divide then.
 
 At the top, ``core_clk``'s tree reaches into the partitions, so it arrives at the top's registers
-about 2.4 ns after the pin, while ``cfg_clk``'s own tree takes under 1 ns. A chain of buffers in
-front of ``cfg_clk``'s tree brings its mean arrival to within 80 ps of ``core_clk``'s, so that the
-timed 2:1 paths need no large hold repair.
+about 3.0 ns after the pin (slow corner, release 3.1), while ``cfg_clk``'s own tree takes
+under 1 ns. A chain of buffers in front of ``cfg_clk``'s tree brings its mean arrival to within 80 ps of
+``core_clk``'s, so that the timed 2:1 paths need no large hold repair.
 
 Crossings. ``cfg_clk`` and ``core_clk`` exchange data over timed paths. A request from cfg to
 core is a toggle that the core side sees on one of its two edges per cfg cycle; the answer is a
@@ -1007,7 +1007,8 @@ Rules for the order:
 - Segments follow placement. In the partition each clock's registers are taken in serpentine order
   over rows of 40 um and split in that order, so chain 3's ``core_clk`` part ends in the north rows
   beside the scan pins. At the top the ``core_clk`` registers are taken over columns of 60 um from
-  west to east, so chains 2e and 2e+1 get the top registers nearest partition e. The lane
+  west to east and split in chain order, so the chains through the western partitions take the
+  western part of the tracker's registers. The lane
   controller's registers end chain 6 and the AXI4-Lite slave's ``cfg_clk`` registers, at the east
   end, end chain 7.
 

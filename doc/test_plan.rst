@@ -17,8 +17,8 @@ and on release 1.1's (with 2.0's revision), records every port of the top at eac
 fails on any difference in value or time. On release 2.0 all twelve runs are the same, 0.5 to 4.9
 million changes each (run 09). ``make trace-compare-case`` plants a gate that opens one cycle late
 (the accumulator's pipeline without ``running``), and all twelve runs differ. The comparison does
-not see a glitch inside a time step, and it covers only what the twelve runs exercise. Gate
-enables are not checked by scan capture (design review, PR-1).
+not see a glitch inside a time step, and it covers only what the twelve runs exercise. Until
+release 3.2 gate enables were not checked by scan capture (design review, PR-1).
 
 Release 3.0 sets the path count to 16, which the held bench follows through the model's
 ``PATHS``; its twelve runs pass at 16 paths (run 10). To show that nothing else changed, ``make
@@ -405,6 +405,21 @@ The sequencer's clear of ``path_index`` in the first frame of a run has no obser
 test. The index is already 0 whenever a run starts: the reset clears it, and so does the
 ``frame_start`` of every run's last, stream-only frame, after which the stream, drain, idle and
 prime states leave it alone. Clearing it again changes nothing, so the mutant is equivalent.
+
+Release 3.2
+-----------
+
+Release 3.2 changes no function: every clock gate's test enable moves from ``test_mode`` to
+``scan_en``, the scan chains are rebalanced with lockup latches, and ``INFO[15:8]`` reads 0x06. The
+bench changes only in its revision, and ``tb/pending`` keeps its rows. ``make trace-compare`` now
+runs every run of the main bench and every probe run of ``make bench-probes`` (twenty in all) on
+3.2's RTL and on 3.1's, with 3.1's bench and model and 3.2's revision, and every port is the same in
+every run (run 12). Scan itself is tested on the routed netlists: the chain check holds every chain
+to the plan's table, the shift simulation moves a pattern through every chain without and with the
+fast corner's delays, and the capture simulation compares every unloaded bit with the register's
+input or its old value as its gate's functional enable gives it (Scan tests, in the README). The
+SRAMs' clock gates are not seen by capture, so a planted fault with a macro gate's enable stuck at
+0 must fail the bench at each level in sign-off.
 
 Resets
 ------
