@@ -252,3 +252,39 @@ standard-cell and macro utilization of the core.
      - 19 after repair
      - 0
      - 49.3%
+   * - 12
+     - aoa_element
+     - sign-off (3.2, three modes)
+     - +0.562 / 0 (register path)
+     - lane window +0.027, capture +2.479, scan_en +9.467
+     - +0.024 slow, +0.095 fast (shift and capture fast +0.045)
+     - n/a
+     - 0
+     - 51.4%
+   * - 12
+     - aoa_emulator
+     - global route (3.2, test_mode tied at the partitions)
+     - +0.730 / 0 (flow, earlier build)
+     - n/a
+     - n/a
+     - 98 edges by 101 tracks
+     - n/a
+     - 49.2%
+   * - 12
+     - aoa_emulator
+     - detailed route (Metal3 at 0.4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped: no access point for 12 partition pins
+     - n/a
+   * - 12
+     - aoa_emulator
+     - sign-off (3.2, Metal3 at 0.3, three modes)
+     - +0.686 / 0 (register path)
+     - lane window +0.025, capture +2.607, scan_en +7.138
+     - +0.023 slow, +0.093 fast (shift and capture fast +0.055)
+     - 1 edge by 1 track
+     - 0
+     - 49.2%
