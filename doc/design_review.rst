@@ -949,7 +949,9 @@ rows are answered in the plan, the interface, the layout flow and the chain chec
        which no document required, and the skew between the two pins was not bounded.
      - moderate
      - The plan and the integration notes require ``cfg_clk`` undivided while ``test_mode`` is
-       high, its rising edges within 0.2 ns of ``core_clk``'s at the block pins.
+       high, its rising edges aligned with ``core_clk``'s at the block pins as in function; the
+       hold margins between the two clocks at the fast corner are stated (0.09 ns from
+       ``core_clk`` to ``cfg_clk``, 0.66 ns the other way, beyond 0.05 ns of uncertainty).
      - Sign-off's ``shift`` and ``capture`` hold between ``core_clk`` and ``cfg_clk``.
    * - R32-6
      - No pattern asserts a reset, so reset faults are not tested, and the rule that only the tester

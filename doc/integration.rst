@@ -3,13 +3,28 @@ Integration notes
 
 These notes are for the chip team that places ``aoa_emulator`` in the instrument ASIC. The pins,
 registers and reset behaviour are in the interface note, and the budgets in the plan. Figures
-come from release 3.0 (run 10), built from its own sources at both levels.
+come from release 3.2 (run 12) unless a section names another release.
 
-Release 3.1, in progress
-------------------------
+Release 3.2 against 3.1
+-----------------------
 
-Release 3.1 is signed off at both levels (run 11) but its hand-off views have not been written
-and read back yet, so every view below is release 3.0's. What 3.1 changes for the chip:
+Release 3.2 changes the block's scan test and nothing of its function. For the chip:
+
+- The same LEF outline and pins at both levels (``make check-pins``), the same SRAM placement and
+  spare-cell plan. The LEF's obstructions inside the outline differ, as the cells do.
+- New Liberty views and power: 40.86 mW on the workload for the top with its partitions (3.1:
+  39.87 mW), 8.46 mW for each partition (8.28).
+- ``INFO`` reads 0x0610 (``[15:8]`` 0x06).
+- The test procedure changes (Scan): ``scan_en`` is now the test enable of every clock gate and
+  moves only while the clocks are low, 0.5 to 8 ns after a falling edge; a capture pulses
+  ``core_clk`` with ``cfg_clk``, or ``lane_clk`` alone; the chains are eight of 1,930 and 1,931
+  registers (1,931 shift cycles a pattern, against 3,081), with lockup latches where they change
+  clock. The hand-off SDC comes in three modes, ``func``, ``shift`` and ``capture``.
+
+Release 3.1 against 3.0
+-----------------------
+
+Release 3.1 was signed off at both levels (run 11). What it changed for the chip:
 
 - The same LEF outline and pins at both levels. The partition's GDS, DEF, LEF and Liberty views
   are byte-identical to 3.0's, since its RTL does not change.
@@ -67,16 +82,17 @@ partition's own TopMetal1 straps are joined to the top's TopMetal2, and the SRAM
 pins to Metal5 straps over them. The chip's grid connects to the TopMetal2 straps from above.
 
 The block's share of the 3% static drop on each rail is 1.5%. Sign-off measures it with ideal
-supplies at the straps' pins: 0.037% at the top and 0.054% inside a partition, on the worse
-rail. Power is in its own section below.
+supplies at the straps' pins: 0.046% at the top and 0.088% inside a partition, on the worse
+rail (run 12). Power is in its own section below.
 
 Power
 -----
 
-Sign-off puts the block at 39.5 mW on the workload at the typical corner: 8.28 mW in each
-partition and 6.41 mW in the top's own cells, against 36.2 mW in release 2.0 at 12 paths and
-92.5 mW in release 1.1 (run 10). The four more paths raise the accumulator's and the template's
-duty, which takes most of the 3.4 mW. The figure
+Sign-off puts the block at 40.9 mW on the workload at the typical corner: 8.46 mW in each
+partition and 7.03 mW in the top's own cells (run 12), against 39.9 mW in release 3.1, 36.2 mW in
+release 2.0 at 12 paths and 92.5 mW in release 1.1. The four more paths of release 3.0 raise the
+accumulator's and the template's duty, which takes most of the 3.4 mW over 2.0; release 3.2's
+rebuilt clock trees take 0.5 mW more than 3.1's. The figure
 comes from the bench's workload run simulated on the final netlists without delays, annotated on
 the extracted parasitics, with the SRAMs' power from the kit's typical Liberty, so it is an
 estimate. Glitch power is not counted. The chip's power budget should allow for that, and for
@@ -100,7 +116,7 @@ Clocks
      - What the chip must provide
    * - ``core_clk``
      - 120 MHz from the chip clock pad. Insertion in the block is about 3.0 ns at the slow corner
-       and 1.3 ns at the fast one, with 0.25 ns and 0.09 ns of skew over every register and SRAM
+       and 1.3 ns at the fast one, with 0.26 ns and 0.11 ns of skew over every register and SRAM
        of all levels.
    * - ``cfg_clk``
      - The clock block's divide-by-two of ``core_clk``, rising edges aligned at the block's
@@ -113,14 +129,17 @@ Clocks
        registers is about 2.0 ns at the slow corner.
    * - ``fwd_clk0..3``
      - Outputs, made in the block from ``lane_clk``, edge aligned with their lane's data. They
-       lie within 415 ps of one another at the slow corner and 192 ps at the fast one, against
+       lie within 424 ps of one another at the slow corner and 196 ps at the fast one, against
        0.8 ns.
 
 In shift and capture every clock pin runs at 25 MHz from the tester, with ``test_mode`` high. The
 test constraints create ``cfg_clk`` as a clock of its own with the same period and waveform as
 ``core_clk``, and time the paths between the two as one phase. The tester, through the chip's clock
-block, must therefore drive ``cfg_clk`` at the test rate too, its rising edges within 0.2 ns of
-``core_clk``'s at the block pins. In shift ``lane_clk`` pulses with the other two; a capture pulses
+block, must therefore drive ``cfg_clk`` at the test rate too, its rising edges aligned with
+``core_clk``'s at the block pins as in function. Beyond the constraints' 0.05 ns of hold
+uncertainty, the paths between the two keep 0.09 ns of hold from ``core_clk`` to ``cfg_clk`` and
+0.66 ns the other way at the fast corner (flat timing of run 12's layouts), and that is all the skew
+between the two pins that the block tolerates. In shift ``lane_clk`` pulses with the other two; a capture pulses
 either ``lane_clk`` or the other two (Scan).
 
 Resets
@@ -182,8 +201,8 @@ Each pulse is high for the first 20 ns of the 40 ns cycle, and the clocks rest l
 The resets stay high through shift and capture, and only the tester may drive them while
 ``test_mode`` is high: a reset that falls during shift clears the chains. The chip's clock block
 must pass the tester's clock to ``cfg_clk`` undivided while ``test_mode`` is high, its rising edges
-within 0.2 ns of ``core_clk``'s at the block pins, and the AXI4-Lite inputs must hold values that
-the chip's patterns know.
+aligned with ``core_clk``'s at the block pins (Clocks), and the AXI4-Lite inputs must hold values
+that the chip's patterns know.
 
 The test pins' times count from each clock's mean arrival at its registers (Clocks). The odd
 chains take ``scan_in`` on the rising edge and the even chains on the falling edge, the input
@@ -230,7 +249,7 @@ reset paths, the scan path itself and delay faults.
 Views
 -----
 
-``make handoff`` writes the views of release 3.0 into ``build/handoff/`` from the final databases,
+``make handoff`` writes the views of release 3.2 into ``build/handoff/`` from the final databases,
 and ``make handoff-read`` reads them back in a fresh timing session with the kit's libraries alone.
 The views of an earlier release are built from its own commit, for release 2.0 with ``make
 release-build RELEASE_COMMIT=24eb112`` and then ``build/release-24eb112/build/handoff/``, and for

@@ -939,8 +939,8 @@ while its clock is high. In a ``core_clk`` capture the registers beside each SRA
 unload (below); in a ``lane_clk`` capture the ``core_clk`` and ``cfg_clk`` registers keep their
 loaded bits. The tester drives every input of the block in test. In the chip the clock block must
 pass the tester's clock to ``cfg_clk`` undivided while ``test_mode`` is high, its rising edges
-within 0.2 ns of ``core_clk``'s at the block pins, and the AXI4-Lite inputs must hold values that
-the chip's patterns know.
+aligned with ``core_clk``'s at the block pins as in function, and the AXI4-Lite inputs must hold
+values that the chip's patterns know.
 
 Chains
 ~~~~~~
