@@ -1017,10 +1017,14 @@ Timing in the test modes
 
 ``shift`` holds ``test_mode`` and ``scan_en`` at 1 and times the three test clocks as one clock
 family. Every step of every chain, through the lockup latches and across the partition pins, is
-timed for setup and hold. Every scan flop loads ``SCD`` in shift, so its functional input ``D``
-loads nothing, and the paths from ``lane_clk`` registers into ``D`` inputs of ``core_clk`` and
-``cfg_clk`` registers, whose trees arrive later, carry no hold check in this mode. They are still
-timed for setup.
+timed for setup and hold. The paths from ``lane_clk`` registers and ``lane_rst_n`` into ``D``
+inputs of ``core_clk`` and ``cfg_clk`` registers, whose trees arrive later, carry no hold check in
+this mode, and are still timed for setup. The exception rests on the cell: a scan flop's next
+state is ``SCD`` whenever ``SCE`` is 1 (the kit's Liberty function of ``sg13g2_sdfrbpq`` and
+``sg13g2_sdfrbp``), every scan flop's ``SCE`` is ``scan_en`` (the flow connects it at the swap,
+and the shift simulation moves a pattern through every flop with ``scan_en`` at 1), and ``shift``
+holds ``scan_en`` at 1. So in
+shift no value on ``D`` reaches any register, and a hold miss there changes nothing.
 
 ``capture`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, with an input delay of 0.5 to
 8 ns after each test clock's falling edge. It times:
