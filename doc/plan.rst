@@ -980,7 +980,7 @@ Rules for the order:
 
 - Every register of one chain segment has the same clock and edge. Where a chain passes to another
   clock, a lockup latch follows the last register of the segment: an ``sg13g2_dllrq_1`` on that
-  register's clock net (``GATE_N``), open while the clock is low, with its reset tied high. The
+  register's clock (``GATE_N``), open while the clock is low, with its reset tied high. The
   latch holds the bit that the register had before the rising edge for the high half of the cycle,
   so the next register, whatever its tree's arrival, takes that bit with half a period of hold. It
   adds no shift cycle. The latches are inserted at placement, before the clock tree is built, so
