@@ -183,16 +183,16 @@ proc end_segment_off {members avoid_last} {
 
 # SCAN STITCH
 # chains: one entry {index class ...} for each scan_in/scan_out pair, its classes ("clock edge") in
-# chain order. Every chain takes an equal share of this level's registers (the last chains one
-# more, where they don't divide evenly, since the top's first chain of each pair holds the longer
-# partition chain). A class named in one chain goes to it whole; the one class
-# named in several fills each of them up to its share, in serpentine order and in the order of the
-# list. Where the clock changes between two segments, a lockup latch joins them. A falling-edge
-# segment may only follow a falling one or the chain's input: after a rising one it would take the
-# bit that the rising register took half a period before. Where the scan_out port already carries a chain through the partitions,
-# whose segments end on partition_end's class, this level's registers follow it, between its driver
-# and the port, so that the partitions' scan inputs keep their sources. Otherwise a chain starts at
-# its scan_in port and ends at its scan_out port.
+# chain order. Every chain takes an equal share of this level's registers (the last chains one more,
+# where they don't divide evenly, since the top's first chain of each pair holds the longer
+# partition chain). A class named in one chain goes to it whole; the one class named in several
+# fills each of them up to its share, in serpentine order and in the order of the list. Where the
+# clock changes between two segments, a lockup latch joins them. A falling-edge segment may only
+# follow a falling one or the chain's input: after a rising one it would take the bit that the
+# rising register took half a period before. Where the scan_out port already carries a chain through
+# the partitions, whose segments end on partition_end's class, this level's registers follow it,
+# between its driver and the port, so that the partitions' scan inputs keep their sources. Otherwise
+# a chain starts at its scan_in port and ends at its scan_out port.
 proc scan_stitch {chains band order avoid_last partition_end} {
   set block [ord::get_db_block]
   set classes {}
