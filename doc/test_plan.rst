@@ -417,7 +417,8 @@ runs every run of the main bench and every probe run of ``make bench-probes`` (t
 every run (run 12). Scan itself is tested on the routed netlists: the chain check holds every chain
 to the plan's table, the shift simulation moves a pattern through every chain without and with the
 fast corner's delays, and the capture simulation compares every unloaded bit with the register's
-input or its old value as its gate's functional enable gives it (Scan tests, in the README). The
+input or its old value as its gate's functional enable gives it (``make check-scan``,
+``scan-shift-sdf`` and ``scan-capture``; run 12). The
 SRAMs' clock gates are not seen by capture, so a planted fault with a macro gate's enable stuck at
 0 must fail the bench at each level in sign-off.
 
