@@ -254,6 +254,19 @@ utilization, scan, four-state, pins) and ``make check-cases`` pass, every case f
 3 modes and 3 corners); ``lane-report`` (pins -13 to +11 ps slow, -7 to +9 ps fast, forwarded
 clocks spread 424 and 196 ps); ``frame-phase`` and ``frame-phase-sdf`` at both corners.
 
+Release runs
+------------
+
+- ``signoff run --release`` gives ``SIGNOFF PASS`` at both levels: ``aoa_element`` 31 checks
+  passed (12 min 7 s), its fault ``template_gate_stuck_off`` caught by the bench; and
+  ``aoa_emulator`` 32 (24 min 56 s, 5.9 GB), its eight faults caught, ``state_gate_stuck_off``
+  among them (excerpts ``runs/excerpts/*.3.2.release.txt``).
+- ``make trace-compare`` on ``39fadd7`` against ``0d0cf9c``: 20 runs, every port the same
+  (``runs/excerpts/trace_compare.3.2.txt``); ``trace-compare-case`` differs in all 20.
+- ``make check-cases``: all 17 cases fail with their named faults.
+- CI (``bash .ci/run`` with an empty HOME, four threads) passed 7 of 7 steps on a fresh clone of
+  ``0d2c51d`` in 10 min 5 s, beside a sign-off run and the trace comparison.
+
 Still open
 ----------
 
