@@ -266,6 +266,11 @@ Release runs
 - ``make check-cases``: all 17 cases fail with their named faults.
 - CI (``bash .ci/run`` with an empty HOME, four threads) passed 7 of 7 steps on a fresh clone of
   ``0d2c51d`` in 10 min 5 s, beside a sign-off run and the trace comparison.
+- ``make signoff`` from a fresh clone of ``670fb08`` exited 0 in 56 min 32 s on eight threads, at
+  5.9 GB peak: ``SIGNOFF PASS`` at both levels (30 and 31 checks passed; the lock is not applicable
+  in a clone) and every project check passing. Its GDS and DEF files are byte-identical to the
+  working build's, and every sign-off figure equals the ``--record`` runs' but the simulators' run
+  times.
 
 Still open
 ----------
