@@ -917,7 +917,8 @@ rows are answered in the plan, the interface, the layout flow and the chain chec
        clock's falling edge, so the falling-edge registers are checked against the edge they
        shift and capture on. The plan's test procedure and the interface give the waveform.
      - Sign-off's ``capture`` mode at every corner (``scan_en`` to every ``SCE``, both
-       transitions); the capture simulation, which drives this waveform.
+       transitions, against the falling edges); the capture simulation, which follows the
+       sequence in zero delay with ``scan_en`` moved while the clocks rest low.
    * - R32-2
      - The 14 SRAMs and their clock gates have no production test: the macros' outputs are masked
        in capture, so a macro gate's enable stuck at 0 or 1 passes scan test, the fault that the
@@ -935,7 +936,8 @@ rows are answered in the plan, the interface, the layout flow and the chain chec
      - moderate
      - The plan's test procedure gives the cycle, the edges each pin is taken or strobed on, the
        sequence for each capture and the masks; the interface gives the pin times.
-     - The capture simulation follows that procedure.
+     - The capture simulation follows that sequence (zero delay, with a cycle without pulses
+       on each side of the capture pulse).
    * - R32-4
      - No hold margin was shown for ``scan_en`` rising after the capture edge at the fast corner
        with its larger tree.
