@@ -272,6 +272,13 @@ Release runs
   working build's, and every sign-off figure equals the ``--record`` runs' but the simulators' run
   times.
 
+- ``make release-build RELEASE_COMMIT=0d0cf9c`` (release 3.1) exited 0 in 47 min 52 s on eight
+  threads: ``SIGNOFF PASS`` at both levels (29 and 31 checks passed), power 8.2805 and 39.867 mW,
+  setup +0.0175 and hold +0.0251 ns at the top as in run 11, every project check passing, and GDS
+  and DEF byte-identical to those run 11 signed off (``eb9b2a5b``, ``d9a6d7da``, ``195f6c6a``,
+  ``4de8c751``).
+- CI passed 7 of 7 again on a fresh clone of ``4d930e3`` in 7 min 20 s.
+
 Still open
 ----------
 
