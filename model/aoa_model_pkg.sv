@@ -7,7 +7,7 @@ package aoa_model_pkg;
 `else
   localparam int PATHS          = 16;
 `endif
-  localparam bit [7:0] REVISION = 8'h06;
+  localparam bit [7:0] REVISION = 8'h07;
   localparam int ELEMENTS       = 4;
   localparam int TAPS           = 256;
   localparam int TEMPLATE_WORDS = 512;

@@ -113,6 +113,7 @@ module path_tracker #(
   logic [SEGMENT_BITS-1:0] fill_data;
   logic [PATH_COUNT-1:0]   slot_full;
   logic                    scanner_settled;
+  logic                    commit_moved;
 
   segment_scanner #(
     .PATH_COUNT   (PATH_COUNT),
@@ -136,19 +137,24 @@ module path_tracker #(
     .fill_valid            (fill_valid),
     .fill_path             (fill_path),
     .fill_data             (fill_data),
-    .settled               (scanner_settled)
+    .settled               (scanner_settled),
+    .commit_moved          (commit_moved)
   );
 
   // PENDING SLOTS
-  // A slot is complete once the scanner has settled after filling it, so that it holds an entry of
-  // a commit that has been moved whole. An arming takes the complete slots even while a later
-  // commit is still being moved, so that commit cannot hold back the earlier ones.
+  // A slot is finished once, since it was filled, the scanner has moved or dropped the last entry of
+  // the slot's commit (commit_moved), or has been settled: at the commit pointer, or stopped at an
+  // entry whose slot is full. An arming takes every finished slot, so a commit that is still being
+  // moved holds back only its own entries, however many commits are written behind the earlier ones.
   logic [PATH_COUNT-1:0]   slot_armed;
   logic [PATH_COUNT-1:0]   slot_complete;
   logic [SEGMENT_BITS-1:0] slot_data [PATH_COUNT];
   logic [SEGMENT_BITS-1:0] selected_segment;
   logic signed [15:0]      due_distance;
   logic                    apply_next;
+  logic                    slots_finished;
+
+  assign slots_finished = scanner_settled || commit_moved;
 
   assign selected_segment = slot_data[path[$clog2(PATH_COUNT)-1:0]];
   assign due_distance = frame_number - selected_segment[57:42];
@@ -199,9 +205,9 @@ module path_tracker #(
         slot_complete[p] <= 1'b0;
       end else begin
         if (new_frame) begin
-          slot_armed[p] <= slot_full[p] && (slot_complete[p] || scanner_settled);
+          slot_armed[p] <= slot_full[p] && (slot_complete[p] || slots_finished);
         end
-        if (scanner_settled) begin
+        if (slots_finished) begin
           slot_complete[p] <= slot_full[p];
         end
       end

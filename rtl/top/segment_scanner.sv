@@ -24,7 +24,8 @@ module segment_scanner #(
   output logic                    fill_valid,
   output logic [4:0]              fill_path,
   output logic [SEGMENT_BITS-1:0] fill_data,
-  output logic                    settled
+  output logic                    settled,
+  output logic                    commit_moved
 );
 
   logic [4:0]  entry_path;
@@ -99,6 +100,71 @@ module segment_scanner #(
   end
 
   assign settled = !fill_valid && (scan_stall || queue_head == queue_commit);
+
+  // COMMIT ENDS
+  // One mark per entry, set on the last entry of each commit and cleared when the scanner takes that
+  // entry, so the scanner knows where every commit ends however many are written while it is busy.
+  // commit_moved is high in the cycle after the last entry's fill has reached its slot, when every
+  // full slot holds an entry of a commit that has been moved whole.
+  localparam int END_BANKS = 16;
+  localparam int BANK_SIZE = 512 / END_BANKS;
+
+  logic [8:0] end_address;
+  logic       end_write;
+  logic       end_clear;
+  logic       end_at_head;
+  logic       end_taken;
+
+  assign end_address = commit_value[8:0] - 9'd1;
+  assign end_write = commit_write && commit_value != queue_commit;
+  assign end_clear = entry_taken;
+
+  for (genvar b = 0; b < END_BANKS; b++) begin : g_end_bank
+    logic                 bank_clk;
+    logic                 bank_write;
+    logic                 bank_clear;
+    logic [BANK_SIZE-1:0] marks;
+
+    assign bank_write = end_write && end_address[8:5] == 4'(b);
+    assign bank_clear = end_clear && queue_head[8:5] == 4'(b);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_write || bank_clear),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    for (genvar i = 0; i < BANK_SIZE; i++) begin : g_mark
+      always_ff @(posedge bank_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          marks[i] <= 1'b0;
+        end else if (bank_write && end_address[4:0] == 5'(i)) begin
+          marks[i] <= 1'b1;
+        end else if (bank_clear && queue_head[4:0] == 5'(i)) begin
+          marks[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [511:0] commit_end;
+
+  for (genvar b = 0; b < END_BANKS; b++) begin : g_end_word
+    assign commit_end[b * BANK_SIZE +: BANK_SIZE] = g_end_bank[b].marks;
+  end
+
+  assign end_at_head = commit_end[queue_head[8:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_taken <= 1'b0;
+      commit_moved <= 1'b0;
+    end else begin
+      end_taken <= entry_taken && end_at_head;
+      commit_moved <= end_taken;
+    end
+  end
 
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
