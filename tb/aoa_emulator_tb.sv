@@ -2817,6 +2817,211 @@ module aoa_emulator_tb;
       end
     endtask
 
+    // COMMITS BEHIND A BUSY SCAN
+    // Commit B lands lead core cycles before an arming, and in the split case commit C1 for the
+    // other active paths follows it. Each of them holds P entries, gain segments due 0 for its paths
+    // and motion entries for paths at or above the count. A last commit of dropped entries keeps the
+    // scanner busy across the arming. Each commit reaches the scanner before the scanner can have
+    // taken the last entry of the one before, so it is never settled from B's commit to the arming.
+    // B and C1 must still be armed there.
+    localparam int BUSY_RUN = 480;
+    localparam int LEAD_WINDOW = 8;
+    localparam int QUEUE_READ_CYCLES = 3;            // queue read ahead of a commit's first entry
+
+    int commit_write_delay = 12;                      // core cycles from a commit write's start to the scanner
+
+    function bit [63:0] dropped_motion(int count);
+      return motion_segment($urandom_range(31, count), next_frame_number(), 18'($urandom), 12'($urandom),
+                            12'($urandom));
+    endfunction
+
+    function bit applied_everywhere(int first, int last);
+      foreach (worlds[i])
+        for (int p = first; p < last; p++)
+          if (!worlds[i].model.applied[p])
+            return 0;
+      return 1;
+    endfunction
+
+    task busy_scan_case(int count, bit split, int lead);
+      bit [63:0] entries [$];
+      bit [9:0]  ends [$];
+      int        sizes [$];
+      int        ids [$];
+      int        response_delays [$];
+      longint    cycles [$];
+      int        first_path [2];
+      int        last_path [2];
+      int        latency [2];
+      int        worst [2];
+      int        worst_write [2];
+      bit        seen [2];
+      int        groups;
+      int        measured;
+      int        lowest_lead;
+      int        highest_lead;
+      int        frame;
+      int        hits;
+      int        failed;
+      bit        landed;
+      bit [15:0] number;
+      longint    previous;
+      longint    arming;
+      longint    start;
+      string     name;
+      string     spacing;
+
+      groups = split ? 2 : 1;
+      for (int g = 0; g < groups; g++) begin
+        first_path[g] = g * count / groups;
+        last_path[g] = (g + 1) * count / groups;
+        worst[g] = -1;
+        worst_write[g] = -1;
+      end
+      name = split ? $sformatf("B for paths 0 to %0d and C1 for paths %0d to %0d ahead of %0d dropped entries",
+                               last_path[0] - 1, first_path[1], last_path[1] - 1, BUSY_RUN - PATHS)
+                   : $sformatf("B for paths 0 to %0d ahead of %0d dropped entries", count - 1, BUSY_RUN);
+      lowest_lead = lead + LEAD_WINDOW;
+      highest_lead = lead - LEAD_WINDOW;
+      hits = 0;
+
+      for (int attempt = 0; attempt < 8 && hits < 3; attempt++) begin
+        // B, C1 and the busy run
+        ends = {};
+        sizes = {};
+        for (int g = 0; g < groups; g++) begin
+          entries = {};
+          for (int p = first_path[g]; p < last_path[g]; p++)
+            entries.push_back(gain_segment(p, 16'd0, 1, random_gain(), 16'($urandom)));
+          while (entries.size() < PATHS)
+            entries.push_back(dropped_motion(count));
+          write_entries(entries);
+          ends.push_back(queue_tail);
+          sizes.push_back(entries.size());
+        end
+        entries = {};
+        repeat (BUSY_RUN - (groups - 1) * PATHS)
+          entries.push_back(dropped_motion(count));
+        write_entries(entries);
+        ends.push_back(queue_tail);
+        sizes.push_back(entries.size());
+
+        // commits timed against the arming after next
+        previous = arming_cycle;
+        wait (arming_cycle != previous);
+        previous = arming_cycle;
+        wait (arming_cycle != previous);
+        arming = 2 * arming_cycle - previous;
+        wait (core_cycle >= arming - lead - commit_write_delay);
+        start = core_cycle;
+        ids = {};
+        cycles = {};
+        response_delays = {};
+        foreach (ends[g]) begin
+          commit_queue(ends[g], g == 0);
+          ids.push_back(changes.size() - 1);
+          cycles.push_back(commit_cycle);
+          response_delays.push_back(changes[changes.size() - 1].response_lane_cycle - commit_lane_cycle);
+        end
+        commit_write_delay = int'(cycles[0] - start);
+        wait (arming_cycle > cycles[0]);
+        measured = int'(arming_cycle - cycles[0]);
+        number = frame_start_number + 16'd1;
+        frame = worlds[0].model.built + int'($signed(16'(number - worlds[0].model.frame_number)));
+
+        // The scanner takes the first entry of a commit QUEUE_READ_CYCLES + 1 cycles after the
+        // commit at the earliest, then one a cycle, so each later commit must land by the cycle in
+        // which the last entry of the one before can first be taken.
+        landed = measured >= lead - LEAD_WINDOW && measured <= lead + LEAD_WINDOW && cycles[groups] < arming_cycle;
+        for (int g = 1; g <= groups; g++)
+          if (cycles[g] - cycles[g - 1] > sizes[g - 1] + QUEUE_READ_CYCLES)
+            landed = 0;
+        spacing = "";
+        for (int g = 1; g <= groups; g++)
+          spacing = {spacing, $sformatf(" %0d", cycles[g] - cycles[g - 1])};
+        note($sformatf("%0d paths, %s: B %0d core cycles before the arming, commits%s cycles apart, scanner %s at the arming",
+                       count, name, measured, spacing, arming_settled ? "settled" : "busy"));
+        if (landed && arming_settled)
+          fail($sformatf("scanner settled at the arming %0d core cycles after B's commit, with %0d entries committed behind B",
+                         measured, BUSY_RUN));
+        landed &= !arming_settled;
+
+        // B and C1 in the first frame built after the arming
+        failed = failures;
+        for (int g = 0; g < groups; g++) begin
+          seen[g] = 0;
+          latency[g] = -1;
+        end
+        if (worlds[0].model.built > frame)
+          fail($sformatf("frame %0d, the first built after the arming, was checked before the arming", number));
+        for (int f = 0; f < 4 && !(seen[0] && seen[groups - 1]); f++) begin
+          while (worlds[0].model.built <= frame + f)
+            wait_checks(1);
+          for (int g = 0; g < groups; g++)
+            if (!seen[g] && applied_everywhere(first_path[g], last_path[g])) begin
+              seen[g] = 1;
+              latency[g] = current_frame_lane_cycle - changes[ids[g]].response_lane_cycle;
+              if (landed && f != 0)
+                fail($sformatf("%s first applied in frame %0d, %0d after frame %0d, the first built after the arming",
+                               g == 0 ? "B" : "C1", number + 16'(f), f, number));
+            end
+        end
+        for (int g = 0; g < groups; g++)
+          if (landed && !seen[g])
+            fail($sformatf("%s not applied within 4 frames of the arming before frame %0d", g == 0 ? "B" : "C1", number));
+        if (landed && latency[0] > COMMIT_LIMIT_LANE_CYCLES)
+          fail($sformatf("B reached the lanes %0d lane cycles after its commit's write response", latency[0]));
+        wait_placed();
+        wait_checks(2);
+        expect_head(queue_tail, $sformatf("after %s", name));
+
+        if (!landed)
+          continue;
+        hits++;
+        if (measured < lowest_lead)
+          lowest_lead = measured;
+        if (measured > highest_lead)
+          highest_lead = measured;
+        for (int g = 0; g < groups; g++) begin
+          if (latency[g] > worst[g])
+            worst[g] = latency[g];
+          if (latency[g] >= 0 && latency[g] + response_delays[g] > worst_write[g])
+            worst_write[g] = latency[g] + response_delays[g];
+        end
+        if (failures > failed)
+          break;
+      end
+
+      if (hits == 0)
+        fail($sformatf("no try at %0d paths, %s, had B %0d core cycles before an arming with the scanner busy at it",
+                       count, name, lead));
+      else if (split)
+        $display("commit latency at PATH_COUNT %0d, %s: B %0d and C1 %0d lane_clk cycles from the write responses, %0d and %0d from the writes, to FRAME (worst of %0d, B %0d to %0d core cycles before the arming)",
+                 count, name, worst[0], worst[1], worst_write[0], worst_write[1], hits, lowest_lead, highest_lead);
+      else
+        $display("commit latency at PATH_COUNT %0d, %s: %0d lane_clk cycles from the write response, %0d from the write, to FRAME (worst of %0d, B %0d to %0d core cycles before the arming)",
+                 count, name, worst[0], worst_write[0], hits, lowest_lead, highest_lead);
+    endtask
+
+    // At 4 paths B leads the arming by enough that one frame more would take it past 768 lane cycles.
+    task test_commit_behind_busy_scan();
+      int counts [2] = '{4, PATHS};
+      int leads [2] = '{155, 70};
+
+      power_up();
+      if (probes_missing())
+        return;
+      load_setup();
+      foreach (counts[c]) begin
+        write_path_count(counts[c], counts[c]);
+        start_run();
+        wait_checks(2);
+        busy_scan_case(counts[c], 0, leads[c]);
+        busy_scan_case(counts[c], 1, leads[c]);
+        stop_run();
+      end
+    endtask
+
     // PATH_COUNT LOWERED WITH SEGMENTS PENDING
     int count_latency = 0;                            // core cycles from a PATH_COUNT write's start to the register
     int count_offsets [int];
@@ -3314,6 +3519,7 @@ module aoa_emulator_tb;
       "commit_latency_low_count":   tests.test_commit_latency_low_count();
       "path_count_lowered_pending": tests.test_path_count_lowered_pending();
       "second_commit_at_arming":    tests.test_second_commit_at_arming();
+      "commit_behind_busy_scan":    tests.test_commit_behind_busy_scan();
       "path_count_changed_in_frame": tests.test_path_count_changed_in_frame();
       "count_write_then_commit":     tests.test_count_write_then_commit();
       "run_restart_window":         tests.test_run_restart_window();
