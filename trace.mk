@@ -1,11 +1,11 @@
 # PIN TRACES AGAINST THE REFERENCE RTL
 # Every run of the main bench in the reference's design description, and every probe run of
-# probes.mk (PROBE_RUNS), once on the reference's RTL and once on the working tree's, with every pin
-# of the design instance printed on each change. Any difference in a pin's value or in the time of
-# its change fails, unless tests/trace/expected_differences.txt lists the run with the rule that
-# changed.
+# probes.mk (PROBE_RUNS) that the reference's bench has, once on the reference's RTL and once on the
+# working tree's, with every pin of the design instance printed on each change. Any difference in a
+# pin's value or in the time of its change fails, unless tests/trace/expected_differences.txt lists
+# the run with the rule that changed.
 #
-# The reference is release 3.1's RTL. Both sides are built at the path count TRACE_PATH_COUNT with
+# The reference is release 3.2's RTL. Both sides are built at the path count TRACE_PATH_COUNT with
 # the reference's bench and model, which its RTL passed at the release, and the probe runs add the
 # reference's tb/aoa_emulator_probes.sv. The probes read internal signals by name, so a name that
 # either RTL lacks breaks that side's build and fails the run. The reference's INFO revision, and
@@ -13,7 +13,10 @@
 # revision is a difference that a release makes on purpose. Nothing else of the reference is
 # changed.
 TRACE_DIR = $(BUILD)/trace
-TRACE_REFERENCE_COMMIT ?= 0d0cf9c
+TRACE_REFERENCE_COMMIT ?= 80c18d5
+# Probe runs written after the reference, which its bench does not have
+TRACE_NEW_RUNS := commit_behind_busy_scan
+TRACE_PROBE_RUNS = $(filter-out $(TRACE_NEW_RUNS),$(PROBE_RUNS))
 TRACE_PATH_COUNT ?= 16
 TRACE_EXPECTED := tests/trace/expected_differences.txt
 TRACE_DEFINES = $(call check_sim_defines,AOA_PATH_COUNT=$(TRACE_PATH_COUNT))
@@ -83,9 +86,11 @@ trace-reference-tree: $(TRACE_SCRIPT) $(TRACE_BIND)
 
 trace-reference-runs: trace-reference-tree
 	@[ -n "$(TRACE_BENCH)" ] && [ -n "$(TRACE_BENCH_TOP)" ] || { echo "trace compare: FAIL: no bench in $(TRACE_DESIGN)"; exit 1; }
-	@[ -n "$(PROBE_RUNS)" ] || { echo "trace compare: FAIL: no probe runs, PROBE_RUNS is empty"; exit 1; }
+	@[ -n "$(TRACE_PROBE_RUNS)" ] || { echo "trace compare: FAIL: no probe runs to compare"; exit 1; }
+	@for run in $(TRACE_NEW_RUNS); do ! grep -q "\"$$run\"" $(TRACE_REFERENCE)/tb/aoa_emulator_tb.sv || \
+	  { echo "trace compare: FAIL: $$run is in the reference's bench, so it must be compared"; exit 1; }; done
 	@for file in $(TRACE_BENCH) $(TRACE_PROBES); do [ -s $$file ] || { echo "trace compare: FAIL: $$file is missing"; exit 1; }; done
-	@python3 $(TRACE_SCRIPT) runs $(TRACE_DESIGN) --probes $(PROBE_RUNS) > $(TRACE_DIR)/runs.txt
+	@python3 $(TRACE_SCRIPT) runs $(TRACE_DESIGN) --probes $(TRACE_PROBE_RUNS) > $(TRACE_DIR)/runs.txt
 	@echo "trace compare: $$(awk -F '\t' '$$3 == "main"' $(TRACE_DIR)/runs.txt | wc -l) runs of the main bench and $$(awk -F '\t' '$$3 == "probes"' $(TRACE_DIR)/runs.txt | wc -l) with probes on the reference rtl/ of $(TRACE_REFERENCE_COMMIT), $(TRACE_PATH_COUNT) paths"
 	@$(call trace_runs,$(TRACE_DIR)/runs/reference,$(TRACE_REFERENCE))
 
