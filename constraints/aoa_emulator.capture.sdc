@@ -37,16 +37,13 @@ source /opt/signoff/sdc.tcl
 
 # CORE CLOCK INTERFACE
 set core_inputs [get_ports {core_rst_n scan_in[1] scan_in[3] scan_in[5] scan_in[7]}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 16.0 $core_inputs
 set_input_delay {*}$outside -min 0.5 $core_inputs
-set_output_delay {*}$outside -max 16.0 $core_outputs
-set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # CONFIGURATION CLOCK INTERFACE
 set cfg_inputs [get_ports {cfg_rst_n s_axi_*} -filter "direction == input"]
-set cfg_outputs [get_ports {scan_out[7] s_axi_*} -filter "direction == output"]
+set cfg_outputs [get_ports {s_axi_*} -filter "direction == output"]
 set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max 16.0 $cfg_inputs
 set_input_delay {*}$outside -min 0.5 $cfg_inputs
@@ -54,7 +51,7 @@ set_output_delay {*}$outside -max 16.0 $cfg_outputs
 set_output_delay {*}$outside -min 0.0 $cfg_outputs
 
 # LANE CLOCK INTERFACE
-set lane_outputs [get_ports {scan_out[6] lane*_data[*] lane*_frame fwd_clk*}]
+set lane_outputs [get_ports {lane*_data[*] lane*_frame fwd_clk*}]
 set outside [at_mean_arrival lane_clk]
 # In the test modes the lane reset bypasses its synchronizer and reaches the falling-edge lane registers,
 # whose recovery check is half a cycle, so the tester is given 12 ns rather than 16.
@@ -67,6 +64,15 @@ set_output_delay {*}$outside -min 0.0 $lane_outputs
 set falling_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6]}]
 set_input_delay {*}$outside -clock_fall -max 8.0 $falling_inputs
 set_input_delay {*}$outside -clock_fall -min 0.5 $falling_inputs
+
+# SCAN OUTPUTS
+# The tester strobes scan_out 16 ns after the rising edge, so 24 ns of the cycle are outside.
+set_output_delay {*}[at_mean_arrival core_clk] -max 24.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}[at_mean_arrival lane_clk] -max 24.0 [get_ports {scan_out[6]}]
+set_output_delay {*}[at_mean_arrival lane_clk] -min 0.0 [get_ports {scan_out[6]}]
+set_output_delay {*}[at_mean_arrival cfg_clk] -max 24.0 [get_ports {scan_out[7]}]
+set_output_delay {*}[at_mean_arrival cfg_clk] -min 0.0 [get_ports {scan_out[7]}]
 
 # SCAN ENABLE
 # The tester changes scan_en only while the clocks are low, within 8 ns after a falling edge: it
