@@ -58,6 +58,8 @@ set lane_pin_buffer sg13g2_buf_8
 
 # LANE CLOCK SPINE
 set lane_spine_buffer sg13g2_buf_16
+# The lane controller's eleven registers and the lane reset's synchronizer, fixed in the strip
+set lane_register_count 13
 set lane_spine_step 400.0
 set lane_logic_root sg13g2_buf_4
 set lane_logic_inner sg13g2_buf_16
