@@ -817,9 +817,11 @@ changes the design for; rows R3-1, R3-3, R3-4, R3-5 and R3-9 above keep their te
        dropped entries still being moved at the arming held back a first commit that was already
        in its slots: at 4 paths, about 995 ``lane_clk`` cycles for the first commit, and 835 at 16.
      - serious
-     - Fixed in the RTL: an arming takes every filled slot that the scanner has been settled with
-       since the slot was filled, so a commit still being moved holds back only its own entries,
-       and a commit's entries are still armed together. The interface and the plan state it.
+     - Fixed in the RTL: an arming takes every finished slot, one whose commit the scanner has
+       moved or dropped whole, or that was filled before the scanner stopped at a full slot, so a
+       commit still being moved holds back only its own entries, and a commit's entries are still
+       armed together. From release 3.3 the scanner marks the last entry of every commit (R33-1).
+       The interface and the plan state it.
      - ``commit_latency_low_count`` (a commit one cycle after the arming at 1, 2, 3 and 16 paths,
        each within 768), and ``second_commit_at_arming``, which keeps the scanner busy at the next
        arming with a second commit, a lowered count or 64 dropped entries (741 at 1 to 3 paths, 581
@@ -1030,3 +1032,40 @@ rows are answered in the plan, the interface, the layout flow and the chain chec
      - minor
      - Both are counted in the synthesized netlists.
      - The chain check counts the registers.
+
+Faults found in release 3.2
+---------------------------
+
+These two faults were found in release 3.2 after its sign-off, by working cases against the
+interface and the test procedure. Release 3.3 fixes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R33-1
+     - A slot counted as finished only once the scanner had been settled since it was filled. At 4
+       paths, a commit B whose entries were in their slots before the arming, followed 14 cycles
+       later by a commit C of 480 entries that kept the scanner busy across the arming, was armed
+       one frame late and reached the pins 801 ``lane_clk`` cycles after its write response, over
+       768. The same held at 16 paths.
+     - serious
+     - The segment scanner marks the last entry of every commit when ``QUEUE_COMMIT`` is written
+       and clears the mark when it takes the entry. Taking a marked entry finishes every filled
+       slot, however many commits are written while the scanner is busy.
+     - ``commit_behind_busy_scan`` at 4 and 16 paths (``make bench-probes``), which fails on 3.2's
+       RTL and on a copy with the 3.2 rule (``make bench-probes-case``,
+       ``make bench-probes-mutant``).
+   * - R33-2
+     - The documents tell the tester that ``scan_out`` is valid 16 ns after the rising edge, but
+       the top's ``shift`` and ``capture`` constraints put an output delay of 16 ns on it, so
+       sign-off asked for the pin only 23.5 ns after the edge.
+     - serious
+     - The ``scan_out`` pins carry an output delay of 24 ns in both test modes, from each clock's
+       mean arrival, so sign-off asks for them by 15.5 ns with the setup uncertainty.
+     - Sign-off of the top in ``shift`` and ``capture`` at every corner.

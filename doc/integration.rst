@@ -32,7 +32,7 @@ Release 3.1 was signed off at both levels (run 11). What it changed for the chip
   partitions (3.0: 39.53), and the top's spare clusters each gain a ``tiehi``.
 - ``INFO`` reads 0x0510. A frame has at least four slots, so at 1 to 3 paths the arming and the
   sampling of ``CONTROL.run`` move to 96 cycles after ``frame_start`` and the shortest frame is
-  139 cycles; a commit reaches the pins within three frame periods at every count, and
+  129 cycles; a commit reaches the pins within three frame periods at every count, and
   ``FRAME_COUNT`` keeps its relation to FRAME at 1 and 2 paths. Entries and slots of paths at or
   above ``PATH_COUNT`` are dropped, so the host rule on lowering the count is withdrawn; the host
   commits a removed path's segments again after raising it. An arming takes every slot whose
@@ -147,9 +147,18 @@ Resets
 
 The three resets are asynchronous and active low, and each must be held for at least 100 ns. They
 can be asserted in any order and at any time, alone or together, and the interface note says what
-each does alone. After a release the block takes a host access in the first ``cfg_clk`` cycle.
-After ``core_rst_n`` the frame buffers are cleared for 256 ``core_clk`` cycles before the first
-frame.
+each does alone. Each release passes a two-stage synchronizer, so an edge counted below may come
+one later in the chip:
+
+- After ``cfg_rst_n`` rises, the AXI4-Lite slave leaves reset on the second ``cfg_clk`` rising
+  edge and raises its ready signals on the third, so an access held from the release is taken on
+  the fourth, two edges later than with no reset, and is answered normally.
+- After ``core_rst_n`` rises, the bridge's core side is active from the third ``core_clk`` rising
+  edge. A core-bound transfer whose address is taken after the release is answered normally, and
+  one taken before it may be answered SLVERR. ``CONTROL``, ``PATH_COUNT`` and ``INFO`` are
+  answered normally throughout a core reset.
+- After ``core_rst_n`` the frame buffers are cleared for 256 ``core_clk`` cycles before the first
+  frame, and ``ELEMENT_STATUS`` [0] and [1] read 1 from the 259th ``core_clk`` edge.
 
 Lane window
 -----------
@@ -162,9 +171,9 @@ FRAME marks tap 0 of a frame, and comes on the same ``lane_clk`` cycle in all fo
 
 The per-lane skew report ``doc/lane_skew_report.txt`` (``make lane-report``) gives every pin's
 arrival against both edges of its forwarded clock at the slow and fast corners, the margin to the
-window on each side, and the spread of the four forwarded clocks. The worst margins are 232 ps at
-the slow corner and 238 ps at the fast one, and the top's sign-off meets the window with
-0.018 ns of setup and 0.025 ns of hold to spare at the slow corner.
+window on each side, and the spread of the four forwarded clocks. The worst margins are 238 ps at
+the slow corner and 240 ps at the fast one, and the top's sign-off meets the window with
+0.024 ns of setup and 0.023 ns of hold to spare at the slow corner.
 
 Scan
 ----

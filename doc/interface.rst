@@ -83,21 +83,25 @@ port, clocks and resets, test pins.
 AXI4-Lite port
 --------------
 
-The slave takes one transaction at a time. When a read and a write address are both valid in
-the same cycle and the slave is free, the write is taken first, then the read. Ready signals are
-low while cfg logic is in reset. Every access is a 32-bit word. A write with ``wstrb`` other than
+The slave takes one transaction at a time. When it is free it takes a write whose address and
+data are both valid, and otherwise a valid read, so a write address that waits for its data does
+not hold back a read. Ready signals are low while cfg logic is in reset. Every access is a 32-bit
+word, and address bits [1:0] are ignored, so an unaligned address reaches the word that holds it. A write with ``wstrb`` other than
 ``4'hF`` to a memory window is ignored and answered SLVERR. Register writes honour byte strobes.
 An address that is not in the map is answered SLVERR with read data zero.
 
 Transfers that reach core-side state (everything except ``CONTROL``, ``PATH_COUNT`` and
 ``INFO``) go through the bridge into ``core_clk``. While ``core_clk`` logic is in reset the
 bridge answers each such transfer at once with SLVERR and read data zero. A transfer that was
-waiting in the bridge when the core reset began is answered the same way.
+waiting in the bridge when the core reset began is answered the same way, and such a write may or
+may not have been made.
 
 Register map
 ~~~~~~~~~~~~
 
-Byte addresses; all registers are 32 bits.
+Byte addresses; all registers are 32 bits. Writes to ``STATUS``, ``FRAME_COUNT``, ``QUEUE_HEAD``,
+``INFO`` and ``ELEMENT_STATUS`` are answered OKAY and ignored, a read of ``UNDERFLOW_CLEAR``
+returns 0, and every bit that the table does not name reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -123,14 +127,14 @@ Byte addresses; all registers are 32 bits.
      - RO
      - [0] ``running`` (sequencer out of idle), [1] ``idle`` (stopped, buffers clear, lanes
        stopped), [2] ``lanes_running``, [3] ``underflow`` (sticky, any element), [4]
-       ``queue_empty`` (head equals commit).
+       ``queue_empty`` (head equals commit). Bits [31:5] read 0.
    * - 0x0008
      - ``PATH_COUNT``
      - RW
      - [4:0] active paths per frame, 1 to P. Reset value P (cfg reset). A value
        of 0 reads back as 1 and a value above P as P. Sampled by the sequencer at each frame
        start, and used by the segment scanner from the cycle after the write (see "Segment
-       queue").
+       queue"). Bits [31:5] read 0.
    * - 0x000C
      - ``FRAME_COUNT``
      - RO
@@ -141,26 +145,26 @@ Byte addresses; all registers are 32 bits.
        number while the core is idle, and from ``STATUS.running`` rising until that first path 0.
        Frames are counted as built: a frame that a lane reset drops still counts. The count wraps
        at 65,536 frames, which ``STATUS`` tells apart from a restart. Release 1.0 counted on across
-       runs and cleared only at core reset.
+       runs and cleared only at core reset. Bits [31:16] read 0.
    * - 0x0010
      - ``QUEUE_HEAD``
      - RO
-     - [9:0] next queue entry the tracker takes (bit 9 is the wrap bit).
+     - [9:0] next queue entry the tracker takes (bit 9 is the wrap bit). Bits [31:10] read 0.
    * - 0x0014
      - ``QUEUE_COMMIT``
      - RW
      - [9:0] commit pointer. Entries from the head up to, not including, the commit pointer are
-       committed. See "Segment queue".
+       committed. Bits [31:10] read 0. See "Segment queue".
    * - 0x0018
      - ``UNDERFLOW_CLEAR``
      - WO
-     - Writing 1 to [0] clears ``STATUS.underflow``.
+     - Writing 1 to [0] clears ``STATUS.underflow``. Reads return 0.
    * - 0x001C
      - ``INFO``
      - RO
-     - [7:0] P (16 from release 3.0, 12 before), [15:8] 0x06, the design revision of release 3.2
-       (0x05 in release 3.1, 0x04 in release 3.0, 0x03 in release 2.0, 0x02 in release 1.1, 0x01
-       in release 1.0). Bits [31:16] read 0.
+     - [7:0] P (16 from release 3.0, 12 before), [15:8] 0x07, the design revision of release 3.3
+       (0x06 in release 3.2, 0x05 in 3.1, 0x04 in 3.0, 0x03 in 2.0, 0x02 in 1.1, 0x01 in 1.0).
+       Bits [31:16] read 0.
    * - 0x1000 to 0x11FF
      - ``STATE[0..63]``
      - RW
@@ -178,7 +182,8 @@ Byte addresses; all registers are 32 bits.
      - RO
      - Element ``e`` at 0x6000 + 4 e: [0] accumulate done, [1] stream done, [2] ``lane_error`` as synchronized into ``core_clk``,
        [5:4] ``element_id``, [15:8] frames accumulated, modulo 256. This count clears only at core
-       reset, not at the start of a run.
+       reset, not at the start of a run. Bits [0] and [1] read 0 from a core reset until the
+       frame buffers are clear, then 1 while idle. Bits [3], [7:6] and [31:16] read 0.
 
 64-bit words
 ~~~~~~~~~~~~
@@ -187,8 +192,9 @@ State and queue words are 64 bits in a 32-bit map. A write of the low half goes 
 bridge's write holding register; a write of the high half writes the whole word (high half from
 the bus, low half from the holding register) in one SRAM cycle. A read of the low half reads the
 whole word and keeps it in a read holding register; a read of the high half returns the high half
-of that register without an SRAM access. A high-half read with no low-half read since reset
-returns the register's reset value, zero.
+of that register without an SRAM access. There is one write and one read holding register for
+both the state table and the queue, and a core reset or a cfg reset clears both to zero, so a
+high-half read with no low-half read since either reset returns zero.
 
 Word layouts
 ~~~~~~~~~~~~
@@ -247,8 +253,9 @@ The host writes entries at the tail, which it keeps itself, and then writes ``QU
 - A ``QUEUE_COMMIT`` write with value ``c`` is taken when ``(c - head) mod 1024`` is at most 512
   and ``(c - commit) mod 1024`` is at most ``(c - head) mod 1024``. Otherwise it is answered
   SLVERR and the pointer keeps its value.
-- A write to a committed entry (from the head up to, not including, the commit pointer) is
-  answered SLVERR and does not change it. Other entries can be written at any time.
+- A write of either half to a committed entry (from the head up to, not including, the commit
+  pointer) is answered SLVERR and does not change it, and a refused low half does not load the
+  write holding register. Other entries can be written at any time.
 - Queue empty is ``head == commit``; the queue is full when ``commit - head`` is 512.
 - The tracker's scanner moves committed entries in order into one pending slot per path, one
   entry a cycle in the state table's free cycles. An entry whose ``path`` is at or above
@@ -260,11 +267,12 @@ The host writes entries at the tail, which it keeps itself, and then writes ``QU
   sampled at its ``frame_start``. Path ``p`` is accumulated in slot ``p``, and at 1 to 3 paths the
   last slots carry no path.
 - At the start of each frame's last slot the tracker takes path 0 of the next frame and arms
-  every filled slot whose commit the scanner has finished moving. The scanner is settled when it
-  has reached the commit pointer, or is stopped at an entry whose slot is full, and a slot counts
-  as finished once the scanner has been settled since the slot was filled. So the entries of one
-  commit are armed in the same frame, and a commit, a count write or a run of dropped entries
-  that the scanner is still busy with at the arming holds back only its own entries. A slot is
+  every finished slot. A filled slot is finished once, since it was filled, the scanner has moved
+  or dropped the last entry of the slot's commit (the entry just below the value of the
+  ``QUEUE_COMMIT`` write that committed it), or has stopped at an entry whose slot is full. So the
+  entries of one commit are armed in the same frame unless the scanner stops inside the commit,
+  and however many commits are written while the scanner is busy, a commit or a run of dropped
+  entries that it is still moving at the arming holds back only its own entries. A slot is
   applied when its path is tracked in a frame whose number is at or after ``due`` (16-bit serial
   comparison), and it is then emptied.
 - At each ``frame_start``, the slots of the paths at or above that frame's count are emptied,
@@ -274,10 +282,11 @@ The host writes entries at the tail, which it keeps itself, and then writes ``QU
 - Commit latency is counted from the write response of ``QUEUE_COMMIT`` to the FRAME of the first
   frame built with the commit's segments. A commit of at most P entries with at most one entry per
   active path reaches the pins within three frame periods (768 ``lane_clk`` cycles) at every
-  ``PATH_COUNT``, when no earlier entry for the same paths is still pending and every ``due`` in
-  it is reached by the frame after the commit. Other commits and count writes do not delay it. The
-  worst case is about 741 cycles at 1 to 4 paths and falls by about 13 cycles a path above 4, to
-  about 581 at 16.
+  ``PATH_COUNT``, when no earlier entry for the same paths is still pending, no entry committed
+  before it still waits in the queue, and every ``due`` in it is reached by the frame after the
+  commit. Other commits and count writes do not delay it. The worst case is about 741 cycles at 1
+  to 4 paths and falls by about 13 cycles a path above 4, to about 581 at 16, where the count is
+  that of the frame whose arming the commit just missed.
 - Lowering ``PATH_COUNT`` in mid-run drops every segment pending for the removed paths: the
   entries that the scanner reaches while the count is below their path, and the slots at the first
   ``frame_start`` with the lower count. The active paths keep taking their entries. A removed
@@ -341,7 +350,9 @@ Each reset input is asserted asynchronously and may be held for any length of at
        idle until it finds ``CONTROL.run`` set. Core reset does not clear ``CONTROL``, so with
        ``run`` still 1 a new run starts once the buffers are clear. The lane side of every element and the lane controller
        are reset too, synchronously in ``lane_clk``, so the lane FIFOs start empty. The AXI port
-       keeps running and answers core-bound transfers with SLVERR. Memory contents are kept.
+       keeps running and answers core-bound transfers with SLVERR. ``QUEUE_HEAD`` and
+       ``QUEUE_COMMIT`` return to 0 and every pending slot is emptied, so pending segments are
+       lost. Memory contents, the queue's included, are kept.
    * - ``cfg_rst_n``
      - Clears the AXI slave and register file (``CONTROL.run`` is cleared, so the sequencer stops
        after the current frame, and ``PATH_COUNT`` returns to P, which the scanner uses at once
@@ -362,7 +373,7 @@ in reset.
 Scan chains
 -----------
 
-Every flip-flop but the spare cells' is on one of eight chains of 1,930 or 1,931 registers. Chain ``2e`` runs from
+Every flip-flop but the spare cells' is on one of eight chains of 1,994 to 1,996 registers. Chain ``2e`` runs from
 ``scan_in[2e]`` through element ``e``'s chains 3 and 0 and then through top registers to
 ``scan_out[2e]``; chain ``2e+1`` runs through element ``e``'s chains 1 and 2 and then through top
 registers. Each chain starts on the clock edge that its input is timed against: the even chains on

@@ -145,9 +145,11 @@ Schedule in ``core_clk`` cycles, from the element's registered ``frame_start``:
      - 600
 
 The table is a bound. The sequencer gives a frame ``max(count, 4)`` slots of 32 cycles, and path
-``p`` is accumulated in slot ``p``, so at 1 to 3 paths the last slots carry no path. The design
-takes 32 slots + 11 cycles from one ``frame_start`` to the next when the lanes do not hold it back
-(139 at 1 to 4 paths, 395 at 12, 523 at 16), and the bench checks the period in that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table and 91 by the
+``p`` is accumulated in slot ``p``, so at 1 to 3 paths the last slots carry no path. When the lanes
+do not hold it back, the sequencer starts the next frame as soon as the slots have ended and every
+element is done. That takes 129 cycles from one ``frame_start`` to the next at 1 to 3 paths, where
+the accumulation ends before the fourth slot does, and ``32 count + 11`` from 4 paths (139 at 4,
+395 at 12, 523 at 16). The bench checks the period in that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table and 91 by the
 design's own count. The event bounds below put the done flag at most at ``T + 534`` and the next
 ``frame_start`` at ``T + 544``, so 70 cycles is the spare to rely on, and a host access that waits
 for the template (Memories) takes from it.
@@ -201,22 +203,31 @@ again.
 Commit latency. The tracker arms committed segments when it is requested for path 0 of the next
 frame, at the start of the current frame's last slot, ``32 (max(count, 4) - 1)`` cycles after
 ``frame_start``: 96 cycles at 1 to 4 paths, 0.57 of a frame at 12 paths and 0.78 at 16. It arms
-each filled slot that the scanner has been settled with since the slot was filled, so a commit's
-entries are armed together, and a later commit, a count write or a run of dropped entries still
-being moved at the arming holds back only its own entries. The frame built with them is
+each filled slot that is finished (interface, "Segment queue"): since the slot was filled, the
+scanner has moved or dropped the last entry of the slot's commit, or has stopped at a full slot.
+The segment scanner keeps a mark on the last entry of every commit, set by the ``QUEUE_COMMIT``
+write and cleared when the scanner takes the entry, so it knows where each commit ends however
+many are written while it is busy. A commit's entries are therefore armed together, and a later
+commit or a run of dropped entries still being moved at the arming holds back only its own
+entries. The frame built with them is
 accumulated during the next frame period and leaves the lanes in the one after, and a commit
 written just after an arming waits one more frame. From ``frame_start`` to FRAME at the pins takes
 a further 13 ``lane_clk`` cycles (the swap, the first word's way through the FIFO behind the older
-taps, the DDR register). With a frame of 614.4 core cycles, the worst case for a commit whose dues
-have been reached, with at most one entry per active path and no earlier entry pending for them,
-is
+taps, the DDR register). When the FIFO is empty and the lanes start, in the first frame of a run
+and the first frame after a lane reset, FRAME comes on the eighth or ninth ``lane_clk`` edge after
+the ``frame_start`` that starts streaming the frame (150 to 170 ns): the first word is in the FIFO 6
+core cycles after it, and the lanes start 6 ``lane_clk`` edges later, through the FIFO's
+synchronizer, the lane controller's start and the DDR register. A run streams its first frame from
+its second ``frame_start``. With a frame of 614.4 core cycles, the worst case for a commit whose dues
+have been reached, with at most one entry per active path, no earlier entry pending for them and
+no entry committed before it still waiting in the queue, is
 
     ``(3 x 614.4 - 32 (max(count, 4) - 1)) / 2.4 + 13`` ``lane_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``PATH_COUNT``
+   * - ``PATH_COUNT`` of the frame whose arming the commit missed
      - Arming (cycles after ``frame_start``)
      - Worst latency (``lane_clk``)
      - Margin to 768
@@ -243,7 +254,9 @@ was busy, so a second commit just before an arming held the first back a whole f
 whose entries reach the core in the few cycles before an arming misses it, which adds at most about
 3 ``lane_clk`` cycles to these figures. The bench's ``commit_latency_low_count`` run measures the
 latency at 1, 2, 3 and 16 paths with a commit one cycle after the arming, and its workload measured
-571 cycles at 16 paths (run 10), whose commits do not fall just after an arming.
+571 cycles at 16 paths (run 10), whose commits do not fall just after an arming. Its
+``commit_behind_busy_scan`` run keeps the scanner busy across the arming with a later commit, at 4
+and 16 paths.
 
 Frame number. The frame number changes when the tracker starts path 0, at least 96 cycles after
 ``frame_start``, and FRAME reaches the pins about 31 core cycles (13 ``lane_clk`` cycles) after it,
@@ -303,8 +316,8 @@ Units
        arbitration of host access to the SRAMs and element requests
    * - ``path_tracker``
      - core_clk
-     - State table and segment queue, scanner and pending slots, advance, two CORDICs, broadcast
-       register
+     - State table and segment queue, scanner with its commit-end marks and pending slots, advance,
+       two CORDICs, broadcast register
    * - ``frame_sequencer``
      - core_clk
      - Run and stop, frame start, swap, frame counter, element status
@@ -891,7 +904,7 @@ Scan is full: every flip-flop but the spare cells' is a mux-scan flop (``sg13g2_
 What the test pins control:
 
 - ``scan_en`` selects ``SCD`` at every scan flop and is the test enable of every clock gate, 54 in
-  each partition and 46 at the top (262 in all, counted in the synthesized netlists). A gate is open
+  each partition and 62 at the top (278 in all, counted in the synthesized netlists). A gate is open
   in shift, so every register shifts on every clock edge, and in capture it passes the capture pulse
   only when its functional enable is high. The gate cell, ``sg13g2_slgcp_1``, adds the test enable
   to the functional enable ahead of its latch, which is open while the clock is low.
@@ -923,7 +936,7 @@ between pulses. Budgets count from each clock's mean arrival at its registers, w
 3.0 ns after the pin for ``core_clk`` and ``cfg_clk`` and 2.0 ns for ``lane_clk`` at the slow
 corner (flat).
 
-#. Load: ``test_mode`` 1, resets high, ``scan_en`` 1, and 1,931 cycles with all three clocks. The
+#. Load: ``test_mode`` 1, resets high, ``scan_en`` 1, and 1,996 cycles with all three clocks. The
    odd chains take ``scan_in`` on the rising edge and the even chains on the falling edge, since
    they start with falling-edge registers. ``scan_out`` is valid 16 ns after the rising edge and is
    strobed before the next one. The unload of one pattern runs with the load of the next.
@@ -950,10 +963,10 @@ chain runs through two chains of one partition, joined in the top's RTL, and the
 of the top's own registers, which the layout flow inserts between the partition's last chain and the
 ``scan_out`` pin. The partition's chains and the top's registers are split by register count, and
 where they don't divide evenly the last chains take one more, since the even top chains carry the
-longer partition chain. Every top chain holds 1,930 or 1,931 registers against a mean of 1,930.6.
+longer partition chain. Every top chain holds 1,994 to 1,996 registers against a mean of 1,994.9.
 
-.. csv-table:: Scan chains in order, from each chain's ``scan_in`` pin (registers counted at the
-   first synthesis of release 3.2; the chain check holds the built chains to this table)
+.. csv-table:: Scan chains in order, from each chain's ``scan_in`` pin (registers counted in the
+   layout of release 3.3; the chain check holds the built chains to this table)
    :file: scan_chains.csv
    :header-rows: 1
 
@@ -963,17 +976,22 @@ longer partition chain. Every top chain holds 1,930 or 1,931 registers against a
    * - Chains
      - Release 3.1
      - Release 3.2
+     - Release 3.3
    * - Top chains (registers)
      - 2,662, 142, 245, 72 and four of 3,081
      - 1,931, 1,930, 1,931, 1,930, 1,931, 1,930, 1,931, 1,931
+     - 1,995, 1,994, 1,995, 1,994, 1,995, 1,995, 1,996, 1,995
    * - Partition chains
      - 1,541, 1,540, 58, 18
+     - 789, 789, 789, 790
      - 789, 789, 789, 790
    * - Shift cycles per pattern
      - 3,081
      - 1,931
+     - 1,996
    * - Lockup latches
      - none
+     - one in each partition, two at the top
      - one in each partition, two at the top
 
 Rules for the order:
@@ -1427,7 +1445,7 @@ Changes
      - ``INFO[15:8]`` reads 0x05. The host sees: a frame has at least four slots, so at 1 to 3
        paths path 0 of the next frame is tracked, the committed segments are armed and ``run`` is
        sampled 96 cycles after ``frame_start`` rather than at 0, 32 or 64, and the shortest frame
-       is 139 cycles; ``FRAME_COUNT`` keeps its relation to FRAME at 1 and 2 paths; queue entries
+       is 129 cycles; ``FRAME_COUNT`` keeps its relation to FRAME at 1 and 2 paths; queue entries
        for paths at or above ``PATH_COUNT`` are dropped when the scanner reaches them, a scanner
        stopped at such an entry drops it when the count is written, and each ``frame_start``
        empties the slots of the paths at or above its count; an arming takes every slot whose
@@ -1447,6 +1465,15 @@ Changes
      - Scan capture observed no gate's functional enable (PR-1), every pattern took 3,081 shift
        cycles against a mean chain of 1,931, and ``scan_en`` and the capture paths were timed in no
        mode.
+   * - 3.3
+     - ``INFO[15:8]`` reads 0x07. An arming takes every slot whose commit the scanner has moved
+       whole, also while later commits keep it busy: the scanner marks the last entry of each
+       commit. ``scan_out`` is timed against the documented 16 ns in ``shift`` and ``capture``. The
+       top's chains grow by the 512 marks to 1,994 to 1,996 registers. Outline, pins, SRAM
+       placement, spare cells and the partition are 3.2's.
+     - A commit moved whole before an arming waited a frame when the scanner was still busy with a
+       later commit, and missed three frame periods (R33-1). Sign-off checked ``scan_out`` at
+       23.5 ns where the documents promise 16 (R33-2).
 
 In release 1.1, ECO 1 was the base-layer change: it added the spare cells to 1.0's layouts. ECO 2
 made both changes from those spares with metal and via masks alone, and the mask report showed every

@@ -36,10 +36,10 @@ Release 3.1
 
 Release 3.1 gives a frame ``max(count, 4)`` slots, so the tracker takes path 0 of the next frame
 and arms the slots at the start of the last slot, which at 1 to 3 paths is later in the frame than
-before. An arming takes every slot that the scanner has been settled with since it was filled. The
-scanner drops an entry for a path at or above the current ``PATH_COUNT`` and leaves a stop at such
-an entry once the count is written, and each ``frame_start`` empties the slots of the paths at or
-above its count. ``INFO`` gives revision 0x05.
+before. An arming takes every finished slot (interface, "Segment queue"). The scanner drops an
+entry for a path at or above the current ``PATH_COUNT`` and leaves a stop at such an entry once the
+count is written, and each ``frame_start`` empties the slots of the paths at or above its count.
+``INFO`` gives revision 0x05.
 
 The model follows the queue rules as the interface states them:
 
@@ -198,6 +198,15 @@ build has no probes module``). ``segment_across_runs`` needs none and passes in 
        scanner is not settled at the next one, and each case takes three such tries. A's latency
        must be 768 or less, every frame must match the model, the queue must empty, and B must be
        placed exactly one arming after A.
+   * - ``commit_behind_busy_scan``
+     - At 4 and 16 paths, commit B (gain segments due 0 for the active paths, padded to P entries
+       with entries for removed paths) lands about 155 or 70 cycles before an arming, and 480
+       dropped entries are committed 14 cycles later, before the scanner can reach B's end, so it
+       is still busy at the arming. A try counts only when the probes show the scanner busy there.
+       A second case splits the paths between B and a commit C1 of P entries written between the
+       two. B and C1 must be applied in the first frame built after the arming, B must reach the
+       pins within 768 ``lane_clk`` cycles of its write response, the queue must empty and every
+       frame must match the model.
    * - ``path_count_changed_in_frame``
      - At 16 paths, path 3's slot is armed with a segment due 5 frames ahead, and the count is
        lowered to 3, 2 or 1 and raised to 16 again within one frame, between two ``frame_start``.
@@ -326,7 +335,7 @@ on a ``cfg_clk`` edge.
 Mutants of the tracker's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench-probes-mutant`` plants two faults, each in its own copy of ``rtl``, and passes only if
+``make bench-probes-mutant`` plants three faults, each in its own copy of ``rtl``, and passes only if
 the matching run fails with a check of its own.
 
 .. list-table::
@@ -339,6 +348,9 @@ the matching run fails with a check of its own.
    * - Arming before R31-1, ``slot_armed[p] <= slot_full[p] && scanner_settled``
      - ``second_commit_at_arming``
      - ``commit 2099 reached the lanes 997 lane cycles after it was taken``
+   * - Slots finished as in release 3.2, ``assign slots_finished = scanner_settled``
+     - ``commit_behind_busy_scan``
+     - ``commit 2097 reached the lanes 806 lane cycles after it was taken``
    * - Sign-off mutant 8, ``frame_start`` inverted in ``slot_removed`` of slot 3 only
      - ``path_count_changed_in_frame``
      - ``frame 40 (frame number 40) differs from the model in all 1 placements``
@@ -421,6 +433,20 @@ input or its old value as its gate's functional enable gives it (``make check-sc
 ``scan-shift-sdf`` and ``scan-capture``; run 12). The
 SRAMs' clock gates are not seen by capture, so a planted fault with a macro gate's enable stuck at
 0 must fail the bench at each level in sign-off.
+
+Release 3.3
+-----------
+
+Release 3.3 finishes a pending slot once the scanner has moved or dropped the last entry of the
+slot's commit, which it marks, so a later commit that keeps the scanner busy across an arming no
+longer holds back the commits before it (design review, R33-1). ``commit_behind_busy_scan`` makes
+that case at 4 and 16 paths. On 3.2's RTL it fails: B reaches the pins after 806 ``lane_clk``
+cycles at 4 paths and is applied one frame late at 16 (``make bench-probes-case``), and
+``make bench-probes-mutant`` plants 3.2's rule in a copy of this RTL, where the run fails the same
+way. The bench changes otherwise only in its revision, 0x07. ``make trace-compare`` runs every
+main bench run and probe run on 3.3's RTL and on 3.2's, with 3.2's bench and model and 3.3's
+revision. ``scan_out`` is now timed against the tester's strobe at 16 ns (R33-2), which sign-off
+checks in ``shift`` and ``capture``.
 
 Resets
 ------
