@@ -27,7 +27,7 @@ module cordic_compare;
   );
 
   cordic_rotator_reference u_reference (
-    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .in_valid (in_valid), .in_x (in_x),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .in_valid (in_valid), .in_x (in_x),
     .in_angle (in_angle), .out_valid (reference_valid), .out_x (reference_x), .out_y (reference_y),
     .stage_clk (reference_stage_clk)
   );
