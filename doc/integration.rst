@@ -3,7 +3,25 @@ Integration notes
 
 These notes are for the chip team that places ``aoa_emulator`` in the instrument ASIC. The pins,
 registers and reset behaviour are in the interface note, and the budgets in the plan. Figures
-come from release 3.2 (run 12) unless a section names another release.
+come from release 3.3 (run 13) unless a section names another release.
+
+Release 3.3 against 3.2
+-----------------------
+
+Release 3.3 fixes two faults of 3.2 (design review, R33-1 and R33-2). For the chip:
+
+- The same LEF outline and pins at both levels (``make check-pins``), the same SRAM placement and
+  spare-cell plan. The partition's GDS, DEF, LEF and Liberty views are byte-identical to 3.2's,
+  since its RTL does not change.
+- An arming takes every slot whose commit the scanner has moved whole, also while a later commit
+  keeps it busy, so such a commit now reaches the pins within three frame periods (interface,
+  "Segment queue"). Nothing else that the pins show changes (the trace comparison).
+- ``INFO`` reads 0x0710 (``[15:8]`` 0x07).
+- ``scan_out`` is now timed against the 16 ns that the test procedure gives. The top's chains
+  grow by the scanner's 512 commit-end marks to 1,994 to 1,996 registers, 1,996 shift cycles a
+  pattern (Scan).
+- New top netlist, Liberty and power: 40.67 mW on the workload for the top with its partitions
+  (3.2: 40.86 mW).
 
 Release 3.2 against 3.1
 -----------------------
@@ -82,24 +100,24 @@ partition's own TopMetal1 straps are joined to the top's TopMetal2, and the SRAM
 pins to Metal5 straps over them. The chip's grid connects to the TopMetal2 straps from above.
 
 The block's share of the 3% static drop on each rail is 1.5%. Sign-off measures it with ideal
-supplies at the straps' pins: 0.046% at the top and 0.088% inside a partition, on the worse
-rail (run 12). Power is in its own section below.
+supplies at the straps' pins: 0.052% at the top and 0.088% inside a partition, on the worse
+rail (run 13). Power is in its own section below.
 
 Power
 -----
 
-Sign-off puts the block at 40.9 mW on the workload at the typical corner: 8.46 mW in each
-partition and 7.03 mW in the top's own cells (run 12), against 39.9 mW in release 3.1, 36.2 mW in
-release 2.0 at 12 paths and 92.5 mW in release 1.1. The four more paths of release 3.0 raise the
-accumulator's and the template's duty, which takes most of the 3.4 mW over 2.0; release 3.2's
-rebuilt clock trees take 0.5 mW more than 3.1's. The figure
+Sign-off puts the block at 40.7 mW on the workload at the typical corner: 8.46 mW in each
+partition and 6.84 mW in the top's own cells (run 13), against 40.9 mW in release 3.2, 39.9 mW in
+release 3.1, 36.2 mW in release 2.0 at 12 paths and 92.5 mW in release 1.1. The four more paths
+of release 3.0 raise the accumulator's and the template's duty, which takes most of the 3.4 mW
+over 2.0. The figure
 comes from the bench's workload run simulated on the final netlists without delays, annotated on
 the extracted parasitics, with the SRAMs' power from the kit's typical Liberty, so it is an
 estimate. Glitch power is not counted. The chip's power budget should allow for that, and for
 other workloads: the power scales with the paths in use and with host traffic.
 
-Most of the saving against 1.1 comes from clock gates. 54 gates in each partition and 46 at the top, the kit's
-latch-based gate with a test enable, stop the clocks of register banks and SRAMs that have nothing
+Most of the saving against 1.1 comes from clock gates. 54 gates in each partition and 62 at the
+top, the kit's latch-based gate with a test enable, stop the clocks of register banks and SRAMs that have nothing
 to load (plan, Power). In functional mode each gate opens only in the cycles in which its bank
 loads, so the block's clock load on the workload is about a third of 1.1's. A gate does not change
 when the block samples its pins or drives them: the DDR stage, the FIFO pointers, the
@@ -116,7 +134,7 @@ Clocks
      - What the chip must provide
    * - ``core_clk``
      - 120 MHz from the chip clock pad. Insertion in the block is about 3.0 ns at the slow corner
-       and 1.3 ns at the fast one, with 0.26 ns and 0.11 ns of skew over every register and SRAM
+       and 1.3 ns at the fast one, with 0.24 ns and 0.09 ns of skew over every register and SRAM
        of all levels.
    * - ``cfg_clk``
      - The clock block's divide-by-two of ``core_clk``, rising edges aligned at the block's
@@ -129,7 +147,7 @@ Clocks
        registers is about 2.0 ns at the slow corner.
    * - ``fwd_clk0..3``
      - Outputs, made in the block from ``lane_clk``, edge aligned with their lane's data. They
-       lie within 424 ps of one another at the slow corner and 196 ps at the fast one, against
+       lie within 419 ps of one another at the slow corner and 194 ps at the fast one, against
        0.8 ns.
 
 In shift and capture every clock pin runs at 25 MHz from the tester, with ``test_mode`` high. The
@@ -137,8 +155,8 @@ test constraints create ``cfg_clk`` as a clock of its own with the same period a
 ``core_clk``, and time the paths between the two as one phase. The tester, through the chip's clock
 block, must therefore drive ``cfg_clk`` at the test rate too, its rising edges aligned with
 ``core_clk``'s at the block pins as in function. Beyond the constraints' 0.05 ns of hold
-uncertainty, the paths between the two keep 0.09 ns of hold from ``core_clk`` to ``cfg_clk`` and
-0.66 ns the other way at the fast corner (flat timing of run 12's layouts), and that is all the skew
+uncertainty, the paths between the two keep 0.19 ns of hold from ``core_clk`` to ``cfg_clk`` and
+0.33 ns the other way at the fast corner (flat timing of run 13's layouts), and that is all the skew
 between the two pins that the block tolerates. In shift ``lane_clk`` pulses with the other two; a capture pulses
 either ``lane_clk`` or the other two (Scan).
 
@@ -218,37 +236,42 @@ chains take ``scan_in`` on the rising edge and the even chains on the falling ed
 changing 0.5 to 8 ns after that edge. ``scan_out`` is valid 16 ns after the rising edge at the
 latest. ``scan_en`` changes 0.5 to 8 ns after a falling edge.
 
-.. list-table:: Chains, from ``scan_in`` (release 3.1's lengths beside them)
+.. list-table:: Chains, from ``scan_in`` (release 3.2's lengths beside them)
    :header-rows: 1
    :widths: 10 62 12 16
 
    * - Chain
      - Segments
      - Registers
-     - Release 3.1
+     - Release 3.2
    * - 0, 2, 4
      - Element e's chain 3 (18 falling-edge and 58 rising-edge ``lane_clk`` registers, a lockup
-       latch, 714 ``core_clk`` registers) and its chain 0 (789), then 352 of the top's ``core_clk``
+       latch, 714 ``core_clk`` registers) and its chain 0 (789), then 416 of the top's ``core_clk``
        registers; e is half the chain's number
+     - 1,995
      - 1,931
-     - 2,662, 245, 3,081
    * - 6
-     - Element 3's chains 3 and 0, then 339 top ``core_clk`` registers, a lockup latch and the
+     - Element 3's chains 3 and 0, then 404 top ``core_clk`` registers, a lockup latch and the
        top's 13 ``lane_clk`` registers
+     - 1,996
      - 1,931
-     - 3,081
-   * - 1, 3, 5
-     - Element e's chains 1 and 2 (789 each), then 352 top ``core_clk`` registers
+   * - 1, 3
+     - Element e's chains 1 and 2 (789 each), then 416 top ``core_clk`` registers
+     - 1,994
      - 1,930
-     - 142, 72, 3,081
+   * - 5
+     - Element 2's chains 1 and 2, then 417 top ``core_clk`` registers
+     - 1,995
+     - 1,930
    * - 7
-     - Element 3's chains 1 and 2, then 211 top ``core_clk`` registers, a lockup latch and the
+     - Element 3's chains 1 and 2, then 275 top ``core_clk`` registers, a lockup latch and the
        top's 142 ``cfg_clk`` registers
+     - 1,995
      - 1,931
-     - 3,081
 
-A pattern takes 1,931 shift cycles, against 3,081 in release 3.1. The four lockup latches in the
-partitions and two at the top (``sg13g2_dllrq_1``, open while their clock is low) add no cycle.
+A pattern takes 1,996 shift cycles, against 1,931 in release 3.2 and 3,081 in release 3.1. The four
+lockup latches in the partitions and two at the top (``sg13g2_dllrq_1``, open while their clock is
+low) add no cycle.
 
 In a ``core_clk`` capture the tester must mask the registers beside each SRAM, which capture the
 macro's unknown output: 96 in each partition and 128 at the top. The plan lists what capture does
@@ -258,11 +281,11 @@ reset paths, the scan path itself and delay faults.
 Views
 -----
 
-``make handoff`` writes the views of release 3.2 into ``build/handoff/`` from the final databases,
+``make handoff`` writes the views of release 3.3 into ``build/handoff/`` from the final databases,
 and ``make handoff-read`` reads them back in a fresh timing session with the kit's libraries alone.
-The views of an earlier release are built from its own commit, for release 2.0 with ``make
-release-build RELEASE_COMMIT=24eb112`` and then ``build/release-24eb112/build/handoff/``, and for
-release 1.1 with ``e7576db``.
+The views of an earlier release are built from its own commit, for release 3.2 with ``make
+release-build RELEASE_COMMIT=80c18d5`` and then ``build/release-80c18d5/build/handoff/``, and in the
+same way for release 2.0 with ``24eb112`` and for release 1.1 with ``e7576db``.
 
 .. list-table::
    :header-rows: 1

@@ -1392,8 +1392,10 @@ to the unit that their outputs reach, as ``make area-report`` gives them):
      - 77,368
      - 71,271
 
-Four more paths add 180 registers to the partition (four cache entries of 45) and 244 to the top
-(four pending slots of 59 bits with their full and armed flags). The partition's first layout at 16 paths came out at 52.2% of its core
+Release 3.3 adds the segment scanner's 512 commit-end marks with two flags and 16 clock gates, so
+the top's own cells are 16,874 synthesized (sign-off's count), 3,331 of them registers, and the
+total is 74,078. Four more paths add 180 registers to the partition (four cache entries of 45) and
+244 to the top (four pending slots of 59 bits with their full and armed flags). The partition's first layout at 16 paths came out at 52.2% of its core
 on the routed database, over the 52% limit (Floorplan, "Area at 16 paths"). The area was taken back
 where the design holds registers that its function never needs: the CORDIC stored ``y = 0`` in 20
 registers at its first stage, and carried the residual angle ``z`` in 18 bits through every stage,

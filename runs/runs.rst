@@ -288,3 +288,21 @@ standard-cell and macro utilization of the core.
      - 1 edge by 1 track
      - 0
      - 49.2%
+   * - 13
+     - aoa_emulator
+     - sign-off (3.3, lane_clk registers left above the partitions)
+     - +0.656 / 0 (register path)
+     - lane window +0.024
+     - +0.023 slow; shift and capture -0.212 slow, -0.168 fast (lane outputs)
+     - n/a
+     - n/a
+     - 49.7%
+   * - 13
+     - aoa_emulator
+     - sign-off (3.3, lane_clk registers fixed in the lane strip)
+     - +0.686 / 0 (register path)
+     - lane window +0.024, capture +2.586, ``scan_out`` +13.39
+     - +0.023 slow, +0.089 fast (shift and capture fast +0.079)
+     - 2 edges by 2 tracks
+     - 0
+     - 49.7%

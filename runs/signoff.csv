@@ -17,17 +17,17 @@ aoa_element,timed_endpoints,23772
 aoa_element,wire_length_um,1.24219e+06
 aoa_emulator,bench_commit_lane_cycles,571
 aoa_emulator,bench_frame_lane_cycles,256
-aoa_emulator,cell_area_um2,354882
+aoa_emulator,cell_area_um2,407222
 aoa_emulator,core_area_um2,1.13215e+07
 aoa_emulator,die_area_um2,1.14242e+07
-aoa_emulator,excepted_endpoints,6133
+aoa_emulator,excepted_endpoints,7193
 aoa_emulator,exceptions,21
-aoa_emulator,hold_slack_ns,0.023006
+aoa_emulator,hold_slack_ns,0.02308
 aoa_emulator,max_delays_ns,48.333
 aoa_emulator,multicycles,-1
 aoa_emulator,period_ns,8.333
-aoa_emulator,power_mw,40.8626
-aoa_emulator,setup_slack_ns,0.024894
-aoa_emulator,synth_cells,14216
-aoa_emulator,timed_endpoints,23474
-aoa_emulator,wire_length_um,2.27029e+06
+aoa_emulator,power_mw,40.6677
+aoa_emulator,setup_slack_ns,0.024351
+aoa_emulator,synth_cells,16874
+aoa_emulator,timed_endpoints,28678
+aoa_emulator,wire_length_um,2.58674e+06
