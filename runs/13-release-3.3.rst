@@ -166,6 +166,14 @@ Other runs on these layouts
 - 3.2's layouts rebuild byte-identical from ``80c18d5`` on this machine (top GDS ``2ace44fc``,
   DEF ``69b89b56``), so the comparison above is against the layouts that run 12 signed off.
 
+Release runs
+------------
+
+- ``signoff run --release`` gives ``SIGNOFF PASS`` at both levels: ``aoa_element`` 31 checks
+  passed (6 min 8 s), its fault ``template_gate_stuck_off`` caught by the bench; and
+  ``aoa_emulator`` 32 (18 min 31 s, 6.3 GB resident at peak), its eight faults caught (excerpts
+  ``runs/excerpts/*.3.3.release.txt``). Every recorded figure is within its bound.
+
 Still open
 ----------
 
