@@ -175,6 +175,8 @@ one later in the chip:
   edge. A core-bound transfer whose address is taken after the release is answered normally, and
   one taken before it may be answered SLVERR. ``CONTROL``, ``PATH_COUNT`` and ``INFO`` are
   answered normally throughout a core reset.
+- ``lane_rst_n`` reaches no register of the AXI4-Lite slave, the bridge or the elements' host
+  ports, so it does not hold back a host access.
 - After ``core_rst_n`` the frame buffers are cleared for 256 ``core_clk`` cycles before the first
   frame, and ``ELEMENT_STATUS`` [0] and [1] read 1 from the 259th ``core_clk`` edge.
 

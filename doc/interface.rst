@@ -83,12 +83,12 @@ port, clocks and resets, test pins.
 AXI4-Lite port
 --------------
 
-The slave takes one transaction at a time. When it is free it takes a write whose address and
-data are both valid, and otherwise a valid read, so a write address that waits for its data does
-not hold back a read. Ready signals are low while cfg logic is in reset. Every access is a 32-bit
-word, and address bits [1:0] are ignored, so an unaligned address reaches the word that holds it. A write with ``wstrb`` other than
-``4'hF`` to a memory window is ignored and answered SLVERR. Register writes honour byte strobes.
-An address that is not in the map is answered SLVERR with read data zero.
+The slave takes one transaction at a time. When it is free it takes a write whose address and data
+are both valid, and otherwise a valid read, so a write address that waits for its data does not hold
+back a read. Ready signals are low while cfg logic is in reset. Every access is a 32-bit word, and
+address bits [1:0] are ignored, so an unaligned address reaches the word that holds it. A write with
+``wstrb`` other than ``4'hF`` to a memory window is ignored and answered SLVERR. Register writes
+honour byte strobes. An address that is not in the map is answered SLVERR with read data zero.
 
 Transfers that reach core-side state (everything except ``CONTROL``, ``PATH_COUNT`` and
 ``INFO``) go through the bridge into ``core_clk``. While ``core_clk`` logic is in reset the
@@ -373,14 +373,14 @@ in reset.
 Scan chains
 -----------
 
-Every flip-flop but the spare cells' is on one of eight chains of 1,994 to 1,996 registers. Chain ``2e`` runs from
-``scan_in[2e]`` through element ``e``'s chains 3 and 0 and then through top registers to
-``scan_out[2e]``; chain ``2e+1`` runs through element ``e``'s chains 1 and 2 and then through top
-registers. Each chain starts on the clock edge that its input is timed against: the even chains on
-falling-edge ``lane_clk`` registers, the odd chains on ``core_clk`` registers. Where a chain passes
-to another clock, a lockup latch holds each bit through the high half of the cycle, so a chain
-shifts exactly one register per cycle and its length in cycles is its register count. The plan
-gives each chain's segments (Test).
+Every flip-flop but the spare cells' is on one of eight chains of 1,994 to 1,996 registers. Chain
+``2e`` runs from ``scan_in[2e]`` through element ``e``'s chains 3 and 0 and then through top
+registers to ``scan_out[2e]``; chain ``2e+1`` runs through element ``e``'s chains 1 and 2 and then
+through top registers. Each chain starts on the clock edge that its input is timed against: the even
+chains on falling-edge ``lane_clk`` registers, the odd chains on ``core_clk`` registers. Where a
+chain passes to another clock, a lockup latch holds each bit through the high half of the cycle, so
+a chain shifts exactly one register per cycle and its length in cycles is its register count. The
+plan gives each chain's segments (Test).
 
 Test modes
 ----------

@@ -148,11 +148,11 @@ The table is a bound. The sequencer gives a frame ``max(count, 4)`` slots of 32 
 ``p`` is accumulated in slot ``p``, so at 1 to 3 paths the last slots carry no path. When the lanes
 do not hold it back, the sequencer starts the next frame as soon as the slots have ended and every
 element is done. That takes 129 cycles from one ``frame_start`` to the next at 1 to 3 paths, where
-the accumulation ends before the fourth slot does, and ``32 count + 11`` from 4 paths (139 at 4,
-395 at 12, 523 at 16). The bench checks the period in that case. At 16 paths a frame leaves 78 cycles of the 614.4 to spare by the table and 91 by the
-design's own count. The event bounds below put the done flag at most at ``T + 534`` and the next
-``frame_start`` at ``T + 544``, so 70 cycles is the spare to rely on, and a host access that waits
-for the template (Memories) takes from it.
+the accumulation ends before the fourth slot does, and ``32 count + 11`` from 4 paths (139 at 4, 395
+at 12, 523 at 16). The bench checks the period in that case. At 16 paths a frame leaves 78 cycles of
+the 614.4 to spare by the table and 91 by the design's own count. The event bounds below put the
+done flag at most at ``T + 534`` and the next ``frame_start`` at ``T + 544``, so 70 cycles is the
+spare to rely on, and a host access that waits for the template (Memories) takes from it.
 
 The stream reader and the FIFO hide the swap from the lanes: the reader finishes pushing a frame
 while the 16-word FIFO still holds 38 core cycles of taps, and the next frame's first word
@@ -202,25 +202,24 @@ again.
 
 Commit latency. The tracker arms committed segments when it is requested for path 0 of the next
 frame, at the start of the current frame's last slot, ``32 (max(count, 4) - 1)`` cycles after
-``frame_start``: 96 cycles at 1 to 4 paths, 0.57 of a frame at 12 paths and 0.78 at 16. It arms
-each filled slot that is finished (interface, "Segment queue"): since the slot was filled, the
-scanner has moved or dropped the last entry of the slot's commit, or has stopped at a full slot.
-The segment scanner keeps a mark on the last entry of every commit, set by the ``QUEUE_COMMIT``
-write and cleared when the scanner takes the entry, so it knows where each commit ends however
-many are written while it is busy. A commit's entries are therefore armed together, and a later
-commit or a run of dropped entries still being moved at the arming holds back only its own
-entries. The frame built with them is
-accumulated during the next frame period and leaves the lanes in the one after, and a commit
-written just after an arming waits one more frame. From ``frame_start`` to FRAME at the pins takes
-a further 13 ``lane_clk`` cycles (the swap, the first word's way through the FIFO behind the older
-taps, the DDR register). When the FIFO is empty and the lanes start, in the first frame of a run
-and the first frame after a lane reset, FRAME comes on the eighth or ninth ``lane_clk`` edge after
-the ``frame_start`` that starts streaming the frame (150 to 170 ns): the first word is in the FIFO 6
-core cycles after it, and the lanes start 6 ``lane_clk`` edges later, through the FIFO's
+``frame_start``: 96 cycles at 1 to 4 paths, 0.57 of a frame at 12 paths and 0.78 at 16. It arms each
+filled slot that is finished (interface, "Segment queue"): since the slot was filled, the scanner
+has moved or dropped the last entry of the slot's commit, or has stopped at a full slot. The segment
+scanner keeps a mark on the last entry of every commit, set by the ``QUEUE_COMMIT`` write and
+cleared when the scanner takes the entry, so it knows where each commit ends however many are
+written while it is busy. A commit's entries are therefore armed together, and a later commit or a
+run of dropped entries still being moved at the arming holds back only its own entries. The frame
+built with them is accumulated during the next frame period and leaves the lanes in the one after,
+and a commit written just after an arming waits one more frame. From ``frame_start`` to FRAME at the
+pins takes a further 13 ``lane_clk`` cycles (the swap, the first word's way through the FIFO behind
+the older taps, the DDR register). When the FIFO is empty and the lanes start, in the first frame of
+a run and the first frame after a lane reset, FRAME comes on the eighth or ninth ``lane_clk`` edge
+after the ``frame_start`` that starts streaming the frame (150 to 170 ns): the first word is in the
+FIFO 6 core cycles after it, and the lanes start 6 ``lane_clk`` edges later, through the FIFO's
 synchronizer, the lane controller's start and the DDR register. A run streams its first frame from
-its second ``frame_start``. With a frame of 614.4 core cycles, the worst case for a commit whose dues
-have been reached, with at most one entry per active path, no earlier entry pending for them and
-no entry committed before it still waiting in the queue, is
+its second ``frame_start``. With a frame of 614.4 core cycles, the worst case for a commit whose
+dues have been reached, with at most one entry per active path, no earlier entry pending for them
+and no entry committed before it still waiting in the queue, is
 
     ``(3 x 614.4 - 32 (max(count, 4) - 1)) / 2.4 + 13`` ``lane_clk`` cycles.
 
