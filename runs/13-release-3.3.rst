@@ -173,6 +173,13 @@ Release runs
   passed (6 min 8 s), its fault ``template_gate_stuck_off`` caught by the bench; and
   ``aoa_emulator`` 32 (18 min 31 s, 6.3 GB resident at peak), its eight faults caught (excerpts
   ``runs/excerpts/*.3.3.release.txt``). Every recorded figure is within its bound.
+- ``make signoff`` from a fresh clone of ``0a4c103`` exited 0 in 32 min 42 s on eight threads, at
+  6.7 GB resident at peak: ``SIGNOFF PASS`` at both levels (30 and 31 checks passed; the lock is
+  not applicable in a clone) and every project check passing. Its GDS and DEF files are
+  byte-identical to the working build's (top GDS ``ae051b8f``, DEF ``9404ba2c``; partition as 3.2),
+  and every sign-off figure equals the ``--record`` runs'.
+- CI (``bash .ci/run`` with an empty HOME, four threads) passed 7 of 7 steps on a fresh clone of
+  ``0a4c103`` in 4 min 55 s, beside the sign-off runs.
 
 Still open
 ----------
