@@ -163,8 +163,8 @@ Other runs on these layouts
 - ``make bench-probes`` (9 runs), ``bench-probes-case`` and ``bench-probes-mutant`` pass.
 - ``make trace-compare`` and ``trace-compare-case``, ``make cordic-compare`` (0 of 196,608 outputs
   differ from 3.2's rotator) and ``cordic-compare-case`` pass.
-- 3.2's layouts rebuild byte-identical from ``80c18d5`` on this machine (top GDS ``2ace44fc``,
-  DEF ``69b89b56``), so the comparison above is against the layouts that run 12 signed off.
+- 3.2's layouts rebuild byte-identical from ``80c18d5`` (``make release-build``, below), so the
+  comparison above is against the layouts that run 12 signed off.
 
 Release runs
 ------------
@@ -179,7 +179,12 @@ Release runs
   byte-identical to the working build's (top GDS ``ae051b8f``, DEF ``9404ba2c``; partition as 3.2),
   and every sign-off figure equals the ``--record`` runs'.
 - CI (``bash .ci/run`` with an empty HOME, four threads) passed 7 of 7 steps on a fresh clone of
-  ``0a4c103`` in 4 min 55 s, beside the sign-off runs.
+  ``0a4c103`` in 4 min 55 s, beside the sign-off runs, and on ``9057107`` in 5 min 14 s.
+- ``make release-build RELEASE_COMMIT=80c18d5`` (release 3.2) exited 0 in 30 min 55 s on eight
+  threads: ``SIGNOFF PASS`` at both levels (30 and 31 checks passed), power 8.4568 and 40.863 mW,
+  setup +0.0249 and hold +0.0230 ns at the top as in run 12, every project check passing, and GDS
+  and DEF byte-identical to those run 12 signed off (``206199c9``, ``99caacd1``, ``2ace44fc``,
+  ``69b89b56``).
 
 Still open
 ----------
