@@ -817,11 +817,11 @@ changes the design for; rows R3-1, R3-3, R3-4, R3-5 and R3-9 above keep their te
        dropped entries still being moved at the arming held back a first commit that was already
        in its slots: at 4 paths, about 995 ``lane_clk`` cycles for the first commit, and 835 at 16.
      - serious
-     - Fixed in the RTL: an arming takes every finished slot, one whose commit the scanner has
-       moved or dropped whole, or that was filled before the scanner stopped at a full slot, so a
-       commit still being moved holds back only its own entries, and a commit's entries are still
-       armed together. From release 3.3 the scanner marks the last entry of every commit (R33-1).
-       The interface and the plan state it.
+     - Fixed in the RTL: an arming takes every finished slot, one whose commit the scanner has moved
+       or dropped whole, or that was filled before the scanner stopped at a full slot, so a commit
+       still being moved holds back only its own entries, and a commit's entries are still armed
+       together unless the scanner stops inside the commit at a full slot. From release 3.3 the
+       scanner marks the last entry of every commit (R33-1). The interface and the plan state it.
      - ``commit_latency_low_count`` (a commit one cycle after the arming at 1, 2, 3 and 16 paths,
        each within 768), and ``second_commit_at_arming``, which keeps the scanner busy at the next
        arming with a second commit, a lowered count or 64 dropped entries (741 at 1 to 3 paths, 581

@@ -207,8 +207,9 @@ filled slot that is finished (interface, "Segment queue"): since the slot was fi
 has moved or dropped the last entry of the slot's commit, or has stopped at a full slot. The segment
 scanner keeps a mark on the last entry of every commit, set by the ``QUEUE_COMMIT`` write and
 cleared when the scanner takes the entry, so it knows where each commit ends however many are
-written while it is busy. A commit's entries are therefore armed together, and a later commit or a
-run of dropped entries still being moved at the arming holds back only its own entries. The frame
+written while it is busy. A commit's entries are therefore armed together unless the scanner stops
+inside the commit at a full slot, and a later commit or a run of dropped entries still being moved
+at the arming holds back only its own entries. The frame
 built with them is accumulated during the next frame period and leaves the lanes in the one after,
 and a commit written just after an arming waits one more frame. From ``frame_start`` to FRAME at the
 pins takes a further 13 ``lane_clk`` cycles (the swap, the first word's way through the FIFO behind
